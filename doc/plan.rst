@@ -1,0 +1,650 @@
+================================
+pucch_rx specification
+================================
+
+pucch_rx receives the interlaced PUCCH of one 20 MHz listen-before-talk (LBT) subband of an 80 MHz NR-U carrier. It
+takes frequency-domain samples of two receive antennas at 30 kHz subcarrier spacing, correlates them against the
+sequences of up to eight configured UEs, despreads their cover codes, estimates and combines the channel, and reports
+each UE's occasion as detected, DTX, LBT failure or unmeasured. The chip holds four instances, one for each subband.
+
+The block is hardened flat on ASAP7 as the single level ``pucch_rx``. Its core clock ``clk_core`` runs at 1.0625 GHz
+(941 ps). The configuration ring runs on ``clk_ring`` at 100 MHz, asynchronous to the core clock.
+
+Every arithmetic step below is bit-exact. The reference model (``model/pucch_model.py``) implements this text, and the
+testbench compares the design's reports with it word for word.
+
+Notation
+========
+
+=================  ==========================================================================================
+``rnd(x, s)``      half-up rounding of an integer ``x`` by ``s`` bits: ``floor((x + 2**(s-1)) / 2**s)``
+``sat(x, w)``      ``x`` limited to the signed ``w``-bit range ``[-2**(w-1), 2**(w-1) - 1]``
+``usat(x, w)``     ``x`` limited to the unsigned range ``[0, 2**w - 1]``
+``e(v)``           energy of a complex 16-bit value: ``floor((re*re + im*im) / 256)``, exact, 24 bits
+``a``              receive antenna, 0 or 1
+=================  ==========================================================================================
+
+Every narrowing in the design is ``sat(rnd(...))`` unless this text says otherwise. Complex values are held as
+a real part and an imaginary part of equal width.
+
+Carrier grid
+============
+
+A symbol carries 612 subcarriers, numbered ``sc`` = 0 to 611. PRB ``p = sc div 12`` (0 to 50) and subcarrier
+``k = sc mod 12``. Interlace ``m`` (0 to 4) holds PRBs ``p = m + 5n``, where ``n`` is the PRB's index in the interlace,
+0 to ``NP(m) - 1``, with ``NP(0) = 11`` and ``NP(m) = 10`` for ``m`` = 1 to 4. A slot holds symbols 0 to 13.
+
+Clocks and resets
+=================
+
+==============  ========  =================================================================================
+clock           period    runs
+==============  ========  =================================================================================
+``clk_core``    941 ps    ingest, grid banks, gather, lanes, estimator, detector, report FIFO, sequencer,
+                          core UE list, core halves of the ring handshakes
+``clk_ring``    10 ns     ring shift register, shadow register, ring halves of the handshakes
+==============  ========  =================================================================================
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer (``reset_sync``) of its own
+clock. All other registers have synchronous resets driven from that synchronizer's output. Every clock gate's
+enable is ORed with its domain's reset, so that the logic behind it sees clock edges while its reset is asserted.
+
+The effect of each reset, its minimum length and the port behaviour are given in `Resets`_.
+
+Processing
+==========
+
+Sample ingest
+-------------
+
+A sample word is accepted when ``smp_valid`` and ``smp_ready`` are both 1 at a rising edge of ``clk_core``. Its
+layout, from bit 0 up, is antenna 0 I, antenna 0 Q, antenna 1 I, antenna 1 Q, each a signed 16-bit value.
+
+A word with ``smp_first`` = 1 starts a symbol, with the symbol number taken from its ``smp_symbol``. The following
+words are subcarriers 1, 2 and so on of that symbol. When 612 words have been accepted the symbol is complete and is
+passed to the sequencer. A word with ``smp_first`` = 1 that arrives before the symbol is complete starts a new symbol
+and the incomplete one is dropped. Words accepted while no symbol is open (after a complete symbol and before the next
+``smp_first``, or after a reset) are dropped. Each dropped word increments the dropped-word counter of the status
+word. A symbol number above 13 is taken modulo 16 as given and matches no occasion, so such a symbol is written and
+released without any UE-symbol.
+
+Subcarrier ``sc`` of symbol ``s`` is written to grid bank ``b = p mod LANES`` at word address
+``{h, slot * 12 + k}`` with ``h = s mod 2`` (bit 7) and ``slot = p div LANES``. ``LANES`` is the number of lanes and
+of grid banks, 8 in this design (`Size`_). A half uses 84 of its 128 words at ``LANES`` = 8. A half holds one symbol.
+
+The ingest accepts the first word of a symbol only when the target half has been released by the sequencer, that is
+when every UE-symbol of the earlier symbol in that half has been gathered. A word waits in the ingest while the gather
+reads its bank in the same cycle. The gather always wins the bank. ``smp_ready`` falls when the ingest's two-word
+input buffer is full.
+
+In-band energy
+~~~~~~~~~~~~~~
+
+For each accepted word of a symbol, each of the four 16-bit values is rounded to 12 bits,
+``x12 = sat(rnd(x16, 4), 12)``, and the word's energy is ``i0*i0 + q0*q0 + i1*i1 + q1*q1`` of those 12-bit values.
+The symbol's in-band energy is ``T = floor(S / 1024)``, where ``S`` is the exact sum over its 612 words (``T`` fits 24
+bits). ``T`` goes to the detector with the completed symbol.
+
+UE list
+-------
+
+The list holds eight UE entries (0 to 7) and five probe entries, one for each interlace. It lives in ``clk_core``
+flops and is loaded from the configuration ring (`Configuration ring`_).
+
+==============  ======  ========================================================================================
+UE field        bits    meaning
+==============  ======  ========================================================================================
+``valid``       1       entry in use
+``m``           3       interlace, 0 to 4
+``u``           5       base sequence, 0 to 29
+``cs``          4       cyclic shift, 0 to 11
+``s0``          4       first symbol of the occasion
+``lc4``         1       cover code length ``Lc``: 0 gives 2, 1 gives 4
+``c``           2       own cover code, 0 to ``Lc - 1`` (bit 1 is ignored when ``Lc`` = 2)
+``beta``        2       weight of the sounding prior in quarters, 0 to 3
+==============  ======  ========================================================================================
+
+A UE entry is active when ``valid`` = 1, ``m`` <= 4, ``u`` <= 29, ``cs`` <= 11 and ``s0 + 2*Lc`` <= 14. An entry that
+fails any of these is treated exactly as an invalid one. Its occasion is symbols ``s0`` to ``s0 + 2*Lc - 1`` of every
+slot. Within it, offset ``t = s - s0`` is a DMRS symbol when ``t`` is even and a data symbol when ``t`` is odd, with
+index ``j = t div 2`` (0 to ``Lc - 1``).
+
+==============  ======  ========================================================================================
+probe field     bits    meaning
+==============  ======  ========================================================================================
+``valid``       1       probe in use
+``u``           5       base sequence, 0 to 29
+``cs``          4       cyclic shift, 0 to 11, one that no UE of the interlace uses
+==============  ======  ========================================================================================
+
+A probe entry is active when ``valid`` = 1, ``u`` <= 29 and ``cs`` <= 11.
+
+Thresholds are three unsigned 8-bit values with four fraction bits (Q4.4): ``thr_det``, ``thr_lbt`` and
+``thr_code``.
+
+Sequencing
+----------
+
+When a symbol ``s`` is complete, the sequencer builds its list of UE-symbols in this order:
+
+1. each active UE entry ``e`` = 0 to 7 whose occasion contains ``s``;
+2. each active probe entry ``m`` = 0 to 4 for which some UE-symbol of step 1 is on interlace ``m``.
+
+A symbol therefore has at most 13 UE-symbols. Each takes exactly 24 cycles of the gather, and the UE-symbols of one
+symbol start on consecutive multiples of 24 cycles with no idle cycle between them. When the last UE-symbol of the
+symbol has left the gather, the symbol's half is released to the ingest. A symbol with no UE-symbol is released at once.
+The next complete symbol is sequenced only after the detector has finished the previous symbol's end (`Detector`_),
+which waits for room in the report FIFO for each of its reports.
+
+An entry's occasion is open from its ``t`` = 0 UE-symbol to its last one. A UE-symbol of an entry whose occasion is
+not open is left out of the list, so an occasion whose first symbol never arrived gives no UE-symbol and no report.
+A new ``t`` = 0 symbol opens the occasion again, whatever came before.
+
+If a list update is waiting (`Configuration ring`_) when a symbol with ``s`` = 0 is about to be sequenced, the new list
+is applied first and that symbol is sequenced with it. Entries whose fields changed lose their open occasion.
+
+Gather and lanes
+----------------
+
+A UE-symbol is gathered in two passes of 12 cycles. In pass ``q`` (0, 1) and cycle ``k`` (0 to 11) of the pass, lane
+``l`` (0 to ``LANES - 1``) reads subcarrier ``k`` of PRB index ``n = LANES*q + l`` of interlace ``m``, which is PRB
+``p = m + 5n`` in bank ``(m + 5l) mod LANES``, at the address given in `Sample ingest`_. A lane with ``n >= NP(m)`` is
+idle in that pass. Each lane reads only the five banks ``(m + 5l) mod LANES`` for ``m`` = 0 to 4, so each crossbar
+output is a 5:1 multiplexer.
+
+Lane pipeline, counted from the bank address register:
+
+=====  ==============================================================  ===================================
+stage  register                                                        width
+=====  ==============================================================  ===================================
+G0     bank address and enable                                         8 + 1 per bank
+G1     SRAM access (the macro's own register)
+G2     bank read register                                              64 per bank
+G3     crossbar output register (5:1 selection by ``m``)               64 per lane
+G4     lane input register, ``x12 = sat(rnd(x16, 4), 12)``             4 x 12 per lane
+L1     four partial products per antenna                               8 x 20 per lane
+L2     product rounded to 16 bits                                      2 x 2 x 16 per lane
+L3     accumulator, ``acc <= clear ? r : acc + r``                     2 x 2 x 20 per lane
+L4     PRB result ``Y = sat(rnd(acc, 3), 16)``                         2 x 2 x 16 per lane
+=====  ==============================================================  ===================================
+
+Bank address to lane input register is four cycles (G0 to G4), within the required five. The accumulator's clear is
+asserted with the product of ``k`` = 0, so each PRB starts without a bubble, and L4 takes the accumulator's final value
+at the same edge.
+
+The phase of subcarrier ``k`` of PRB index ``n`` for a UE (or probe) with base sequence ``u`` and cyclic shift ``cs`` is,
+in steps of 15 degrees,
+
+``ph = (3 * phi(u, k) + 2 * (((cs + 5n) * k) mod 12)) mod 24``
+
+with ``phi(u, k)`` in {-3, -1, 1, 3} from `Base sequences`_. The de-rotating phasor is ``w = (C[d], S[d])`` with
+``d = (24 - ph) mod 24`` from `Phasor table`_. For each antenna, with ``x = (xi, xq)`` the lane input,
+
+``pr = xi*wc - xq*ws``, ``pi = xi*ws + xq*wc`` (exact), ``r = (sat(rnd(pr, 5), 16), sat(rnd(pi, 5), 16))``
+
+and ``acc`` sums ``r`` over ``k`` = 0 to 11. Twelve products of 16 bits fit 20 bits, so ``acc`` never wraps.
+``Y[n][a]`` is the L4 value of PRB index ``n``, antenna ``a``.
+
+A lane's L4 register keeps its value until the lane next completes a PRB. In pass 1 only lanes 0 to
+``NP(m) - LANES - 1`` complete a PRB, so the other lanes keep their pass-0 results until the next UE-symbol's pass 0
+ends.
+
+Estimator
+---------
+
+The estimator takes the ``Y`` of each UE-symbol, PRB by PRB. Its memory ``u_est_bank`` holds, for each UE entry
+``e`` and PRB index ``n``, the despread DMRS sum ``D[e][n]`` at address ``{0, e, n}`` and the despread data sum
+``X[e][n]`` at ``{1, e, n}``, each word holding both antennas in the sample word layout. Walsh code ``c`` of length
+``Lc`` has chips ``w_c(j) = (-1) ** popcount(c & j)``.
+
+For a UE entry with own code ``c``, on its UE-symbol of index ``j``:
+
+- DMRS symbol: ``D_new = sat((j == 0 ? 0 : D_old) + w_c(j) * Y, 16)`` for each part, written back.
+- data symbol, ``j < Lc - 1``: ``X_new = sat((j == 0 ? 0 : X_old) + w_c(j) * Y, 16)``, written back.
+- data symbol ``j = Lc - 1`` (the occasion's last symbol): ``X = sat(X_old + w_c(j) * Y, 16)`` is formed and not
+  written. ``D`` is read and, for each PRB and antenna,
+
+  - ``Dm = sat(rnd(D, log2(Lc)), 16)``, the mean DMRS estimate;
+  - ``h = sat(rnd((4 - beta) * Dm + beta * P, 2), 16)`` when the entry's prior is valid, else ``h = Dm``, where ``P``
+    is the entry's current prior for that PRB (`Sounding priors`_);
+  - ``E += e(D)``, ``H += e(h)``, ``Z += conj(h) * X`` (exact, ``Z`` complex).
+
+  After the last PRB the estimator hands ``E`` (unsigned, ``usat`` 32), ``H`` (``usat`` 32) and
+  ``z = (sat(rnd(Zre, 10), 24), sat(rnd(Zim, 10), 24))`` to the detector for entry ``e``.
+
+For a probe entry the estimator forms ``Pr = sum of e(Y[n][a])`` over its PRBs and both antennas (exact, fits 29 bits)
+and hands it to the detector as the probe energy of interlace ``m`` for this symbol. A probe touches no memory.
+
+The estimator makes at most 22 accesses to ``u_est_bank`` in a UE-symbol (a read and a write, or two reads, for each
+PRB) and at most 11 reads of ``u_snd_bank``.
+
+Sounding priors
+---------------
+
+The SRS receiver sends an entry's update as a run of words tagged ``srs_entry`` and ``srs_prb``, in increasing PRB
+order, ending with a word that has ``srs_last`` = 1. A word is accepted when ``srs_valid`` and ``srs_ready`` are both 1.
+An update carries per-PRB estimates ``S[p]`` (sample word layout) over the entry's interlace and both neighbouring
+interlaces, at most 31 words. The sounding ingest filters them, as they arrive, into one prior per PRB of the entry's
+interlace, ``P[n]``, and writes it to ``u_snd_bank`` at ``{h, e, n}`` in the entry's idle half ``h``.
+
+The filter, for entry ``e`` on interlace ``m`` (taken from the core list when the update's first word arrives), keeps a
+left value ``L`` (with its PRB index ``nL``) and a centre value ``C`` (with ``nC``). For each word with PRB ``p``:
+
+1. ``p`` > 50: ignored.
+2. ``p mod 5 == (m + 4) mod 5``: ``L = S``, ``nL = (p + 1 - m) / 5``.
+3. ``p mod 5 == m``: if a centre is held, emit it with no right value. Then ``C = S``, ``nC = (p - m) / 5``.
+4. ``p mod 5 == (m + 1) mod 5``: if a centre is held and ``nC == (p - 1 - m) / 5``, emit it with right value ``S``.
+5. any other ``p``: ignored.
+
+After a word with ``srs_last`` = 1 has been handled, a held centre is emitted with no right value and the filter is
+cleared. Emitting centre ``C`` at ``nC`` writes ``P[nC] = sat(rnd(l + 2*C + r, 2), 16)`` for each part, where ``l`` is
+``L`` if ``nL == nC`` and ``C`` otherwise, and ``r`` is the right value if there is one and ``C`` otherwise. A centre
+is no longer held once emitted, and ``L`` is forgotten when its centre is emitted. A PRB index that receives no centre
+keeps the value that the half held before.
+
+Each UE entry has three state bits: ``cur`` (the current half), ``pending`` and ``prior_valid``, all cleared by the core
+reset.
+
+- The first word of an update for an entry clears its ``pending``. The update writes half ``1 - cur``.
+- When the update's last word has been handled and its last prior written, ``pending`` is set.
+- At the start of the entry's first UE-symbol of an occasion (``t`` = 0), if ``pending`` is 1, ``cur`` toggles,
+  ``pending`` clears and ``prior_valid`` is set. A prior therefore never changes within an occasion.
+- An update for an entry that is not active is accepted and discarded.
+- When a list update changes any field of a UE entry, that entry's ``pending`` and ``prior_valid`` clear, and the rest
+  of an update for it that is in progress is discarded up to and including its ``srs_last`` word.
+
+``srs_ready`` never waits for a pending half. It falls only when the sounding ingest's input buffer is full, because its
+writes take only the cycles in which the estimator leaves ``u_snd_bank`` idle, and during the core reset.
+
+Detector
+--------
+
+The detector keeps, for each UE entry, the occasion sums ``Nocc`` (unsigned 32 bits, saturating), ``Tocc`` (unsigned
+28 bits, saturating) and a ``no_probe`` flag, all cleared at the entry's ``t`` = 0. At the end of each symbol ``s``,
+once the symbol's last UE-symbol has left the estimator, for each active entry whose occasion contains ``s``: ``Tocc``
+adds the symbol's ``T``, ``Nocc`` adds the probe energy ``Pr`` of the entry's interlace for this symbol, and
+``no_probe`` is set if no probe of that interlace ran in this symbol.
+
+For each entry whose occasion ends at ``s`` the detector then decides, in entry order, with ``NPm = NP(m)``:
+
+1. ``N = max(Nocc, 4 * Lc * NPm)``. The floor stands for noise of one unit of ``e`` in every PRB-antenna sum, so an
+   all-zero or fully muted band is never measured as noiseless.
+2. If ``no_probe``: status 3 (no probe measured on the interlace).
+3. Else if ``32 * E > thr_det * N``: status 0 (detected).
+4. Else if ``B < thr_lbt * max(2 * E, N)``, where ``B = floor(Tocc * NPm * 79 / 256)`` is sixteen times the
+   in-band energy on the scale of ``N`` (the four fraction bits of the threshold): status 2 (LBT failure). The whole band is then no stronger than the UE's own, undetected, energy
+   or the noise.
+5. Else: status 1 (DTX). Other transmitters held the band, but not this UE.
+
+``2 * E`` and ``N`` are on one scale: both count one unit of ``e`` for each PRB-antenna sum of each symbol of the
+occasion. The data occupancy flag is ``1024 * NPm * e24(z) > thr_code * H * N``, where ``e24(z) = zre*zre + zim*zim``
+of the 24-bit ``z``. It is reported as 0 unless the status is 0.
+
+The decisions of a symbol's end produce one report each, in entry order.
+
+Reports
+-------
+
+A report is two words on ``rpt_``, the second with ``rpt_last`` = 1. A word is taken when ``rpt_valid`` and
+``rpt_ready`` are both 1. The report FIFO holds 16 words. When it cannot take the reports of a symbol's end, the
+sequencer waits, which in turn stops the ingest through ``smp_ready``. No report is dropped.
+
+======  =========  ==============================================================================================
+word    bits       field
+======  =========  ==============================================================================================
+0       2:0        UE entry
+0       4:3        status: 0 detected, 1 DTX, 2 LBT failure, 3 no probe
+0       5          data occupied
+0       6          prior used (``prior_valid`` during the occasion)
+0       7          0
+0       11:8       symbol ``s`` at which the occasion ended
+0       15:12      0
+0       39:16      ``usat(floor(E / 256), 24)``
+0       63:40      ``usat(floor(N / 256), 24)``
+1       23:0       ``zre`` (signed)
+1       47:24      ``zim`` (signed)
+1       63:48      ``usat(floor(H / 256), 16)``
+======  =========  ==============================================================================================
+
+Configuration ring
+==================
+
+The ring is a 266-bit shift register ``sr`` on ``clk_ring``. At a rising edge with ``ring_shift`` = 1,
+``sr <= {ring_si, sr[265:1]}``. ``ring_so`` is ``sr[0]``. A list is therefore shifted in with bit 0 first.
+
+=============  =====================  ===============================================================
+bits           field                  layout
+=============  =====================  ===============================================================
+24e + 23:24e   UE entry ``e``, 0..7   [0] valid, [3:1] m, [8:4] u, [12:9] cs, [16:13] s0, [17] lc4,
+                                      [19:18] c, [21:20] beta, [23:22] 0
+10m + 201:192  probe ``m``, 0..4      [0] valid, [5:1] u, [9:6] cs
+249:242        ``thr_det``
+257:250        ``thr_lbt``
+265:258        ``thr_code``
+=============  =====================  ===============================================================
+
+``ring_update`` = 1 at a rising edge copies ``sr`` into the shadow register and raises the update request, unless a
+request is already open, in which case it is ignored. The core side sees the request through ``sync_2ff`` and applies
+the shadow to the core list before the next symbol with ``s`` = 0 is sequenced (`Sequencing`_), then raises its
+acknowledge. The ring side lowers the request when it sees the acknowledge, and the core side lowers the acknowledge when
+it sees the request fall. The shadow register does not change while the request is open.
+
+``ring_capture`` = 1 at a rising edge raises the capture request, unless one is open. The core side copies its status
+word into a holding register and raises its acknowledge. When the ring side sees the acknowledge it loads
+``sr[63:0]`` with the holding register and lowers its request. The status is in ``sr`` 8 ``clk_ring`` cycles after
+``ring_capture`` at most, and the controller must not shift in that time.
+
+====== ========================================================================================================
+bits   status word field
+====== ========================================================================================================
+7:0    symbols sequenced since the core reset, modulo 256
+11:8   UE-symbols of the last sequenced symbol
+23:12  cycles from the start of its first UE-symbol to the start of its last (0 when it had one or none)
+31:24  dropped sample words since the core reset, saturating at 255
+39:32  reports sent since the core reset, modulo 256
+40     a list update is waiting to be applied
+63:41  0
+====== ========================================================================================================
+
+The throughput figure is ``span / (count - 1)`` for a symbol of 13 UE-symbols, and must be 24.
+
+Resets
+======
+
+========== ============================================= ===================== ====================================
+reset      clears                                        minimum length        ports while asserted
+========== ============================================= ===================== ====================================
+rst_core_n every ``clk_core`` register but the bank read 4 ``clk_core`` cycles ``smp_ready``, ``srs_ready`` and
+           data paths: ingest, open and queued symbols,                        ``rpt_valid`` are 0 from the
+           sequencer, core list (every entry invalid),                         moment of assertion
+           ``cur``, ``pending``, ``prior_valid``,
+           detector sums, report FIFO, status counters,
+           core halves of both handshakes
+rst_ring_n ``sr``, both ring-side request flops and      4 ``clk_ring`` cycles ``ring_so`` is 0
+           their synchronizers. The shadow register
+           keeps its value
+========== ============================================= ===================== ====================================
+
+Memory contents are not cleared by either reset. The grid banks are always written before they are read, and
+``u_snd_bank`` is read only for an entry whose ``prior_valid`` is set.
+
+A reset of one domain alone leaves the other domain running. An update request that the ring side raised before a core
+reset is seen again after it and applied at the next symbol 0. A core reset while the core acknowledges a capture ends
+the capture, and ``sr`` may or may not have been loaded. A ring reset while the core acknowledges an update lets the core
+side drop its acknowledge, and the list may or may not have been applied. In no case does a partly loaded list or
+status word appear, because the shadow and holding registers are not reset and do not change while their request or
+acknowledge is open.
+
+After ``rst_core_n`` rises, ``smp_ready`` and ``srs_ready`` rise no earlier than the third rising edge of
+``clk_core``. A sender may hold ``valid`` from the first cycle. ``rpt_valid`` stays 0 until a report exists.
+
+Test
+====
+
+Every flip-flop is a scan flop except those of the reset synchronizers. The core domain has 15 chains and the ring
+domain one (``scan_in[15]`` to ``scan_out[15]``). ``scan_en`` selects shift in every scan flop and enables every clock
+gate. ``scan_mode`` bypasses both reset synchronizers, so that the reset ports drive the resets directly. Because
+ASAP7's scan flop has only an inverting output, a chain inverts the data at every other stage, and the scan check counts
+that.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``: one for each lane, the estimator, the detector,
+the report FIFO and the ring logic.
+
+Units
+=====
+
+One module per file in ``rtl/``. All units but ``ring`` run on ``clk_core``, and their synchronous reset is the
+released core reset ``rst_core`` (active high).
+
+================  =======================================================================================
+module            contents
+================  =======================================================================================
+``pucch_rx``      top: reset synchronizers, clock gates, the ten SRAM wrappers, the units
+``pucch_rx_pkg``  sizes, field layouts, phasor and base sequence tables
+``ingest``        sample port, framing, in-band energy, grid-bank write requests, half flags
+``gather``        per bank G0 and G2 registers with the ingest arbitration, the 5:1 crossbar and G3
+``lane``          G4 rounding, phasor generator, complex multipliers, accumulators, L4 (``LANES`` instances)
+``phasor_gen``    the lane's phase and phasor, pipelined beside the gather
+``base_seq_rom``  ``phi(u, k)``, shared by all lanes
+``estimator``     ``u_est_bank`` and ``u_snd_bank`` read ports, despreading, smoothing, energies, ``z``
+``snd_ingest``    sounding port, prior filter, ``u_snd_bank`` writes, ``cur``, ``pending``, ``prior_valid``
+``detector``      occasion sums, decisions, report words
+``rpt_fifo``      16-word report FIFO and the ``rpt_`` port registers
+``sequencer``     symbol queue, UE-symbol lists, the 24-cycle schedule, open occasions, status word
+``ue_list``       core copy of the list, active decode, changed-entry detection, core halves of the handshakes
+``ring``          ``clk_ring`` shift register, shadow, ring halves of the handshakes
+``sram_256x64``   wrapper of ``fakeram_256x64``
+``clock_gate``    wrapper of ``ICGx1_ASAP7_75t_R``
+``sync_2ff``      two-flop synchronizer
+``reset_sync``    reset synchronizer with the scan bypass
+================  =======================================================================================
+
+Internal interfaces
+-------------------
+
+The sequencer starts a UE-symbol with a one-cycle pulse ``us_start`` and holds its descriptor until the next start.
+The gather, the lanes, the estimator and the detector each keep their own copy and their own cycle count from that
+pulse, delayed by their fixed pipeline depth.
+
+==================  =====  =====================================================================================
+descriptor field    bits   meaning
+==================  =====  =====================================================================================
+``us_kind``         2      0 DMRS, 1 data, 2 probe
+``us_entry``        3      UE entry, or the probe's interlace
+``us_m``            3      interlace
+``us_u``            5      base sequence
+``us_cs``           4      cyclic shift
+``us_half``         1      grid half (symbol parity)
+``us_j``            2      DMRS or data index
+``us_lc4``          1      ``Lc`` = 4
+``us_code``         2      own cover code
+``us_beta``         2      prior weight
+``us_prior``        1      ``prior_valid`` of the entry
+``us_prior_half``   1      ``cur`` of the entry
+``us_last``         1      last symbol of the occasion
+``us_sym_last``     1      last UE-symbol of the symbol
+==================  =====  =====================================================================================
+
+==============================  ==========  ====================================================================
+signal                          from, to    meaning
+==============================  ==========  ====================================================================
+``ing_wr_*`` (valid, bank,      ingest,     one grid-bank write offered for the next cycle, taken when
+addr, data), ``ing_wr_take``    gather      ``ing_wr_take`` is 1 (the gather does not read that bank then)
+``ing_sym_done``, ``_sym``,     ingest,     a symbol is complete in half ``sym mod 2``, with its in-band
+``_energy``                     sequencer   energy ``T``
+``seq_release[1:0]``            sequencer,  the half is free again
+                                ingest
+``lane_y_*``                    lanes,      L4 values and a pass-end strobe for each lane
+                                estimator
+``est_done`` and results        estimator,  per UE-symbol: kind, entry, ``E``, ``H``, ``z``, probe energy,
+                                detector    ``us_last``, ``us_sym_last``
+``seq_sym_*``                   sequencer,  per symbol: number, ``T``, open-occasion and occasion-end masks
+                                detector
+``det_busy``                    detector,   the previous symbol's end is not finished
+                                sequencer
+``occ_start`` (pulse, entry)    sequencer,  an entry's ``t`` = 0 UE-symbol starts
+                                snd_ingest
+``list_changed[7:0]``           ue_list,    entries whose fields changed, pulsed when a list is applied
+                                several
+``snd_rd_busy``                 estimator,  the estimator reads ``u_snd_bank`` in the next cycle, so no write
+                                snd_ingest
+==============================  ==========  ====================================================================
+
+Size
+====
+
+``LANES`` is 8 in this design. The first synthesis of the full design sets the cell count by unit, recorded in
+`Size and outline`_ below and in the run table.
+
+Size and outline
+----------------
+
+Filled in from the first synthesis and frozen at RTL freeze.
+
+Floorplan
+=========
+
+Utilization is standard-cell area over the core area less the macro footprints, as placement density is usually
+counted. The floorplan script also reports all instance area, macros included, over the whole core, the figure that
+the floorplan tool and sign-off print. The outline is a rectangle 1.6 times as wide as high, sized at 48% utilization
+from the synthesized netlist with scan flops.
+
+The ten SRAMs are ``fakeram_256x64`` (16.72 x 42 um, every pin on the west edge on M4, read data in the lower 18 um).
+The grid banks form a ring in two rows of four, so that every five cyclically consecutive banks are close together.
+
+=====  ====  ==================  ===================================================
+row    bank  orientation         lane facing it
+=====  ====  ==================  ===================================================
+north  B0    MY                  6
+north  B1    R0                  3
+north  B2    MY                  0
+north  B3    R0                  5
+south  B7    R180                1
+south  B6    MX                  4
+south  B5    R180                7
+south  B4    MX                  2
+=====  ====  ==================  ===================================================
+
+Lane ``l`` faces bank ``(5l + 2) mod 8``, the centre of the five it reads, so its crossbar wires span at most two bank
+positions. The banks of a row stand in facing pairs, pins towards the gap between them, which holds their address,
+write and read registers. The north row is flush with the core's north edge and the south row with its south edge,
+because rows under 14 um beside a macro get no taps. The lane band lies between the rows. The ingest sits west, and
+``u_snd_bank``, ``u_est_bank``, the estimator, the detector, the report FIFO, the sequencer and the ring sit east.
+
+Each lane's crossbar output and lane input registers are placed by the project's slice-placement script in
+bit-ordered columns in front of its bank and fixed before global placement. The number of them that moved between
+slice placement and routing is recorded in the run table and must be zero.
+
+Pins follow the edges: ``smp_`` and ``srs_`` west, ``rpt_`` east, ``ring_``, ``scan_``, clocks and resets south, with
+``clk_core`` near the middle of the south edge.
+
+Signals use M1 to M7, and the supply straps M8 and M9. The top level keeps vertical bands of M7 whose total width is at
+least a third of the core width plus a margin of tracks. They lie over the grid-bank columns and are widened into the
+gaps where that falls short. Nothing of the block, power vias included, is drawn on M7 in those bands. The power grid
+is M1 and M2 rails, an M5 and M6 mesh, and M8 and M9 straps, stacked down to M6 only outside the bands. The block's
+supply pins are its M9 straps.
+
+Timing
+======
+
+====================  ====================================================================================
+item                  budget
+====================  ====================================================================================
+corners               SS 0.63 V 100 C (setup and hold), FF (hold), TT (power), each with 5% OCV on cells and
+                      nets and 10% on the SRAMs, whose Liberty is typical only
+uncertainty           28 ps setup, 8 ps hold
+``smp_``, ``srs_``    inputs 375 ps after the mean clock arrival at the registers, 0 ps hold
+``smp_ready``,        outputs 375 ps, the FFT and SRS receiver sitting beside the block
+``srs_ready``
+``rpt_`` outputs      470 ps, the UCI decoder being across the die
+``rpt_ready``         input 470 ps
+``ring_``             4 ns in and out against ``clk_ring``
+drive and load        ``BUFx4_ASAP7_75t_R`` and 10 fF on every port
+modes                 ``func``, and ``shift`` with both clocks at 10 ns and ``scan_en`` = 1
+====================  ====================================================================================
+
+Every port is registered next to its pin. The bank read registers are clocked about 60 ps after their SRAM, which
+covers the macro's 50 ps hold at every corner without hold buffers.
+
+Power
+=====
+
+Static IR drop is at most 3% of the supply on each rail. SRAM clock pins are not gated, so each memory draws its
+Liberty power, about 3.0 mW at 1.0625 GHz, which exceeds the 1.2 mW a grid bank and 0.5 mW an estimate bank that the
+drop target assumes. The check is therefore stricter than the target. No macro power is added on top of the Liberty's.
+SLVT cells are at most 32% of all cells, with LVT as the base.
+
+Verification
+============
+
+The model generates the testbench's cases into ``tests/cases/``. The testbench is self-checking and compares every
+report word and every status word with the model. Its runs:
+
+===========================  ============================================================================================
+run                          what it shows
+===========================  ============================================================================================
+directed                     every interlace, both code lengths, priors on and off, one report per occasion
+backpressure                 random ``valid`` and ``ready`` on ``smp_``, ``srs_`` and ``rpt_``
+full_list                    eight UEs and a probe on every used interlace, a UE on an interlace without a probe
+decisions                    noise-only band at two noise levels, a silent UE with a strong prior, a clearly received UE
+                             on a noise band, an all-zero symbol, samples below the rounding step
+shared_shift                 two UEs on one interlace, sequence and cyclic shift that differ only in cover code, one silent
+srs_timing                   an SRS update completing during its UE's occasion, a first occasion without SRS, a list
+                             rewrite with a pending prior and with an update in progress, repeated updates of one entry
+ring_update                  a list update in mid-traffic
+reset_core, reset_ring       each reset alone in mid-traffic, at its minimum length, in each cycle of a transfer between
+                             the clocks, with the FIFO full and ``rpt_ready`` low, and a port access in the first cycle
+                             after the reset ends
+reset_both                   both resets together at minimum length, from a random start state
+workload                     sustained traffic at 941 ps with 13 UE-symbols a symbol, printing
+                             ``FIGURE ue_symbol_cycles N`` and giving the activity for power
+===========================  ============================================================================================
+
+Assertions in the RTL check that bank address to lane input register is at most five cycles and that each
+accumulator clears on the first subcarrier of a PRB with no bubble. The project's own scripts check the scan shift
+through every chain, control outputs known after reset in a four-state simulation, the floorplan and scan targets,
+the SLVT share, the free M7 width and the slice registers.
+
+Appendix
+========
+
+Phasor table
+------------
+
+``C[d]`` and ``S[d]`` are ``127 cos`` and ``127 sin`` of ``15 * d`` degrees, with magnitudes 0, 33, 64, 90, 110, 123 and
+127 (half-up rounding of the first quadrant) and the quadrant's signs.
+
+====  =====  =====  ====  =====  =====  ====  =====  =====  ====  =====  =====
+d     C      S      d     C      S      d     C      S      d     C      S
+====  =====  =====  ====  =====  =====  ====  =====  =====  ====  =====  =====
+0     127    0      6     0      127    12    -127   0      18    0      -127
+1     123    33     7     -33    123    13    -123   -33    19    33     -123
+2     110    64     8     -64    110    14    -110   -64    20    64     -110
+3     90     90     9     -90    90     15    -90    -90    21    90     -90
+4     64     110    10    -110   64     16    -64    -110   22    110    -64
+5     33     123    11    -123   33     17    -33    -123   23    123    -33
+====  =====  =====  ====  =====  =====  ====  =====  =====  ====  =====  =====
+
+Base sequences
+--------------
+
+``phi(u, k)`` for sequences of length 12, from 3GPP TS 38.211, Table 5.2.2.2-2. Each row is ``k`` = 0 to 11.
+
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+u     0     1     2     3     4     5     6     7     8     9     10    11
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+0     -3    1     -3    -3    -3    3     -3    -1    1     1     1     -3
+1     -3    3     1     -3    1     3     -1    -1    1     3     3     3
+2     -3    3     3     1     -3    3     -1    1     3     -3    3     -3
+3     -3    -3    -1    3     3     3     -3    3     -3    1     -1    -3
+4     -3    -1    -1    1     3     1     1     -1    1     -1    -3    1
+5     -3    -3    3     1     -3    -3    -3    -1    3     -1    1     3
+6     1     -1    3     -1    -1    -1    -3    -1    1     1     1     -3
+7     -1    -3    3     -1    -3    -3    -3    -1    1     -1    1     -3
+8     -3    -1    3     1     -3    -1    -3    3     1     3     3     1
+9     -3    -1    -1    -3    -3    -1    -3    3     1     3     -1    -3
+10    -3    3     -3    3     3     -3    -1    -1    3     3     1     -3
+11    -3    -1    -3    -1    -1    -3    3     3     -1    -1    1     -3
+12    -3    -1    3     -3    -3    -1    -3    1     -1    -3    3     3
+13    -3    1     -1    -1    3     3     -3    -1    -1    -3    -1    -3
+14    1     3     -3    1     3     3     3     1     -1    1     -1    3
+15    -3    1     3     -1    -1    -3    -3    -1    -1    3     1     -3
+16    -1    -1    -1    -1    1     -3    -1    3     3     -1    -3    1
+17    -1    1     1     -1    1     3     3     -1    -1    -3    1     -3
+18    -3    1     3     3     -1    -1    -3    3     3     -3    3     -3
+19    -3    -3    3     -3    -1    3     3     3     -1    -3    1     -3
+20    3     1     3     1     3     -3    -1    1     3     1     -1    -3
+21    -3    3     1     3     -3    1     1     1     1     3     -3    3
+22    -3    3     3     3     -1    -3    -3    -1    -3    1     3     -3
+23    3     -1    -3    3     -3    -1    3     3     3     -3    -1    -3
+24    -3    -1    1     -3    1     3     3     3     -1    -3    3     3
+25    -3    3     1     -1    3     3     -3    1     -1    1     -1    1
+26    -1    1     3     -3    1     -1    1     -1    -1    -3    1     -1
+27    -3    -3    3     3     3     -3    -1    1     -3    3     1     -3
+28    1     -1    3     1     1     -1    -1    -1    1     3     -3    1
+29    -3    3     -3    3     -3    -3    3     -1    -1    1     3     -3
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The table was typed into this specification, and has not been compared here with the standard's own text. The model
+and the design both take it from this section, so a typing error would not show in any test of this project.
+
