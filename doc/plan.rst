@@ -323,7 +323,7 @@ bits           field                  layout
 265:258        ``thr_code``
 =============  =====================  ===============================================================
 
-``ring_update`` = 1 at a rising edge copies ``sr`` into the shadow register and raises the update request, unless a
+``ring_update`` = 1 at a rising edge copies ``sr``, as it was before that edge, into the shadow register and raises the update request, unless a
 request is already open, in which case it is ignored. The core side sees the request through ``sync_2ff`` and applies
 the shadow to the core list before the next symbol with ``s`` = 0 is sequenced (`Sequencing`_), then raises its
 acknowledge. The ring side lowers the request when it sees the acknowledge, and the core side lowers the acknowledge when
@@ -331,7 +331,8 @@ it sees the request fall. The shadow register does not change while the request 
 
 ``ring_capture`` = 1 at a rising edge raises the capture request, unless one is open. The core side copies its status
 word into a holding register and raises its acknowledge. When the ring side sees the acknowledge it loads
-``sr[63:0]`` with the holding register and lowers its request. The status is in ``sr`` 8 ``clk_ring`` cycles after
+``sr[63:0]`` with the holding register and lowers its request. That load takes precedence over a shift at the same
+edge. The status is in ``sr`` 8 ``clk_ring`` cycles after
 ``ring_capture`` at most, and the controller must not shift in that time.
 
 ====== ========================================================================================================

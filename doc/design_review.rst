@@ -1,0 +1,121 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements alone, before any design work, by reading concrete cases through it and
+recomputing its budgets. A second reading of the plan found cases 12 to 16. Each row gives the failing case, its
+severity, the fix now in the specification, and the testbench run or flow check that covers it. The Status section
+below says which of those have been run and what they gave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - Probes took places in the eight-entry UE list. Eight UEs on one interlace left no probe, so the noise was a mean
+       over nothing and every UE passed the DTX test.
+     - serious
+     - Five probe entries, one for each interlace, held beside the eight UE entries, with no memory and no smoothing.
+       At most 13 UE-symbols a symbol.
+     - runs ``full_list`` (full list with probes, and a UE on an interlace without a probe) and ``workload``
+   * - 2
+     - Noise, in-band energy and code energy were on different scales. On a noise-only band a 6 dB rise of the noise
+       floor alone flipped the LBT decision, and a silent UE with a strong sounding prior was called detected.
+     - serious
+     - One scale, one unit of ``e`` for each PRB-antenna sum of each symbol. The UE's DMRS energy is taken before the
+       prior is applied, and the in-band energy is scaled to that unit.
+     - run ``decisions`` (noise-only band at two levels, silent UE with a strong prior)
+   * - 3
+     - The sounding prior could be unwritten, switch within an occasion, or belong to a former UE.
+     - serious
+     - ``prior_valid`` for each entry, cleared by reset and by a changed entry, set when a pending half becomes
+       current. A half becomes current only at the entry's next occasion start.
+     - run ``srs_timing``
+   * - 4
+     - A clock gate shut during reset hid the synchronous reset, so the report FIFO kept a pre-reset report.
+     - serious
+     - Every gate's enable is ORed with its domain's reset, and each minimum reset length counts those edges.
+     - runs ``reset_core`` (FIFO full, ``rpt_ready`` low), the four-state reset check, gate-level runs from random and
+       all-ones starts
+   * - 5
+     - A registered ready completed a transfer at the edge where a reset took effect.
+     - serious
+     - ``smp_ready``, ``srs_ready`` and ``rpt_valid`` are ANDed with the asynchronously asserted reset synchronizer
+       output. The SDC gives that path its reason.
+     - runs ``reset_core`` and ``reset_both`` with the port checker counting words
+   * - 6
+     - The M7 reservation was tied to the bank columns, which fall short of a third of the core width at ``LANES`` = 6
+       or on a wider outline.
+     - serious
+     - Bands of at least a third of the frozen core width plus a margin, built from the bank columns and widened into
+       the gaps.
+     - the floorplan check script on every placed run
+   * - 7
+     - The plan's utilization was not the floorplan tool's. At 186 x 116 um the all-instance figure reads 65%, not 48%.
+     - serious
+     - The outline rule stays on standard-cell area over the core less the macros. The specification defines it and
+       the floorplan script reports both figures.
+     - the floorplan check script
+   * - 8
+     - SRAM power for IR drop was counted twice, Liberty's and a configured macro power.
+     - minor
+     - No macro power is configured. The Liberty's figure, with ungated SRAM clocks, is stricter than the requirement.
+     - sign-off power and IR checks
+   * - 9
+     - The south row's read pins faced away from the lane band.
+     - minor
+     - South row R180 and MX.
+     - the floorplan check script (orientation) and the placed congestion map
+   * - 10
+     - A run-average throughput figure could not read 24, because a symbol needs 612 sample cycles.
+     - minor
+     - The figure is the mean interval between the starts of consecutive UE-symbols of one symbol, read from the status
+       word.
+     - run ``workload``
+   * - 11
+     - The testbench's reset runs fell short of the requirements.
+     - minor
+     - The full list is in the specification's Verification section.
+     - runs ``reset_core``, ``reset_ring``, ``reset_both``
+   * - 12
+     - UEs sharing interlace, base sequence and cyclic shift, differing only in cover code, got the same PRB sums. A
+       silent UE A beside a transmitting UE B passed the DTX test with B's power, and both estimates mixed both channels.
+     - serious
+     - The estimator despreads the DMRS and data sums of each entry by its own cover code over the occasion before
+       estimation, combining and the energy tests. The DMRS and data sums live in the two halves of ``u_est_bank``.
+     - run ``shared_shift``
+   * - 13
+     - A clearly received UE on a noise band was reported as LBT failure, because the LBT test came first and ignored
+       the UE's energy. The in-band energy of one 10-PRB UE at 0 dB is only 1.2 times the noise.
+     - serious
+     - The detection test comes first. Only an undetected UE is then called LBT failure or DTX, by the in-band energy
+       against the larger of its own energy and the noise.
+     - run ``decisions`` (clearly received UE on a noise band)
+   * - 14
+     - One entry with a pending sounding prior held ``srs_ready`` low for every UE, forever if the entry had no further
+       occasion.
+     - serious
+     - A newer update clears ``pending`` and rewrites the idle half. Updates for inactive entries are accepted and
+       discarded. ``srs_ready`` never waits for a pending half.
+     - run ``srs_timing`` (repeated updates of one entry, an update for an inactive entry)
+   * - 15
+     - A pending prior survived a list update and was applied to the entry's new UE.
+     - serious
+     - A changed entry loses ``pending`` and ``prior_valid``, and the rest of an update in progress for it is
+       discarded up to its last word.
+     - run ``srs_timing`` (list rewrite with a pending prior and with an update in progress)
+   * - 16
+     - With zero measured noise, from a muted band or samples below the rounding step, every silent UE was detected.
+     - serious
+     - The noise sum has a floor of one unit of ``e`` for each PRB-antenna sum of each symbol of the occasion.
+     - run ``decisions`` (all-zero symbol, samples below the rounding step)
+
+Status
+======
+
+No run has been made yet against this table. The runs and scripts named above are the ones that must pass.
