@@ -17,6 +17,7 @@ SETTLE = 600
 FENCE = 100
 DRAIN = 1000
 HOLD = 40
+CAPTURE_SETTLE = 1500
 RING_RATIO = 10.0 / 0.941
 
 
@@ -162,7 +163,8 @@ class Case:
         self.add(pm.OP_SETTLE, cycles)
 
     def capture(self):
-        self.settle()
+        # the detector spends about 40 cycles on each decision, so a full symbol end needs more than SETTLE
+        self.settle(CAPTURE_SETTLE)
         self.add(pm.OP_CAPTURE)
 
     def lead_in(self, air):
