@@ -39,7 +39,7 @@ module detector
 );
 
   // signed width of the widest comparison, thr_code * H * N against 1024 * NPm * e24
-  localparam int W = 73;
+  localparam int WIDTH = 73;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -54,22 +54,22 @@ module detector
   } state_t;
 
   typedef enum logic [2:0] {
-    CAP_NONE,
-    CAP_DOUBLE,
-    CAP_DET,
-    CAP_LBT,
-    CAP_E24,
-    CAP_OCC
+    CAPTURE_NONE,
+    CAPTURE_DOUBLE,
+    CAPTURE_DET,
+    CAPTURE_LBT,
+    CAPTURE_E24,
+    CAPTURE_OCC
   } capture_t;
 
-  // last op of the decision when the DMRS energy is detected, and when it is not
+  // last op when the entry is not detected, and when it is
   localparam logic [3:0] OP_LBT = 4'd6;
   localparam logic [3:0] OP_OCC = 4'd15;
 
   state_t state;
   logic [2:0] index;
-  logic [NUM_ENTRIES-1:0] todo;
-  logic [NUM_ENTRIES-1:0] todo_first;
+  logic [NUM_ENTRIES-1:0] remaining;
+  logic [NUM_ENTRIES-1:0] remaining_first;
 
   // symbol being ended
   logic [3:0] sym_num;
@@ -103,50 +103,50 @@ module detector
   logic [2:0] walk_m;
 
   // entry under decision
-  logic [31:0] cur_e;
-  logic [31:0] cur_h;
-  logic [23:0] cur_z_re;
-  logic [23:0] cur_z_im;
-  logic [31:0] cur_nocc;
-  logic [27:0] cur_tocc;
-  logic cur_npm11;
-  logic [3:0] cur_npm;
-  logic [9:0] cur_k;
+  logic [31:0] entry_e;
+  logic [31:0] entry_h;
+  logic [23:0] entry_z_re;
+  logic [23:0] entry_z_im;
+  logic [31:0] entry_nocc;
+  logic [27:0] entry_tocc;
+  logic wide_interlace;
+  logic [3:0] entry_npm;
+  logic [9:0] entry_k;
   logic [7:0] floor_n;
-  logic [31:0] cur_n;
-  logic [32:0] cur_m2;
-  logic [22:0] mag_re;
-  logic [22:0] mag_im;
+  logic [31:0] entry_n;
+  logic [32:0] entry_m2;
+  logic [22:0] magnitude_re;
+  logic [22:0] magnitude_im;
   logic [1:0] status;
-  logic [15:0] h_report;
+  logic [15:0] h_field;
 
-  // shared multiplier: a carry-save accumulator taking four bits of the multiplier a cycle
+  // shared multiplier, four multiplier bits a cycle into a carry-save accumulator
   logic [3:0] op;
   logic [3:0] digits;
   logic clear;
   logic inject;
   capture_t capture;
-  logic [W-1:0] mcand;
-  logic [31:0] mplier;
-  logic [W-1:0] acc_sum;
-  logic [W-1:0] acc_carry;
-  logic [W-1:0] cpa;
-  logic [W-1:0] base_sum;
-  logic [W-1:0] base_carry;
-  logic [3:0][W-1:0] partial;
-  logic [W-1:0] s1;
-  logic [W-1:0] c1;
-  logic [W-1:0] s2;
-  logic [W-1:0] c2;
-  logic [W-1:0] s3;
-  logic [W-1:0] c3;
-  logic [W-1:0] s4;
-  logic [W-1:0] c4;
+  logic [WIDTH-1:0] multiplicand;
+  logic [31:0] multiplier;
+  logic [WIDTH-1:0] acc_sum;
+  logic [WIDTH-1:0] acc_carry;
+  logic [WIDTH-1:0] resolved;
+  logic [WIDTH-1:0] base_sum;
+  logic [WIDTH-1:0] base_carry;
+  logic [3:0][WIDTH-1:0] partial;
+  logic [WIDTH-1:0] s1;
+  logic [WIDTH-1:0] c1;
+  logic [WIDTH-1:0] s2;
+  logic [WIDTH-1:0] c2;
+  logic [WIDTH-1:0] s3;
+  logic [WIDTH-1:0] c3;
+  logic [WIDTH-1:0] s4;
+  logic [WIDTH-1:0] c4;
   logic last_digit;
   logic final_op;
   logic [3:0] next_op;
-  logic [W-1:0] load_mcand;
-  logic [31:0] load_mplier;
+  logic [WIDTH-1:0] load_multiplicand;
+  logic [31:0] load_multiplier;
   logic [3:0] load_digits;
   logic load_clear;
   logic load_inject;
@@ -200,7 +200,7 @@ module detector
     end
   end
 
-  // symbol-end walk over the entries: Tocc adds T, Nocc adds the probe energy
+  // symbol-end walk, Tocc adds T and Nocc the probe energy
   assign walk_m = ue_m[index];
 
   always_ff @(posedge clk) begin
@@ -245,11 +245,11 @@ module detector
 
   // control
   always_comb begin
-    todo_first = '0;
+    remaining_first = '0;
     for (int e = NUM_ENTRIES - 1; e >= 0; e--) begin
-      if (todo[e]) begin
-        todo_first = '0;
-        todo_first[e] = 1'b1;
+      if (remaining[e]) begin
+        remaining_first = '0;
+        remaining_first[e] = 1'b1;
       end
     end
   end
@@ -277,7 +277,7 @@ module detector
           end
         end
         NEXT: begin
-          state <= (todo == '0) ? IDLE : START;
+          state <= (remaining == '0) ? IDLE : START;
         end
         START: begin
           state <= no_probe[index] ? SETTLE : CALC;
@@ -311,15 +311,15 @@ module detector
       end
       WALK: begin
         index <= index + 3'd1;
-        todo <= sym_end;
+        remaining <= sym_end;
       end
       NEXT: begin
         for (int e = 0; e < NUM_ENTRIES; e++) begin
-          if (todo_first[e]) begin
+          if (remaining_first[e]) begin
             index <= 3'(e);
           end
         end
-        todo <= todo & ~todo_first;
+        remaining <= remaining & ~remaining_first;
       end
       default: begin
       end
@@ -327,128 +327,138 @@ module detector
   end
 
   assign det_busy = state != IDLE;
+
+  // a symbol ends only after it was announced, and probes carry an interlace
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      a_end_announced: assert (!(est_done && est_sym_last) || state == WAIT);
+      a_probe_interlace: assert (!(est_done && est_kind == KIND_PROBE) || est_entry <= 3'd4);
+    end
+  end
+
   assign clk_en = seq_sym_valid || occ_start || est_done || (state != IDLE && state != WAIT);
 
   // operands of the entry under decision
   always_comb begin
-    cur_e = result_e[index];
-    cur_h = result_h[index];
-    cur_z_re = result_z_re[index];
-    cur_z_im = result_z_im[index];
-    cur_nocc = nocc[index];
-    cur_tocc = tocc[index];
-    cur_npm11 = ue_m[index] == 3'd0;
-    cur_npm = cur_npm11 ? 4'd11 : 4'd10;
-    cur_k = cur_npm11 ? 10'd869 : 10'd790;
+    entry_e = result_e[index];
+    entry_h = result_h[index];
+    entry_z_re = result_z_re[index];
+    entry_z_im = result_z_im[index];
+    entry_nocc = nocc[index];
+    entry_tocc = tocc[index];
+    wide_interlace = ue_m[index] == 3'd0;
+    entry_npm = wide_interlace ? 4'd11 : 4'd10;
+    entry_k = wide_interlace ? 10'd869 : 10'd790;
     if (ue_lc4[index]) begin
-      floor_n = cur_npm11 ? 8'd176 : 8'd160;
+      floor_n = wide_interlace ? 8'd176 : 8'd160;
     end else begin
-      floor_n = cur_npm11 ? 8'd88 : 8'd80;
+      floor_n = wide_interlace ? 8'd88 : 8'd80;
     end
-    cur_n = (cur_nocc[31:8] != '0 || cur_nocc[7:0] >= floor_n) ? cur_nocc : 32'(floor_n);
-    cur_m2 = use_double ? {cur_e, 1'b0} : 33'(cur_n);
-    mag_re = cur_z_re[22:0] ^ {23{cur_z_re[23]}};
-    mag_im = cur_z_im[22:0] ^ {23{cur_z_im[23]}};
+    entry_n = (entry_nocc[31:8] != '0 || entry_nocc[7:0] >= floor_n) ? entry_nocc : 32'(floor_n);
+    entry_m2 = use_double ? {entry_e, 1'b0} : 33'(entry_n);
+    magnitude_re = entry_z_re[22:0] ^ {23{entry_z_re[23]}};
+    magnitude_im = entry_z_im[22:0] ^ {23{entry_z_im[23]}};
   end
 
-  // decision program; a negated multiplicand ~x gives -x*y - y, which the next op or the inject bit repays
+  // decision program, in which an inverted multiplicand ~x gives -x*y - y and the next op or the inject bit adds y back
   always_comb begin
     next_op = (state == CALC) ? op + 4'd1 : 4'd0;
-    load_mcand = '0;
-    load_mplier = 32'd1;
+    load_multiplicand = '0;
+    load_multiplier = 32'd1;
     load_digits = 4'd1;
     load_clear = 1'b0;
     load_inject = 1'b0;
     case (next_op)
       // 2E - N
       4'd0: begin
-        load_mcand = W'({cur_e, 1'b0});
+        load_multiplicand = WIDTH'({entry_e, 1'b0});
         load_clear = 1'b1;
       end
       4'd1: begin
-        load_mcand = ~W'(cur_n);
+        load_multiplicand = ~WIDTH'(entry_n);
         load_inject = 1'b1;
       end
       // thr_det * N - 32E
       4'd2: begin
-        load_mcand = W'(cur_n);
-        load_mplier = 32'(thr_det);
+        load_multiplicand = WIDTH'(entry_n);
+        load_multiplier = 32'(thr_det);
         load_digits = 4'd2;
         load_clear = 1'b1;
       end
       4'd3: begin
-        load_mcand = ~W'({cur_e, 5'd0});
+        load_multiplicand = ~WIDTH'({entry_e, 5'd0});
         load_inject = 1'b1;
       end
       // Tocc * NPm * 79 - 256 * thr_lbt * max(2E, N)
       4'd4: begin
-        load_mcand = W'(cur_tocc);
-        load_mplier = 32'(cur_k);
+        load_multiplicand = WIDTH'(entry_tocc);
+        load_multiplier = 32'(entry_k);
         load_digits = 4'd3;
         load_clear = 1'b1;
       end
       4'd5: begin
-        load_mcand = ~W'({cur_m2, 8'd0});
-        load_mplier = 32'(thr_lbt);
+        load_multiplicand = ~WIDTH'({entry_m2, 8'd0});
+        load_multiplier = 32'(thr_lbt);
         load_digits = 4'd2;
       end
       4'd6: begin
-        load_mcand = W'(thr_lbt);
+        load_multiplicand = WIDTH'(thr_lbt);
       end
-      // e24 from the magnitudes, |z| = mag + sign
+      // e24, with |z| = magnitude + sign
       4'd7: begin
-        load_mcand = W'(mag_re);
-        load_mplier = 32'(mag_re);
+        load_multiplicand = WIDTH'(magnitude_re);
+        load_multiplier = 32'(magnitude_re);
         load_digits = 4'd6;
         load_clear = 1'b1;
       end
       4'd8: begin
-        load_mcand = W'(mag_im);
-        load_mplier = 32'(mag_im);
+        load_multiplicand = WIDTH'(magnitude_im);
+        load_multiplier = 32'(magnitude_im);
         load_digits = 4'd6;
       end
       4'd9: begin
-        load_mcand = W'({mag_re, 1'b1});
-        load_mplier = 32'(cur_z_re[23]);
+        load_multiplicand = WIDTH'({magnitude_re, 1'b1});
+        load_multiplier = 32'(entry_z_re[23]);
       end
       4'd10: begin
-        load_mcand = W'({mag_im, 1'b1});
-        load_mplier = 32'(cur_z_im[23]);
+        load_multiplicand = WIDTH'({magnitude_im, 1'b1});
+        load_multiplier = 32'(entry_z_im[23]);
       end
       // thr_code * N, then times H less 1024 * NPm * e24
       4'd11: begin
-        load_mcand = W'(cur_n);
-        load_mplier = 32'(thr_code);
+        load_multiplicand = WIDTH'(entry_n);
+        load_multiplier = 32'(thr_code);
         load_digits = 4'd2;
         load_clear = 1'b1;
       end
+      // one empty digit, so that thr_code * N is resolved before op 13 loads it
       4'd12: begin
-        load_mplier = '0;
+        load_multiplier = '0;
       end
       4'd13: begin
-        load_mcand = cpa;
-        load_mplier = cur_h;
+        load_multiplicand = resolved;
+        load_multiplier = entry_h;
         load_digits = 4'd8;
         load_clear = 1'b1;
       end
       4'd14: begin
-        load_mcand = ~W'({e24, 10'd0});
-        load_mplier = 32'(cur_npm);
+        load_multiplicand = ~WIDTH'({e24, 10'd0});
+        load_multiplier = 32'(entry_npm);
       end
       default: begin
-        load_mcand = W'(cur_npm);
+        load_multiplicand = WIDTH'(entry_npm);
       end
     endcase
   end
 
   always_comb begin
     case (op)
-      4'd1: end_capture = CAP_DOUBLE;
-      4'd3: end_capture = CAP_DET;
-      4'd6: end_capture = CAP_LBT;
-      4'd10: end_capture = CAP_E24;
-      4'd15: end_capture = CAP_OCC;
-      default: end_capture = CAP_NONE;
+      4'd1: end_capture = CAPTURE_DOUBLE;
+      4'd3: end_capture = CAPTURE_DET;
+      4'd6: end_capture = CAPTURE_LBT;
+      4'd10: end_capture = CAPTURE_E24;
+      4'd15: end_capture = CAPTURE_OCC;
+      default: end_capture = CAPTURE_NONE;
     endcase
   end
 
@@ -458,14 +468,14 @@ module detector
   always_ff @(posedge clk) begin
     if (state == START || (state == CALC && last_digit && !final_op)) begin
       op <= next_op;
-      mcand <= load_mcand;
-      mplier <= load_mplier;
+      multiplicand <= load_multiplicand;
+      multiplier <= load_multiplier;
       digits <= load_digits;
       clear <= load_clear;
       inject <= load_inject;
     end else begin
-      mcand <= mcand << 4;
-      mplier <= mplier >> 4;
+      multiplicand <= multiplicand << 4;
+      multiplier <= multiplier >> 4;
       digits <= digits - 4'd1;
       clear <= 1'b0;
       inject <= 1'b0;
@@ -475,7 +485,7 @@ module detector
   // three levels of 3:2 compressors per digit
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      partial[b] = mplier[b] ? mcand << b : '0;
+      partial[b] = multiplier[b] ? multiplicand << b : '0;
     end
     partial[1][0] = inject;
     base_sum = clear ? '0 : acc_sum;
@@ -490,30 +500,30 @@ module detector
     c4 = ((s3 & c3) | (s3 & c2) | (c3 & c2)) << 1;
   end
 
-  // the accumulator runs freely; every result is taken in the cycle after its last digit
+  // the accumulator runs freely, because every result is taken in the cycle after its last digit
   always_ff @(posedge clk) begin
     acc_sum <= s4;
     acc_carry <= c4;
   end
 
-  // carry-propagate add of the accumulator; its sign is each comparison's answer
-  assign cpa = acc_sum + acc_carry;
+  // resolved accumulator, whose sign answers each comparison
+  assign resolved = acc_sum + acc_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      capture <= CAP_NONE;
+      capture <= CAPTURE_NONE;
     end else begin
-      capture <= (state == CALC && last_digit) ? end_capture : CAP_NONE;
+      capture <= (state == CALC && last_digit) ? end_capture : CAPTURE_NONE;
     end
   end
 
   always_ff @(posedge clk) begin
     case (capture)
-      CAP_DOUBLE: use_double <= !cpa[W-1];
-      CAP_DET: detected <= cpa[W-1];
-      CAP_LBT: lbt_fail <= cpa[W-1];
-      CAP_E24: e24 <= cpa[47:0];
-      CAP_OCC: occupied <= cpa[W-1];
+      CAPTURE_DOUBLE: use_double <= !resolved[WIDTH-1];
+      CAPTURE_DET: detected <= resolved[WIDTH-1];
+      CAPTURE_LBT: lbt_fail <= resolved[WIDTH-1];
+      CAPTURE_E24: e24 <= resolved[47:0];
+      CAPTURE_OCC: occupied <= resolved[WIDTH-1];
       default: begin
       end
     endcase
@@ -530,16 +540,16 @@ module detector
     end else begin
       status = 2'd1;
     end
-    h_report = (cur_h[31:24] != '0) ? 16'hffff : cur_h[23:8];
+    h_field = (entry_h[31:24] != '0) ? 16'hffff : entry_h[23:8];
   end
 
   always_ff @(posedge clk) begin
     if (state == ROOM) begin
       det_push_last <= 1'b0;
-      det_push_data <= {cur_n[31:8], cur_e[31:8], 4'd0, sym_num, 1'b0, snd_prior_valid[index], occupied && status == 2'd0, status, index};
+      det_push_data <= {entry_n[31:8], entry_e[31:8], 4'd0, sym_num, 1'b0, snd_prior_valid[index], occupied && status == 2'd0, status, index};
     end else if (state == PUSH) begin
       det_push_last <= 1'b1;
-      det_push_data <= {h_report, cur_z_im, cur_z_re};
+      det_push_data <= {h_field, entry_z_im, entry_z_re};
     end
   end
 

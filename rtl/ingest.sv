@@ -46,23 +46,23 @@ module ingest #(
   logic open;
   logic [3:0] symbol;
   logic [1:0] half_busy;
-  logic [3:0] pos_k;
-  logic [5:0] pos_prb;
-  logic [2:0] pos_bank;
-  logic [6:0] pos_row;
-  logic [6:0] pos_addr;
-  logic [3:0] use_k;
-  logic [5:0] use_prb;
-  logic [2:0] use_bank;
-  logic [6:0] use_row;
-  logic [6:0] use_addr;
-  logic [3:0] use_symbol;
-  logic use_last;
+  logic [3:0] next_k;
+  logic [5:0] next_prb;
+  logic [2:0] next_bank;
+  logic [6:0] next_row;
+  logic [6:0] next_addr;
+  logic [3:0] word_k;
+  logic [5:0] word_prb;
+  logic [2:0] word_bank;
+  logic [6:0] word_row;
+  logic [6:0] word_addr;
+  logic [3:0] word_symbol;
+  logic word_closes;
   logic offer_free;
   logic write_word;
   logic drop_word;
-  logic wr_first;
-  logic wr_last;
+  logic offer_first;
+  logic offer_last;
 
   // in-band energy
   logic round_valid;
@@ -74,10 +74,10 @@ module ingest #(
   logic square_first;
   logic square_last;
   logic [3:0][22:0] square;
-  logic word_valid;
-  logic word_first;
-  logic word_last;
-  logic [24:0] word_energy;
+  logic sum_valid;
+  logic sum_first;
+  logic sum_last;
+  logic [24:0] sum_energy;
   logic [33:0] total;
   logic [33:0] total_next;
 
@@ -125,44 +125,44 @@ module ingest #(
   // grid position of the head word
   always_comb begin
     if (head_first) begin
-      use_k = '0;
-      use_prb = '0;
-      use_bank = '0;
-      use_row = '0;
-      use_addr = '0;
-      use_symbol = head_symbol;
+      word_k = '0;
+      word_prb = '0;
+      word_bank = '0;
+      word_row = '0;
+      word_addr = '0;
+      word_symbol = head_symbol;
     end else begin
-      use_k = pos_k;
-      use_prb = pos_prb;
-      use_bank = pos_bank;
-      use_row = pos_row;
-      use_addr = pos_addr;
-      use_symbol = symbol;
+      word_k = next_k;
+      word_prb = next_prb;
+      word_bank = next_bank;
+      word_row = next_row;
+      word_addr = next_addr;
+      word_symbol = symbol;
     end
-    use_last = use_prb == 6'(LAST_PRB) && use_k == 4'(LAST_K);
+    word_closes = word_prb == 6'(LAST_PRB) && word_k == 4'(LAST_K);
   end
 
   always_ff @(posedge clk) begin
     if (write_word) begin
-      symbol <= use_symbol;
-      if (use_k == 4'(LAST_K)) begin
-        pos_k <= '0;
-        pos_prb <= use_prb + 6'd1;
-        if (use_bank == 3'(LANES - 1)) begin
-          pos_bank <= '0;
-          pos_row <= use_row + 7'd12;
-          pos_addr <= use_row + 7'd12;
+      symbol <= word_symbol;
+      if (word_k == 4'(LAST_K)) begin
+        next_k <= '0;
+        next_prb <= word_prb + 6'd1;
+        if (word_bank == 3'(LANES - 1)) begin
+          next_bank <= '0;
+          next_row <= word_row + 7'd12;
+          next_addr <= word_row + 7'd12;
         end else begin
-          pos_bank <= use_bank + 3'd1;
-          pos_row <= use_row;
-          pos_addr <= use_row;
+          next_bank <= word_bank + 3'd1;
+          next_row <= word_row;
+          next_addr <= word_row;
         end
       end else begin
-        pos_k <= use_k + 4'd1;
-        pos_prb <= use_prb;
-        pos_bank <= use_bank;
-        pos_row <= use_row;
-        pos_addr <= use_addr + 7'd1;
+        next_k <= word_k + 4'd1;
+        next_prb <= word_prb;
+        next_bank <= word_bank;
+        next_row <= word_row;
+        next_addr <= word_addr + 7'd1;
       end
     end
   end
@@ -174,18 +174,25 @@ module ingest #(
       half_busy <= '0;
     end else begin
       if (write_word) begin
-        open <= !use_last;
+        open <= !word_closes;
       end
       half_busy <= half_busy & ~seq_release;
-      if (write_word && use_last) begin
-        half_busy[use_symbol[0]] <= 1'b1;
+      if (write_word && word_closes) begin
+        half_busy[word_symbol[0]] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_word && use_last) begin
-      ing_sym_sym <= use_symbol;
+    if (write_word && word_closes) begin
+      ing_sym_sym <= word_symbol;
+    end
+  end
+
+  // a half comes back only after the ingest handed it over
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      a_release_held: assert ((seq_release & ~half_busy) == '0);
     end
   end
 
@@ -209,11 +216,11 @@ module ingest #(
 
   always_ff @(posedge clk) begin
     if (write_word) begin
-      ing_wr_bank <= use_bank;
-      ing_wr_addr <= {use_symbol[0], use_addr};
+      ing_wr_bank <= word_bank;
+      ing_wr_addr <= {word_symbol[0], word_addr};
       ing_wr_data <= buffer_data[out_ptr];
-      wr_first <= head_first;
-      wr_last <= use_last;
+      offer_first <= head_first;
+      offer_last <= word_closes;
     end
   end
 
@@ -222,19 +229,19 @@ module ingest #(
     if (rst) begin
       round_valid <= 1'b0;
       square_valid <= 1'b0;
-      word_valid <= 1'b0;
+      sum_valid <= 1'b0;
       ing_sym_done <= 1'b0;
     end else begin
       round_valid <= ing_wr_valid && ing_wr_take;
       square_valid <= round_valid;
-      word_valid <= square_valid;
-      ing_sym_done <= word_valid && word_last;
+      sum_valid <= square_valid;
+      ing_sym_done <= sum_valid && sum_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    round_first <= wr_first;
-    round_last <= wr_last;
+    round_first <= offer_first;
+    round_last <= offer_last;
     for (int i = 0; i < 4; i++) begin
       round_x[i] <= round_12(ing_wr_data[16*i +: 16]);
     end
@@ -255,18 +262,18 @@ module ingest #(
   end
 
   always_ff @(posedge clk) begin
-    word_first <= square_first;
-    word_last <= square_last;
-    word_energy <= 25'(square[0]) + 25'(square[1]) + 25'(square[2]) + 25'(square[3]);
+    sum_first <= square_first;
+    sum_last <= square_last;
+    sum_energy <= 25'(square[0]) + 25'(square[1]) + 25'(square[2]) + 25'(square[3]);
   end
 
-  assign total_next = (word_first ? 34'd0 : total) + 34'(word_energy);
+  assign total_next = (sum_first ? 34'd0 : total) + 34'(sum_energy);
 
   always_ff @(posedge clk) begin
-    if (word_valid) begin
+    if (sum_valid) begin
       total <= total_next;
     end
-    if (word_valid && word_last) begin
+    if (sum_valid && sum_last) begin
       ing_sym_energy <= total_next[33:10];
     end
   end

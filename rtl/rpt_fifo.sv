@@ -92,6 +92,12 @@ module rpt_fifo (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      a_push_room: assert (!det_push || fifo_room != '0);
+    end
+  end
+
   // reports sent
   always_ff @(posedge clk) begin
     if (rst) begin

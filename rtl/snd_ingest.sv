@@ -125,7 +125,7 @@ module snd_ingest
   assign head_prb = buffer_prb[out_ptr];
   assign head_last = buffer_last[out_ptr];
 
-  // PRB split into index and interlace
+  // PRB split by five
   always_comb begin
     head_quotient = '0;
     head_remainder = 3'(head_prb);
@@ -247,7 +247,7 @@ module snd_ingest
     end
   end
 
-  // prior, (l + 2C + r + 2) / 4 per part; the weights sum to four, so it always fits 16 bits
+  // prior per part, rounded by four and never saturated because the weights sum to four
   always_ff @(posedge clk) begin
     if (emit) begin
       for (int i = 0; i < 4; i++) begin
