@@ -70,7 +70,7 @@ released without any UE-symbol.
 
 Subcarrier ``sc`` of symbol ``s`` is written to grid bank ``b = p mod LANES`` at word address
 ``{h, slot * 12 + k}`` with ``h = s mod 2`` (bit 7) and ``slot = p div LANES``. ``LANES`` is the number of lanes and
-of grid banks, 8 in this design (`Size`_). A half uses 84 of its 128 words at ``LANES`` = 8. A half holds one symbol.
+of grid banks, 6 in this design (`Size`_). A half uses 108 of its 128 words at ``LANES`` = 6. A half holds one symbol.
 
 The ingest accepts the first word of a symbol only when the target half has been released by the sequencer, that is
 when every UE-symbol of the earlier symbol in that half has been gathered. A word waits in the ingest while the gather
@@ -342,9 +342,9 @@ bits   status word field
 11:8   UE-symbols of the last sequenced symbol
 23:12  cycles from the start of its first UE-symbol to the start of its last (0 when it had one or none)
 31:24  dropped sample words since the core reset, saturating at 255
-39:32  reports sent since the core reset, modulo 256
+39:32  reports made since the core reset, modulo 256, counted when a report's last word enters the report FIFO
 40     a list update is waiting to be applied
-63:41  0
+63:41  in-band energy ``T`` of the last sequenced symbol, ``usat(T, 23)``
 ====== ========================================================================================================
 
 The throughput figure is ``span / (count - 1)`` for a symbol of 13 UE-symbols, and must be 24.
@@ -400,7 +400,7 @@ released core reset ``rst_core`` (active high).
 ================  =======================================================================================
 module            contents
 ================  =======================================================================================
-``pucch_rx``      top: reset synchronizers, clock gates, the ten SRAM wrappers, the units
+``pucch_rx``      top: reset synchronizers, clock gates, the eight SRAM wrappers, the units
 ``pucch_rx_pkg``  sizes, field layouts, phasor and base sequence tables
 ``ingest``        sample port, framing, in-band energy, grid-bank write requests, half flags
 ``gather``        per bank G0 and G2 registers with the ingest arbitration, the 5:1 crossbar and G3
@@ -474,8 +474,28 @@ addr, data), ``ing_wr_take``    gather      ``ing_wr_take`` is 1 (the gather doe
 Size
 ====
 
-``LANES`` is 8 in this design. The first synthesis of the full design sets the cell count by unit, recorded in
-`Size and outline`_ below and in the run table.
+``LANES`` is 6 in this design, set by the trial synthesis: every legal lane count synthesized to at least the
+requirements' estimate of 52,000 placed cells (51,126 cells at 6, 54,380 at 7, 59,717 at 8), so the smallest comes
+nearest. Banks follow lanes, so there are six grid banks and eight SRAMs in all. The 24 cycles of a UE-symbol do not
+depend on the lane count.
+
+==============================  ===================
+unit                            synthesized cells
+==============================  ===================
+lane (each of 6)                3,130
+gather (bank registers, xbar)   2,913
+ingest                          2,301
+sounding ingest                 2,112
+estimator                       7,488
+detector                        8,655
+report FIFO                     3,636
+sequencer, UE list, ring        3,544
+top, tables, gates, wrappers    1,700
+total                           51,126
+==============================  ===================
+
+These figures replace the plan's estimate of about 42,500 at eight lanes. The detector's exact 73-bit threshold
+products, the estimator's 16 x 16 multipliers and the report FIFO held in flops account for most of the difference.
 
 Size and outline
 ----------------
@@ -490,27 +510,28 @@ counted. The floorplan script also reports all instance area, macros included, o
 the floorplan tool and sign-off print. The outline is a rectangle 1.6 times as wide as high, sized at 48% utilization
 from the synthesized netlist with scan flops.
 
-The ten SRAMs are ``fakeram_256x64`` (16.72 x 42 um, every pin on the west edge on M4, read data in the lower 18 um).
-The grid banks form a ring in two rows of four, so that every five cyclically consecutive banks are close together.
+The eight SRAMs are ``fakeram_256x64`` (16.72 x 42 um, every pin on the west edge on M4, read data in the lower
+18 um). The six grid banks form a ring in two rows of three, north B0 B1 B2 and south B5 B4 B3 from west to east, so
+that cyclically consecutive banks stand next to each other.
 
-=====  ====  ==================  ===================================================
-row    bank  orientation         lane facing it
-=====  ====  ==================  ===================================================
-north  B0    MY                  6
-north  B1    R0                  3
-north  B2    MY                  0
-north  B3    R0                  5
-south  B7    R180                1
-south  B6    MX                  4
-south  B5    R180                7
-south  B4    MX                  2
-=====  ====  ==================  ===================================================
+=====  ====  ===========  ==========  =====================================================
+row    bank  orientation  lane        pins open into
+=====  ====  ===========  ==========  =====================================================
+north  B0    MY           2           the gap between B0 and B1
+north  B1    R0           1           the gap between B0 and B1
+north  B2    R0           0           the gap between B1 and B2
+south  B5    R180         3           the gap between B5 and B4
+south  B4    MX           4           the gap between B5 and B4
+south  B3    MX           5           the gap between B4 and B3
+=====  ====  ===========  ==========  =====================================================
 
-Lane ``l`` faces bank ``(5l + 2) mod 8``, the centre of the five it reads, so its crossbar wires span at most two bank
-positions. The banks of a row stand in facing pairs, pins towards the gap between them, which holds their address,
-write and read registers. The north row is flush with the core's north edge and the south row with its south edge,
-because rows under 14 um beside a macro get no taps. The lane band lies between the rows. The ingest sits west, and
-``u_snd_bank``, ``u_est_bank``, the estimator, the detector, the report FIFO, the sequencer and the ring sit east.
+Lane ``l`` faces bank ``(5l + 2) mod 6``, the centre of the five it reads, and never reads bank ``(5l + 5) mod 6``,
+which is the one diagonally across the band from it. Its crossbar wires therefore span at most two bank positions
+along the band, plus the band's height. The orientations put every read pin on the side nearest the lane band and
+every bank's pins into a gap, which holds that bank's address, write and read registers. The north row is flush with
+the core's north edge and the south row with its south edge, because rows under 14 um beside a macro get no taps. The
+lane band lies between the rows. The ingest sits west, and ``u_snd_bank``, ``u_est_bank``, the estimator, the
+detector, the report FIFO, the sequencer and the ring sit east.
 
 Each lane's crossbar output and lane input registers are placed by the project's slice-placement script in
 bit-ordered columns in front of its bank and fixed before global placement. The number of them that moved between
@@ -520,8 +541,8 @@ Pins follow the edges: ``smp_`` and ``srs_`` west, ``rpt_`` east, ``ring_``, ``s
 ``clk_core`` near the middle of the south edge.
 
 Signals use M1 to M7, and the supply straps M8 and M9. The top level keeps vertical bands of M7 whose total width is at
-least a third of the core width plus a margin of tracks. They lie over the grid-bank columns and are widened into the
-gaps where that falls short. Nothing of the block, power vias included, is drawn on M7 in those bands. The power grid
+least a third of the core width plus a margin of tracks. They lie over the three grid-bank columns, which give
+50.2 um, and are widened into the gaps, because that falls short of a third at ``LANES`` = 6. Nothing of the block, power vias included, is drawn on M7 in those bands. The power grid
 is M1 and M2 rails, an M5 and M6 mesh, and M8 and M9 straps, stacked down to M6 only outside the bands. The block's
 supply pins are its M9 straps.
 

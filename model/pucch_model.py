@@ -288,6 +288,7 @@ class Model:
         self.symbols = 0
         self.last_count = 0
         self.last_span = 0
+        self.last_energy = 0
         self.cur = [0] * ENTRIES
         self.pending = [0] * ENTRIES
         self.prior_valid = [0] * ENTRIES
@@ -295,7 +296,7 @@ class Model:
         self.nocc = [0] * ENTRIES
         self.tocc = [0] * ENTRIES
         self.no_probe = [False] * ENTRIES
-        self.reports_sent = 0
+        self.reports_made = 0
 
         # memories keep their contents, but a reset can cut a write sequence, so nothing may be read
         # again before it is rewritten
@@ -403,7 +404,8 @@ class Model:
 
     def status(self):
         return (self.symbols % 256 | self.last_count << 8 | self.last_span << 12
-                | min(self.dropped, 255) << 24 | (self.reports_sent % 256) << 32 | int(self.waiting) << 40)
+                | min(self.dropped, 255) << 24 | (self.reports_made % 256) << 32 | int(self.waiting) << 40
+                | usat(self.last_energy, 23) << 41)
 
     # ingest
 
@@ -472,6 +474,7 @@ class Model:
         self.symbols += 1
         self.last_count = count
         self.last_span = 24 * (count - 1) if count > 1 else 0
+        self.last_energy = total
 
         results = {}
         for e, t in items:
@@ -507,7 +510,7 @@ class Model:
             status, occupied, N = decide(E, H, z, self.nocc[e], self.tocc[e], self.no_probe[e], ue.m, ue.lc,
                                          config.thr_det, config.thr_lbt, config.thr_code)
             self.reports.extend(report_words(e, status, occupied, prior, s, E, N, H, z))
-            self.reports_sent += 1
+            self.reports_made += 1
 
     # estimator
 

@@ -1,7 +1,7 @@
 module pucch_rx
   import pucch_rx_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -131,7 +131,7 @@ module pucch_rx
   logic [4:0] fifo_room;
   logic rpt_en;
   logic rpt_clk;
-  logic [7:0] rpt_sent;
+  logic [7:0] rpt_made;
   logic seq_sym_valid;
   logic [3:0] seq_sym_num;
   logic [23:0] seq_sym_energy;
@@ -157,6 +157,7 @@ module pucch_rx
   logic [7:0] thr_lbt;
   logic [7:0] thr_code;
   logic [23:0] seq_status;
+  logic [22:0] seq_energy;
   logic [STATUS_BITS-1:0] status_hold;
 
   // ring
@@ -435,7 +436,7 @@ module pucch_rx
     .rpt_ready(rpt_ready),
     .rpt_data(rpt_data),
     .rpt_last(rpt_last),
-    .rpt_sent(rpt_sent)
+    .rpt_made(rpt_made)
   );
 
   // control
@@ -485,7 +486,8 @@ module pucch_rx
     .seq_sym_open(seq_sym_open),
     .seq_sym_end(seq_sym_end),
     .det_busy(det_busy),
-    .seq_status(seq_status)
+    .seq_status(seq_status),
+    .seq_energy(seq_energy)
   );
 
   ue_list u_ue_list (
@@ -497,8 +499,9 @@ module pucch_rx
     .cap_req(cap_req),
     .cap_ack(cap_ack),
     .seq_status(seq_status),
+    .seq_energy(seq_energy),
     .ing_dropped(ing_dropped),
-    .rpt_sent(rpt_sent),
+    .rpt_made(rpt_made),
     .status_hold(status_hold),
     .list_apply(list_apply),
     .list_waiting(list_waiting),

@@ -13,7 +13,7 @@ module rpt_fifo (
   output logic [63:0] rpt_data,
   output logic        rpt_last,
 
-  output logic [7:0]  rpt_sent
+  output logic [7:0]  rpt_made
 );
 
   // the port register is the sixteenth word, so the store holds fifteen
@@ -98,12 +98,12 @@ module rpt_fifo (
     end
   end
 
-  // reports sent
+  // reports made
   always_ff @(posedge clk) begin
     if (rst) begin
-      rpt_sent <= '0;
-    end else if (pop && rpt_last) begin
-      rpt_sent <= rpt_sent + 8'd1;
+      rpt_made <= '0;
+    end else if (det_push && det_push_last) begin
+      rpt_made <= rpt_made + 8'd1;
     end
   end
 

@@ -52,7 +52,8 @@ module sequencer
   output logic [NUM_ENTRIES-1:0]          seq_sym_end,
   input  logic                            det_busy,
 
-  output logic [23:0]                     seq_status
+  output logic [23:0]                     seq_status,
+  output logic [22:0]                     seq_energy
 );
 
   // the gather's last bank read is at the edge that ends the 26th cycle from its start pulse
@@ -385,10 +386,12 @@ module sequencer
       sym_count <= '0;
       last_count <= '0;
       last_span <= '0;
+      seq_energy <= '0;
     end else if (pop) begin
       sym_count <= sym_count + 8'd1;
       last_count <= started;
       last_span <= span_last;
+      seq_energy <= head_energy[23] ? '1 : head_energy[22:0];
     end
   end
 

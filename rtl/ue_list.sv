@@ -10,8 +10,9 @@ module ue_list
   input  logic                            cap_req,
   output logic                            cap_ack,
   input  logic [23:0]                     seq_status,
+  input  logic [22:0]                     seq_energy,
   input  logic [7:0]                      ing_dropped,
-  input  logic [7:0]                      rpt_sent,
+  input  logic [7:0]                      rpt_made,
   output logic [STATUS_BITS-1:0]          status_hold,
 
   input  logic                            list_apply,
@@ -91,11 +92,10 @@ module ue_list
   // status word, held while the capture is acknowledged
   always_ff @(posedge clk) begin
     if (cap_take) begin
-      status_hold[40:0] <= {list_waiting, rpt_sent, ing_dropped, seq_status};
+      status_hold <= {seq_energy, list_waiting, rpt_made, ing_dropped, seq_status};
     end
   end
 
-  assign status_hold[STATUS_BITS-1:41] = '0;
 
   // active decode of the shadow
   always_comb begin
