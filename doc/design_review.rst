@@ -3,7 +3,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements alone, before any design work, by reading concrete cases through it and
-recomputing its budgets. A second reading of the plan found cases 12 to 16. Each row gives the failing case, its
+recomputing its budgets. A second reading of the plan found cases 12 to 16, and the review of the change to six
+lanes found cases 17 to 21. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run or flow check that covers it. The Status section
 below says which of those have been run and what they gave.
 
@@ -56,7 +57,8 @@ below says which of those have been run and what they gave.
        the gaps.
      - the floorplan check script on every placed run
    * - 7
-     - The plan's utilization was not the floorplan tool's. At 186 x 116 um the all-instance figure reads 65%, not 48%.
+     - The plan's utilization was not the floorplan tool's. At 186 x 116 um, with ten SRAMs, the all-instance figure
+       reads 65%, not 48%. At six lanes the outline of about 200.9 x 125.6 um reads about 60%.
      - serious
      - The outline rule stays on standard-cell area over the core less the macros. The specification defines it and
        the floorplan script reports both figures.
@@ -114,6 +116,39 @@ below says which of those have been run and what they gave.
      - serious
      - The noise sum has a floor of one unit of ``e`` for each PRB-antenna sum of each symbol of the occasion.
      - run ``decisions`` (all-zero symbol, samples below the rounding step)
+
+   * - 17
+     - At six lanes, with the plan's layout of ingest west, banks and lanes in the middle and the rest east, the lane
+       band in front of the three bank columns (about 42 x 67 um) would have to hold the lanes and gather at 143%
+       density. At 48% they need the band's whole length.
+     - serious
+     - The bank columns are spread at about a third of the core width, the lanes fill the whole band, and the other
+       units take the row space between the macros. The estimate banks stand side by side as two more macro columns.
+     - the floorplan check script and the placed congestion map
+   * - 18
+     - Clocking the bank read registers 60 ps late does not help the SRAM's 50 ps hold, which applies to its address,
+       enable and write-data inputs. At FF with balanced clocks those registers are about 30 ps short on 74 pins a
+       macro.
+     - serious
+     - The SRAM clock pin is clocked about 60 ps ahead of the G0 registers, and G2 stays on the common clock.
+     - the clock tree stage's latency report and hold at FF in sign-off
+   * - 19
+     - ``rpt_ready`` went straight into the report FIFO's count: 470 ps of input delay left about 440 ps for a path of
+       about 650 ps, and the port was not registered at its pin.
+     - serious
+     - ``rpt_ready`` is registered at its pin, with a two-entry output stage so the FIFO sees only the registered
+       ready.
+     - sign-off setup on ``rpt_ready``, runs ``backpressure`` and ``reset_core``
+   * - 20
+     - The size text said every lane count synthesized to at least 52,000 cells, yet gave 51,126 at six.
+     - minor
+     - Corrected: six is nearest both before and after placement.
+     - none needed
+   * - 21
+     - The M7 bands over three bank columns give 50.2 um, short of a third of the six-lane core width (66.9 um).
+     - serious
+     - The two estimate banks stand side by side as two more macro columns, which gives 83.6 um of bands.
+     - the floorplan check script on every placed and routed run
 
 Status
 ======

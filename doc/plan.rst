@@ -474,15 +474,15 @@ addr, data), ``ing_wr_take``    gather      ``ing_wr_take`` is 1 (the gather doe
 Size
 ====
 
-``LANES`` is 6 in this design, set by the trial synthesis: every legal lane count synthesized to at least the
-requirements' estimate of 52,000 placed cells (51,126 cells at 6, 54,380 at 7, 59,717 at 8), so the smallest comes
-nearest. Banks follow lanes, so there are six grid banks and eight SRAMs in all. The 24 cycles of a UE-symbol do not
+``LANES`` is 6 in this design, set by the trial synthesis (51,126 cells at 6, 54,380 at 7, 59,717 at 8). Six comes
+nearest the requirements' estimate of 52,000 placed cells both before placement and after it, since a placed trial at
+eight lanes grew by 5.5%, which gives about 53,900 at six. Banks follow lanes, so there are six grid banks and eight SRAMs in all. The 24 cycles of a UE-symbol do not
 depend on the lane count.
 
 ==============================  ===================
 unit                            synthesized cells
 ==============================  ===================
-lane (each of 6)                3,130
+lanes (6)                       18,777
 gather (bank registers, xbar)   2,913
 ingest                          2,301
 sounding ingest                 2,112
@@ -500,7 +500,11 @@ products, the estimator's 16 x 16 multipliers and the report FIFO held in flops 
 Size and outline
 ----------------
 
-Filled in from the first synthesis and frozen at RTL freeze.
+The outline follows from the synthesized standard-cell area ``A`` with scan flops and the macro area ``M``: the core
+area is ``A / 0.48 + M``, with a width 1.6 times its height. At ``LANES`` = 6, ``A`` is about 9,400 um2 (8,560 um2
+before scan, plus 8 to 12% for the scan flops) and ``M`` is 8 x 702.24 = 5,618 um2. The core is then about 25,200 um2,
+or 200.9 x 125.6 um (465 rows of 0.27 um), and the all-instance figure reads about 60%. A third of that width is
+66.9 um (1,046 M7 tracks at 0.064 um). The figures are taken again from the frozen netlist at RTL freeze and then fixed.
 
 Floorplan
 =========
@@ -525,13 +529,18 @@ south  B4    MX           4           the gap between B5 and B4
 south  B3    MX           5           the gap between B4 and B3
 =====  ====  ===========  ==========  =====================================================
 
-Lane ``l`` faces bank ``(5l + 2) mod 6``, the centre of the five it reads, and never reads bank ``(5l + 5) mod 6``,
-which is the one diagonally across the band from it. Its crossbar wires therefore span at most two bank positions
-along the band, plus the band's height. The orientations put every read pin on the side nearest the lane band and
+Lane ``l`` faces bank ``(5l + 2) mod 6``, the centre of the five it reads, and never reads bank ``(5l + 5) mod 6``.
+Its crossbar wires therefore span at most two bank columns along the band, plus the band's height. The orientations put every read pin on the side nearest the lane band and
 every bank's pins into a gap, which holds that bank's address, write and read registers. The north row is flush with
-the core's north edge and the south row with its south edge, because rows under 14 um beside a macro get no taps. The
-lane band lies between the rows. The ingest sits west, and ``u_snd_bank``, ``u_est_bank``, the estimator, the
-detector, the report FIFO, the sequencer and the ring sit east.
+the core's north edge and the south row with its south edge, because rows under 14 um beside a macro get no taps.
+
+The lane band between the rows is only about 42 um high, and the six lanes with the gather need about 8,300 um2 at the
+target density, which is the band's whole length. The three bank columns are therefore spread across the core at about
+a third of its width apart, and every lane sits in front of its bank's column with its logic spread along the band on
+either side. The other units take the row space between and beside the macros: the ingest west, the estimator and
+detector with ``u_snd_bank`` and ``u_est_bank`` near the middle, where the lane results converge, and the report FIFO,
+the sequencer and the ring east and south. The two estimate banks stand side by side as two more macro columns. The
+longest crossbar wire spans two column pitches and the band, about 175 um, which costs about 45 ps on M4.
 
 Each lane's crossbar output and lane input registers are placed by the project's slice-placement script in
 bit-ordered columns in front of its bank and fixed before global placement. The number of them that moved between
@@ -541,8 +550,9 @@ Pins follow the edges: ``smp_`` and ``srs_`` west, ``rpt_`` east, ``ring_``, ``s
 ``clk_core`` near the middle of the south edge.
 
 Signals use M1 to M7, and the supply straps M8 and M9. The top level keeps vertical bands of M7 whose total width is at
-least a third of the core width plus a margin of tracks. They lie over the three grid-bank columns, which give
-50.2 um, and are widened into the gaps, because that falls short of a third at ``LANES`` = 6. Nothing of the block, power vias included, is drawn on M7 in those bands. The power grid
+least a third of the core width plus a margin of tracks. They lie over the five macro columns (three grid-bank
+columns and the two estimate banks side by side), which give 83.6 um against about 67 um for a third of the core
+width, so no band needs widening into a gap. Nothing of the block, power vias included, is drawn on M7 in those bands. The power grid
 is M1 and M2 rails, an M5 and M6 mesh, and M8 and M9 straps, stacked down to M6 only outside the bands. The block's
 supply pins are its M9 straps.
 
@@ -565,8 +575,10 @@ drive and load        ``BUFx4_ASAP7_75t_R`` and 10 fF on every port
 modes                 ``func``, and ``shift`` with both clocks at 10 ns and ``scan_en`` = 1
 ====================  ====================================================================================
 
-Every port is registered next to its pin. The bank read registers are clocked about 60 ps after their SRAM, which
-covers the macro's 50 ps hold at every corner without hold buffers.
+Every port is registered next to its pin, ``rpt_ready`` included. Each SRAM's clock pin is clocked about 60 ps ahead of
+its bank's address, enable and write-data registers (G0), which covers the macro's 50 ps input hold at every corner
+without hold buffers. The read registers (G2) stay on the common clock and gain that time on setup, since read data
+leaves the macro about 218 ps after its clock.
 
 Power
 =====
