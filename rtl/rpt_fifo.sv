@@ -16,20 +16,24 @@ module rpt_fifo (
   output logic [7:0]  rpt_made
 );
 
-  // the port register is the sixteenth word, so the store holds fifteen
-  localparam int DEPTH = 15;
+  // the port and skid registers are two of the sixteen words
+  localparam int DEPTH = 14;
 
   logic [DEPTH-1:0][64:0] store;
   logic [64:0] head;
   logic [3:0] write_ptr;
   logic [3:0] read_ptr;
   logic [3:0] count;
-  logic out_valid;
-  logic pop;
   logic move;
 
-  assign pop = out_valid && rpt_ready;
-  assign move = count != 4'd0 && (!out_valid || rpt_ready);
+  logic out_valid;
+  logic skid_valid;
+  logic [64:0] skid_word;
+  logic advance;
+  logic taken;
+
+  // a move waits on the skid register alone, to keep rpt_ready out of the store and its pointers
+  assign move = count != 4'd0 && !skid_valid;
 
   // store
   always_ff @(posedge clk) begin
@@ -63,38 +67,66 @@ module rpt_fifo (
     end
   end
 
-  // port registers
+  // skid register
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
-      rpt_last <= 1'b0;
-    end else if (!out_valid || rpt_ready) begin
-      out_valid <= move;
-      rpt_last <= move && head[64];
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= (skid_valid || (move && out_valid)) && !rpt_ready;
     end
   end
 
   always_ff @(posedge clk) begin
     if (move) begin
-      rpt_data <= head[63:0];
+      skid_word <= head;
+    end
+  end
+
+  // port registers
+  assign advance = !out_valid || rpt_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      rpt_last <= 1'b0;
+    end else if (advance) begin
+      out_valid <= skid_valid || move;
+      rpt_last <= skid_valid ? skid_word[64] : move && head[64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && (skid_valid || move)) begin
+      rpt_data <= skid_valid ? skid_word[63:0] : head[63:0];
     end
   end
 
   // a reset takes the port down at once, ahead of the synchronized release
   assign rpt_valid = out_valid && !rst;
 
-  // free words, port register included
+  // free words, counted back a cycle after each transfer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= out_valid && rpt_ready;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fifo_room <= 5'd16;
     end else begin
-      fifo_room <= fifo_room + 5'(pop) - 5'(det_push);
+      fifo_room <= fifo_room + 5'(taken) - 5'(det_push);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
       a_push_room: assert (!det_push || fifo_room != '0);
+      a_store_room: assert (!det_push || move || count != 4'(DEPTH));
+      a_skid_behind_port: assert (!skid_valid || out_valid);
+      a_room_held: assert (fifo_room == 5'd16 - 5'(count) - 5'(out_valid) - 5'(skid_valid) - 5'(taken));
     end
   end
 
