@@ -1,0 +1,2 @@
+check_run $::env(STAGE_CHECKS)
+source flow/$::env(STAGE).tcl

@@ -1,0 +1,51 @@
+# gatesyn 0.19.0 synthesizes, laypnr 0.25.0 places, eqcheck 0.14.0 proves the netlists
+
+synth_run = gatesyn tools/synth.tcl $(BUILD_DIR)/synth constraints/pucch_rx.sdc $(RTL) > $(BUILD_DIR)/synth/synth.log 2>&1
+
+# a layout stage stops at a constraint that matches nothing or a value that is guessed, and ends on its checks:
+# registers clocked everywhere, and every endpoint timed except while the scan inputs wait for their chains
+stage_checks = $(if $(filter scan_swap slice_place pdn global_place,$(1)),clocked,clocked timed)
+
+layout_run = STAGE=$(1) STAGE_CHECKS="$(call stage_checks,$(1))" laypnr --no-guess -threads 8 -no_splash \
+    -log $(BUILD_DIR)/$(1)/$(1).log -exit tools/stage.tcl > /dev/null
+
+netlist_run = NETLIST_STAGE=$(1) laypnr -threads 8 -no_splash -log $(BUILD_DIR)/$(1)/netlist.log -exit flow/netlist.tcl > /dev/null
+
+# equivalence of a placed netlist with the RTL
+# the scan outputs come off both sides and scan_en is held at 0; with two clocks the glitch rule is off, and
+# since the RTL reads some arrays past their end, an x of the reference lets the netlist take any value
+empty :=
+space := $(empty) $(empty)
+comma := ,
+EQ_DIR = $(or $(realpath $(BUILD_DIR)),$(error $(BUILD_DIR) does not exist))/eqcheck
+EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+reference_run = gatesyn ref --top pucch_rx $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+    -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1
+
+define eqcheck_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'pucch_rx'
+verilog_design2_top: 'pucch_rx'
+liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))]
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+clock: ['clk_core', 'clk_ring']
+control_rule: off
+constants: {scan_en: 0}
+reset: {rst_core_n: 0, rst_ring_n: 0}
+reset_cycles: 4
+hints: ['in/stages']
+budget_wall_s: 3600
+threads: 8
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+export eqcheck_job
+
+equivalence_run = printf '%s\n' "$$eqcheck_job" > $(EQ_DIR)/job.yaml && cd $(EQ_DIR) && eqcheck --config job.yaml
