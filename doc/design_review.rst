@@ -122,9 +122,9 @@ below says which of those have been run and what they gave.
        band in front of the three bank columns (about 42 x 67 um) would have to hold the lanes and gather at 143%
        density. At 48% they need the band's whole length.
      - serious
-     - The bank columns are spread at about a third of the core width, the lanes fill the whole band, and the other
-       units take the row space between the macros. The estimate banks stand side by side as two more macro columns.
-     - the floorplan check script and the placed congestion map
+     - The lane band runs the whole core width, with each lane's slice registers in front of its bank and its logic
+       spread along the band. The other units take the region east of the bank columns.
+     - the floorplan check script, placed timing and the global-route congestion map
    * - 18
      - Clocking the bank read registers 60 ps late does not help the SRAM's 50 ps hold, which applies to its address,
        enable and write-data inputs. At FF with balanced clocks those registers are about 30 ps short on 74 pins a
@@ -147,7 +147,7 @@ below says which of those have been run and what they gave.
    * - 21
      - The M7 bands over three bank columns give 50.2 um, short of a third of the six-lane core width (66.9 um).
      - serious
-     - The two estimate banks stand side by side as two more macro columns, which gives 83.6 um of bands.
+     - The bands are widened into the gaps beside the bank columns, to a third of the core width plus 16 tracks.
      - the floorplan check script on every placed and routed run
 
 Status

@@ -159,8 +159,8 @@ stage  register                                                        width
 =====  ==============================================================  ===================================
 G0     bank address and enable                                         8 + 1 per bank
 G1     SRAM access (the macro's own register)
-G2     bank read register                                              64 per bank
-G3     crossbar output register (5:1 selection by ``m``)               64 per lane
+G2     bank read register                                              52 per bank
+G3     crossbar output register (5:1 selection by ``m``)               52 per lane
 G4     lane input register, ``x12 = sat(rnd(x16, 4), 12)``             4 x 12 per lane
 L1     four partial products per antenna                               8 x 20 per lane
 L2     product rounded to 16 bits                                      2 x 2 x 16 per lane
@@ -168,7 +168,8 @@ L3     accumulator, ``acc <= clear ? r : acc + r``                     2 x 2 x 2
 L4     PRB result ``Y = sat(rnd(acc, 3), 16)``                         2 x 2 x 16 per lane
 =====  ==============================================================  ===================================
 
-Bank address to lane input register is four cycles (G0 to G4), within the required five. The accumulator's clear is
+G2 and G3 hold bits 3 to 15 of each 16-bit value, because rounding by 4 bits never reads bits 0 to 2. Bank address
+to lane input register is four cycles (G0 to G4), within the required five. The accumulator's clear is
 asserted with the product of ``k`` = 0, so each PRB starts without a bubble, and L4 takes the accumulator's final value
 at the same edge.
 
@@ -530,17 +531,18 @@ south  B3    MX           5           the gap between B4 and B3
 =====  ====  ===========  ==========  =====================================================
 
 Lane ``l`` faces bank ``(5l + 2) mod 6``, the centre of the five it reads, and never reads bank ``(5l + 5) mod 6``.
-Its crossbar wires therefore span at most two bank columns along the band, plus the band's height. The orientations put every read pin on the side nearest the lane band and
-every bank's pins into a gap, which holds that bank's address, write and read registers. The north row is flush with
-the core's north edge and the south row with its south edge, because rows under 14 um beside a macro get no taps.
+Its crossbar wires therefore span at most two bank columns along the band, plus the band's height. The orientations
+put every read pin on the side nearest the lane band and every bank's pins into a gap, which holds that bank's
+address, write and read registers. The north row is flush with the core's north edge and the south row with its south
+edge, because rows under 14 um beside a macro get no taps.
 
-The lane band between the rows is only about 42 um high, and the six lanes with the gather need about 8,300 um2 at the
-target density, which is the band's whole length. The three bank columns are therefore spread across the core at about
-a third of its width apart, and every lane sits in front of its bank's column with its logic spread along the band on
-either side. The other units take the row space between and beside the macros: the ingest west, the estimator and
-detector with ``u_snd_bank`` and ``u_est_bank`` near the middle, where the lane results converge, and the report FIFO,
-the sequencer and the ring east and south. The two estimate banks stand side by side as two more macro columns. The
-longest crossbar wire spans two column pitches and the band, about 175 um, which costs about 45 ps on M4.
+The bank columns stand in the west part of the core, west to east with a gap between each pair sized for the bank
+registers and their share of the gather. The ingest takes a strip west of them, sized from its cells. The lane band
+between the macro rows is only about 34 um high, and the six lanes with the gather need about 8,000 um2 at the target
+density, so the band runs the whole width of the core. Each lane's slice registers stand in front of its bank, and its
+multipliers and accumulators spread along the band. The region east of the bank columns holds the estimator, the
+detector, the report FIFO, the sequencer, the UE list and the ring, with ``u_est_bank`` and ``u_snd_bank`` flush with
+the core's east edge, one in each row. The longest crossbar wire spans two bank columns and the band.
 
 Each lane's crossbar output and lane input registers are placed by the project's slice-placement script in
 bit-ordered columns in front of its bank and fixed before global placement. The number of them that moved between
@@ -549,12 +551,12 @@ slice placement and routing is recorded in the run table and must be zero.
 Pins follow the edges: ``smp_`` and ``srs_`` west, ``rpt_`` east, ``ring_``, ``scan_``, clocks and resets south, with
 ``clk_core`` near the middle of the south edge.
 
-Signals use M1 to M7, and the supply straps M8 and M9. The top level keeps vertical bands of M7 whose total width is at
-least a third of the core width plus a margin of tracks. They lie over the five macro columns (three grid-bank
-columns and the two estimate banks side by side), which give 83.6 um against about 67 um for a third of the core
-width, so no band needs widening into a gap. Nothing of the block, power vias included, is drawn on M7 in those bands. The power grid
-is M1 and M2 rails, an M5 and M6 mesh, and M8 and M9 straps, stacked down to M6 only outside the bands. The block's
-supply pins are its M9 straps.
+Signals use M2 to M7, with M1 for cell pins and rails, and the supply straps M8 and M9. The top level keeps vertical
+bands of M7 whose total width is at least a third of the core width plus a margin of 16 tracks (1.02 um). They lie
+over the three grid-bank columns, which give 50.2 um, and are widened into the gaps beside them, because that falls
+short of a third at ``LANES`` = 6. Nothing of the block, power vias included, is drawn on M7 in those bands. The power
+grid is M1 and M2 rails, an M5 and M6 mesh, and M8 and M9 straps, stacked down to M6 only outside the bands. The
+block's supply pins are its M9 straps.
 
 Timing
 ======
@@ -571,6 +573,8 @@ uncertainty           28 ps setup, 8 ps hold
 ``rpt_`` outputs      470 ps, the UCI decoder being across the die
 ``rpt_ready``         input 470 ps
 ``ring_``             4 ns in and out against ``clk_ring``
+``scan_in``,          200 ps in and out against the clock of the chain's first and last flop, in both modes
+``scan_out``
 drive and load        ``BUFx4_ASAP7_75t_R`` and 10 fF on every port
 modes                 ``func``, and ``shift`` with both clocks at 10 ns and ``scan_en`` = 1
 ====================  ====================================================================================

@@ -1,0 +1,23 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage scan_stitch
+
+# repair and legalize
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+# placed timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+file mkdir $build_dir/detail_place
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} > $build_dir/detail_place/worst_paths.rpt
+report_timing_by_unit $build_dir/detail_place/units.rpt 47
+report_vt_share $build_dir/detail_place/vt.rpt
+report_checks -path_delay max -group_path_count 300 -format end > $build_dir/detail_place/endpoints.rpt
+report_worst_slack -max > $build_dir/detail_place/wns.rpt
+report_tns >> $build_dir/detail_place/wns.rpt
+report_design_area >> $build_dir/detail_place/wns.rpt
+
+save_stage detail_place

@@ -1,0 +1,212 @@
+set design pucch_rx
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+set build_dir $::env(BUILD_DIR)
+
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef]
+set macro_libs [list $lib_dir/fakeram_256x64.lib]
+set corner_tags {slow SS fast FF}
+
+# cells the repairs may not use: flops without a scan twin, latches, other clock gates and the weak cells
+set dont_use_cells {DFFHQx4* DFFLQx4* DFFLQN* DHLx* DLLx* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# constraints
+set flow_sdc $root_dir/constraints/pucch_rx.sdc
+
+# floorplan
+# the core follows the netlist until the RTL is frozen; the frozen outline is then written here as {width height} in um
+set frozen_core {}
+set target_utilization 0.48
+set aspect_ratio 1.6
+set core_margin 2.16
+set macro_halo 2.0
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set site_width 0.054
+set row_height 0.27
+
+# rows beside a macro need 14 um for a tap, plus the halo
+set least_strip 16.2
+set least_gap 18.0
+
+# grid banks in two rows, west to east, with their orientations, by the number of lanes
+set bank_layout_6 {north {0 MY 1 R0 2 R0} south {5 R180 4 MX 3 MX}}
+set bank_layout_8 {north {0 MY 1 R0 2 MY 3 R0} south {7 R180 6 MX 5 R180 4 MX}}
+
+# units that stand west of the bank columns and east of them, beside the estimate banks
+set west_units {u_ingest}
+set east_units {u_estimator u_detector u_rpt_fifo u_sequencer u_ring u_ue_list}
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set west_ports {smp_* srs_*}
+set east_ports {rpt_*}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set reserved_layer M7
+set reserved_pitch 0.064
+# tracks added to a third of the core width in the top-level bands
+set reserved_margin_tracks 16
+
+# power grid
+set rail_width 0.018
+set mesh_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set mesh_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set strap_m7 {-width 0.544 -spacing 0.544 -pitch 10.8}
+set strap_m8 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
+set strap_m9 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# slice placement
+set xbar_bits 52
+set input_bits 48
+# lane l faces bank (5l + 2) mod LANES, the centre of the five banks it reads
+proc facing_bank {lane lanes} { expr {(5 * $lane + 2) % $lanes} }
+# instance names of the crossbar output and lane input registers; LANE stands for the lane number and the
+# group captures the bit
+set xbar_pattern {^u_gather\.g_lane\[LANE\]\.xbar_q\[(\d+)\]}
+set input_pattern {^g_lane\[LANE\]\.u_lane\.lane_in\[(\d+)\]}
+set slice_columns_xbar 4
+set slice_columns_input 4
+set slice_row_step 2
+
+# placement
+set place_density 0.62
+set place_seed 1
+
+# scan
+set scan_chains 16
+set ring_chain 15
+set max_chain_length 700
+
+# stage databases
+proc stage_db {stage} { return $::build_dir/$stage/$::design.odb }
+proc stage_def {stage} { return $::build_dir/$stage/$::design.def }
+
+proc load_libraries {{corners slow}} {
+    if {[llength $corners] > 1} { define_corners {*}$corners }
+    foreach corner $corners {
+        set tag [dict get $::corner_tags $corner]
+        set libs {}
+        foreach vt {LVT RVT SLVT} {
+            lappend libs \
+                $::lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+                $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                $::lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+                $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                $::lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        }
+        lappend libs {*}$::macro_libs
+        foreach lib $libs {
+            if {[llength $corners] > 1} { read_liberty -corner $corner $lib } else { read_liberty $lib }
+        }
+    }
+}
+
+proc load_stage {stage {corners slow}} {
+    load_libraries $corners
+    read_db [stage_db $stage]
+    read_sdc $::flow_sdc
+    source $::platform_dir/setRC.tcl
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_dont_use $::dont_use_cells
+}
+
+proc save_stage {stage} {
+    file mkdir $::build_dir/$stage
+    write_db [stage_db $stage]
+    write_def [stage_def $stage]
+}
+
+# a scan flop with only QN takes the place of each plain rising-edge flop of the same drive
+proc scan_twin {master_name} {
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} { return "" }
+    return SDFHx${drive}_ASAP7_75t_$vt
+}
+
+proc matches_any {patterns name} {
+    foreach pattern $patterns { if {[string match $pattern $name]} { return 1 } }
+    return 0
+}
+
+# odb keeps the escapes of the netlist's flattened names
+proc plain_name {object} { string map {\\ ""} [$object getName] }
+
+# grid banks by index, and the two estimate banks
+proc find_banks {block} {
+    set banks [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [plain_name $inst]
+        if {[regexp {u_snd_bank|u_est_bank} $name]} continue
+        if {[regexp {u_bank\[(\d+)\]} $name -> index] || [regexp {\[(\d+)\][^\[]*u_bank} $name -> index]} {
+            dict set banks $index $inst
+        } else {
+            error "macro $name is neither a grid bank nor an estimate bank"
+        }
+    }
+    return $banks
+}
+
+# the unit of a pin is the first level of its flat name
+proc unit_of {pin_name} {
+    set name [string map {\\ ""} $pin_name]
+    if {[string first . $name] < 0} { return top }
+    regsub {^(g_lane)\[\d+\]$} [lindex [split $name .] 0] {\1} unit
+    return $unit
+}
+
+# setup paths within a margin of failing, counted by the units they start and end in
+proc report_timing_by_unit {file margin {count 5000}} {
+    set table [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+        set from [unit_of [get_full_name [get_property $path startpoint]]]
+        set to [unit_of [get_full_name [get_property $path endpoint]]]
+        set slack [get_property $path slack]
+        set key "$from -> $to"
+        if {![dict exists $table $key]} { dict set table $key [list 0 $slack] }
+        lassign [dict get $table $key] paths worst
+        dict set table $key [list [incr paths] [expr {min($worst, $slack)}]]
+    }
+    set out [open $file w]
+    puts $out [format "%-40s %8s %10s" "start -> end unit" endpoints "worst ps"]
+    puts $out [format "%-40s %8d" "(endpoints within $margin ps)" [tcl::mathop::+ {*}[lmap {key value} $table { lindex $value 0 }]]]
+    foreach {key value} [lsort -stride 2 -index {1 1} -real $table] {
+        puts $out [format "%-40s %8d %10.1f" $key {*}$value]
+    }
+    close $out
+}
+
+# share of SLVT among the standard cells
+proc report_vt_share {file} {
+    set counts [dict create L 0 R 0 SL 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} { dict incr counts $vt }
+    }
+    set total [tcl::mathop::+ {*}[dict values $counts]]
+    set out [open $file w]
+    dict for {vt count} $counts { puts $out [format "%-3s %7d %5.1f%%" $vt $count [expr {100.0 * $count / $total}]] }
+    close $out
+}
+
+# every endpoint timed and every port constrained, or the stage fails
+proc require_constrained {file} {
+    check_setup -verbose > $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {[regexp {Warning} $text]} { error "constraints leave gaps, see $file" }
+}
