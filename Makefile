@@ -7,7 +7,6 @@ export BUILD_DIR FLOW_HOME
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 include tools/tools.mk
-include tools/checks.mk
 
 .PHONY: all synth floorplan scan_swap slice_place pdn global_place scan_stitch detail_place place \
         check-floorplan check-floorplan-fault slice-moved netlist equivalence ci test FORCE
@@ -89,3 +88,6 @@ ci: check-floorplan check-floorplan-fault slice-moved equivalence
 # every landing: the model, the bench with coverage and mutants, this flow and the early sign-off of its layout
 test:
 	BUILD=$(BUILD) scripts/ci.sh
+
+# the simulation checks read the netlists of the stages above
+include tools/checks.mk
