@@ -4,7 +4,7 @@ checks_default_goal := $(.DEFAULT_GOAL)
 CHECK_DIR = $(BUILD_DIR)/checks
 CHECK_SEED ?= 1
 SYNTH_NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
-SCAN_NETLIST ?= $(BUILD_DIR)/scan_stitch/$(DESIGN).v
+SCAN_NETLIST ?= $(BUILD_DIR)/$(EQ_STAGE)/$(DESIGN).v
 
 .PHONY: check-reset-x check-scan
 
