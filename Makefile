@@ -9,7 +9,7 @@ RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard 
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan_swap slice_place pdn global_place scan_stitch detail_place place \
-        check-floorplan check-floorplan-fault slice-moved netlist equivalence ci test FORCE
+        check-floorplan check-floorplan-fault slice-moved netlist equivalence ci test picture FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -88,6 +88,15 @@ ci: check-floorplan check-floorplan-fault slice-moved equivalence
 # every landing: the model, the bench with coverage and mutants, this flow and the early sign-off of its layout
 test:
 	BUILD=$(BUILD) scripts/ci.sh
+
+# a picture of a stage's layout, drawn by OpenROAD
+PICTURE_STAGE ?= detail_place
+PICTURE_FILE ?= $(BUILD_DIR)/$(PICTURE_STAGE)/$(DESIGN).png
+PICTURE_RESOLUTION ?= 0.35
+
+picture: $(BUILD_DIR)/$(PICTURE_STAGE)/$(DESIGN).odb flow/picture.tcl
+	PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_FILE=$(abspath $(PICTURE_FILE)) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 4 -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 
 # the simulation checks read the netlists of the stages above
 include tools/checks.mk
