@@ -40,7 +40,8 @@ endef
 # outputs known after each reset, on the RTL and on the synthesized netlist when there is one
 check-reset-x: $(CHECK_DIR)/cells.f $(wildcard $(SYNTH_NETLIST))
 	@mkdir -p $(CHECK_DIR)/reset_x
-	@printf '%s\n' $(RTL) tb/fakeram_256x64.sv -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/reset_x_tb.sv \
+	@printf '%s\n' $(RTL) tb/fakeram_256x64.sv -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v tb/reset_x_tb.sv \
 	    > $(CHECK_DIR)/reset_x/rtl.f
 	$(call poppy_check,$(CHECK_DIR)/reset_x/rtl.f,reset_x_tb,XCHECK PASS)
 ifneq ($(wildcard $(SYNTH_NETLIST)),)
