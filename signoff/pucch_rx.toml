@@ -60,3 +60,34 @@ name = "ring_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# crossings, as the specification's Clocks and resets section describes them
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core.stage"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its two-stage synchronizer on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_rst_ring.stage"]
+modes = ["func"]
+reason = "the ring reset is asserted asynchronously and released through its two-stage synchronizer on clk_ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.upd_req", "u_ring.cap_req", "u_ue_list.upd_ack", "u_ue_list.cap_ack"]
+reason = "request and acknowledge levels of the two four-phase handshakes, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow"]
+reason = "the shadow does not change while the update request is open, and the core loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ue_list.status_hold"]
+to = ["u_ring.sr"]
+reason = "the status word does not change while the capture acknowledge is open, and sr loads it only on the synchronized acknowledge"
