@@ -51,6 +51,12 @@ def quantize(values):
     return np.clip(np.rint(values), -32768, 32767).astype(np.int64)
 
 
+def grid_words(grid):
+    re = quantize(grid.real)
+    im = quantize(grid.imag)
+    return [pm.pack((int(re[0, i]), int(im[0, i]), int(re[1, i]), int(im[1, i]))) for i in range(pm.SUBCARRIERS)]
+
+
 class Transmitter:
     def __init__(self, rng, entry, amplitude, qpsk=True, dmrs_only=False, channel=None):
         self.entry = entry
@@ -101,9 +107,7 @@ class Air:
             subcarriers = np.array([12 * (m + 5 * n) + k for n in range(count) for k in range(12)])
             shape = (2, len(subcarriers))
             grid[:, subcarriers] += level * (self.rng.standard_normal(shape) + 1j * self.rng.standard_normal(shape))
-        re = quantize(grid.real)
-        im = quantize(grid.imag)
-        return [pm.pack((int(re[0, i]), int(im[0, i]), int(re[1, i]), int(im[1, i]))) for i in range(pm.SUBCARRIERS)]
+        return grid_words(grid)
 
 
 def sounding_words(rng, transmitter, amplitude, noise, skip=(), extra=()):
@@ -120,6 +124,42 @@ def sounding_words(rng, transmitter, amplitude, noise, skip=(), extra=()):
     for p, word in extra:
         words.insert(next((i for i, (q, _) in enumerate(words) if q > p), len(words)), (p, word))
     return words
+
+
+def occupancy_edge(rng, config, entry, amplitude, noise, steps=24):
+    # symbols 0 to 3 twice, with the entry's data on the imaginary axis scaled to just under and just over
+    # its occupancy threshold. other entries are left out of the search, because they do not change it.
+    alone = UeList(tuple(ue if e == entry else UeEntry() for e, ue in enumerate(config.ues)), config.probes,
+                   config.thr_det, config.thr_lbt, config.thr_code)
+    transmitter = Transmitter(rng, config.ues[entry], amplitude)
+    shape = (2, pm.SUBCARRIERS)
+    noises = [noise * (rng.standard_normal(shape) + 1j * rng.standard_normal(shape)) for _ in range(4)]
+
+    def slot(scale):
+        transmitter.data = 1j * scale
+        symbols = []
+        for s, grid in enumerate(noises):
+            grid = grid.copy()
+            transmitter.add(grid, s)
+            symbols.append(grid_words(grid))
+        return symbols
+
+    def occupied(scale):
+        model = pm.Model(strict=False)
+        model.config = alone
+        for s, words in enumerate(slot(scale)):
+            model.sequence(s, words)
+        return decode_report(model.reports[0][1])[3]
+
+    low, high = 0.0, 1.0
+    assert not occupied(low) and occupied(high)
+    for _ in range(steps):
+        middle = (low + high) / 2
+        if occupied(middle):
+            high = middle
+        else:
+            low = middle
+    return slot(low), slot(high)
 
 
 # case building
@@ -166,6 +206,19 @@ class Case:
         # the detector spends about 40 cycles on each decision, so a full symbol end needs more than SETTLE
         self.settle(CAPTURE_SETTLE)
         self.add(pm.OP_CAPTURE)
+
+    def load_capture(self, ue_list):
+        self.settle(CAPTURE_SETTLE)
+        image = ue_list.image
+        for i in range(5):
+            self.add(pm.OP_RING_WORD, i, (image >> (64 * i)) & pm.STATUS_ALL)
+        self.add(pm.OP_LOAD_CAPTURE)
+
+    def hold_reports(self, blocked=4095):
+        self.add(pm.OP_REPORT_HOLD, blocked)
+
+    def release_reports(self):
+        self.add(pm.OP_REPORT_HOLD, 0)
 
     def lead_in(self, air):
         # the list applies only at a symbol 0, so one goes first to let sounding updates find their entries
@@ -219,6 +272,8 @@ class Case:
                 total += 268 * RING_RATIO
             elif op == pm.OP_CAPTURE:
                 total += 74 * RING_RATIO
+            elif op == pm.OP_LOAD_CAPTURE:
+                total += 350 * RING_RATIO
             elif op == pm.OP_CORE_RESET:
                 total += arg + 3
             elif op == pm.OP_RING_RESET:
@@ -303,6 +358,15 @@ def backpressure():
         case.slot(air, [4, 5, 6, 7] if rounds == 0 else [2, 3, 4, 5, 6, 7])
         for e in report_order(config, range(8)):
             case.intend(e, 0, int(e in priors))
+
+    # with rpt_ready held, the first slot fills the FIFO and the sequencer waits at the end of symbol 3 of
+    # the second. symbols 4 and 5 are then queued, and symbol 7 waits for the half of symbol 5.
+    case.settle(DRAIN)
+    case.hold_reports(600)
+    case.slot(air, range(8))
+    case.slot(air, [0, 1, 2, 3, 4, 5, 7])
+    for e in report_order(config, range(8)) * 2:
+        case.intend(e)
     case.capture()
     return case
 
@@ -326,13 +390,19 @@ def full_list():
     # entries 5 and 6 fail the active rules, probe 3 is out of range and interlace 4 has no probe
     second = make_list(
         [ue(0, 2, 0, 0, 2, 1, 2), ue(1, 6, 3, 2, 4, 2, 2), ue(2, 11, 0, 4, 2, 0, 3), ue(3, 19, 2, 0, 4, 2, 0),
-         ue(4, 27, 5, 2, 2, 1, 1), ue(1, 30, 1, 0, 2), ue(2, 11, 8, 12, 2), ue(4, 27, 9, 6, 4, 3, 2)],
+         ue(4, 27, 5, 2, 2, 1, 1), ue(1, 30, 1, 0, 2), ue(2, 11, 8, 11, 2), ue(4, 27, 9, 6, 4, 3, 2)],
         [probe(2, 8), probe(6, 9), probe(11, 10), probe(19, 12), probe(27, 2, valid=0)])
     case.load(second)
     air.transmitters = [Transmitter(case.rng, entry, 1800) for entry in second.ues if entry.active]
     case.slot(air, range(14))
     for e in report_order(second, (0, 1, 2, 3, 4, 7)):
         case.intend(e, 3 if e in (3, 4, 7) else 0, 0)
+    case.capture()
+
+    # the only entry starts one symbol too late for its length, so symbols 11 to 13 hold no UE-symbol
+    third = make_list([UeEntry(), UeEntry(), ue(2, 11, 8, 11, 2)], second.probes)
+    case.load(third)
+    case.slot(air, [0, 11, 12, 13])
     case.capture()
     return case
 
@@ -382,9 +452,20 @@ def decisions():
     for e, status in ((0, 2), (1, 0), (2, 2), (3, 2)):
         case.intend(e, status)
 
-    # all-zero symbols, then samples below the rounding step
+    # entry 1 with its data just under and just over the occupancy threshold
+    for symbols, occupied in zip(occupancy_edge(case.rng, config, 1, 2500, 300), (0, 1)):
+        for s, words in enumerate(symbols):
+            case.symbol(s, words)
+        for e in range(4):
+            case.intend(e, 0 if e == 1 else None, None, occupied if e == 1 else None)
+
+    # all-zero symbols, then samples below the rounding step, with rpt_ready held so that their reports
+    # fill the FIFO
+    case.settle(DRAIN)
+    case.hold_reports(600)
+    zeros = [0] * pm.SUBCARRIERS
     for s in range(4):
-        case.symbol(s, [0] * pm.SUBCARRIERS)
+        case.symbol(s, zeros)
     for e in range(4):
         case.intend(e, 2, None, 0)
     air.transmitters = []
@@ -394,6 +475,21 @@ def decisions():
         case.symbol(s, words)
     for e in range(4):
         case.intend(e, 2, None, 0)
+
+    # the sequencer then waits at the end of the next zero slot, with symbols 0 and 1 of the last slot
+    # queued behind it and symbol 2 waiting for its half. only symbol 1 carries energy, on interlace 4,
+    # and it leaves every entry short of the band energy that would make it DTX.
+    for s in range(4):
+        case.symbol(s, zeros)
+    air.noise = 0.0
+    air.busy = {4: 640}
+    case.symbol(0, zeros)
+    case.symbol(1, air.words(1))
+    case.symbol(2, zeros)
+    case.symbol(3, zeros)
+    air.busy = {}
+    for e in range(8):
+        case.intend(e % 4, 2, None, 0)
     case.capture()
     return case
 
@@ -488,6 +584,32 @@ def srs_timing():
     for e, prior in ((0, 1), (3, 1), (2, 1), (1, 1), (4, 0)):
         case.intend(e, 0, prior)
     case.capture()
+
+    # entry 4 has an update in progress, made only of words that the filter ignores, when the report
+    # hold ends. the sequencer then applies a list that changes the entry while the words stream in.
+    # symbol 4 stays out of the second slot, so that a single report waits when the hold ends and the list
+    # is applied about ten cycles later, well within the 30 words.
+    third = make_list(second.ues[:4] + (ue(4, 28, 2, 4, 2, 1, 2),), second.probes)
+    ignored = [p for p in range(pm.PRBS) if p % 5 in (1, 2)] + list(range(51, 62))
+    filler = [(p, int(case.rng.randint(1 << 62))) for p in ignored]
+    case.sounding(4, filler[:1], last=False)
+    case.settle(FENCE)
+    case.hold_reports()
+    case.slot(air, range(8))
+    case.slot(air, [0, 1, 2, 3, 5, 6, 7])
+    case.settle(FENCE)
+    case.load(third)
+    case.slot(air, [0])
+    case.settle(FENCE)
+    case.sounding(4, filler[1:])
+    case.release_reports()
+    case.settle(SETTLE)
+    air.transmitters[4] = Transmitter(case.rng, third.ues[4], 2000)
+    case.slot(air, range(1, 8))
+    priors = ((0, 1), (3, 1), (2, 1), (1, 1), (4, 0))
+    for e, prior in priors + priors[:4] + priors:
+        case.intend(e, None, prior)
+    case.capture()
     return case
 
 
@@ -530,9 +652,10 @@ def ring_update():
     case.slot(air, [0, 1, 2, 3, 4, 5, 7, 8, 9])
     for e in (0, 3, 2, 1, 4, 5, 6):
         case.intend(e)
-    case.capture()
 
-    case.load(third)
+    # a second capture while the first is still acknowledged is ignored, so the update that opens
+    # between them does not show in the status
+    case.load_capture(third)
     air.transmitters[5] = Transmitter(case.rng, third.ues[5], 2000)
     case.slot(air, range(6))
     for e in (3, 2, 5):
@@ -691,19 +814,26 @@ SUMMARIES = {
                 "some without, one report per occasion. Stray words, an abandoned symbol, symbol 15 and a saturated "
                 "dropped-word counter follow.",
     "backpressure": "Eight UEs over two rounds of symbols 0 to 7 with sounding updates among the samples, run with "
-                    "random valid and ready on all three ports.",
+                    "random valid and ready on all three ports. A report hold then fills the FIFO, so that two "
+                    "symbols wait in the sequencer and a third waits for the half of the second.",
     "full_list": "Eight UEs and the probes of the four used interlaces (12 UE-symbols a symbol), then a list with "
-                 "entries that fail the active rules, a probe out of range and a UE on an interlace without a probe.",
+                 "entries that fail the active rules, a probe out of range and a UE on an interlace without a "
+                 "probe. A last list holds one entry that starts a symbol too late for its length.",
     "decisions": "A noise-only band at two levels, a silent UE with a strong prior, a UE that sends only its DMRS, "
-                 "a received UE on a noise band at a high level and at 0 dB, all-zero symbols and samples below the "
-                 "rounding step.",
+                 "a received UE on a noise band at a high level and at 0 dB, a UE whose data lies just under and "
+                 "just over the occupancy threshold, all-zero symbols and samples below the rounding step. Under a "
+                 "report hold, a last slot is held in the sequencer's queue, in which only symbol 1 carries energy "
+                 "and every entry ends just short of DTX.",
     "shared_shift": "Two pairs of UEs that differ only in cover code (lengths 4 and 2). One UE of each pair sends, "
                     "then the other.",
     "srs_timing": "An update that completes within its UE's occasion, a first occasion without a prior, repeated "
                   "updates of one entry with missing centres and ignored words, a list rewrite of an entry with a "
-                  "pending prior and of one with an update in progress, and an update for an inactive entry.",
+                  "pending prior and of one with an update in progress, and an update for an inactive entry. A "
+                  "report hold then keeps a symbol 0 in the sequencer until the rest of an update streams in, so "
+                  "that the list it applies changes the entry in mid-update.",
     "ring_update": "A list loaded in mid-traffic and applied at the next symbol 0, a second load ignored while the "
-                   "first waits, and an open occasion kept by an unchanged entry and lost by a changed one.",
+                   "first waits, an open occasion kept by an unchanged entry and lost by a changed one, and a load "
+                   "and capture.",
     "reset_core": "A core reset with eight reports in the FIFO and the next symbol in the gather, a dropped word "
                   "and a sounding word in the first cycle after it, and a reset just after a ring load whose list "
                   "is then applied.",
@@ -736,26 +866,38 @@ in bits 79:76, the argument in bits 75:64 and the data in bits 63:0. ``expect.he
 order, one per line in 17 hex digits with ``rpt_last`` in bit 64 and ``rpt_data`` in bits 63:0. A line of 17 F
 digits ends the list.
 
-==  ===========  ==============================  ======================  ===================================================
-op  command      argument                        data                    testbench action
-==  ===========  ==============================  ======================  ===================================================
-0   end          0                               0                       wait for every expected report word, then finish
-1   sample       [4] first, [3:0] symbol         sample word             queue the word on ``smp_``
-2   sounding     [9] last, [8:6] entry,          sounding word           queue the word on ``srs_``
-                 [5:0] PRB
-3   ring word    word index 0 to 4               64 ring bits            ring image bits 64i+63 to 64i
-4   ring load    0                               0                       shift the 266-bit image in over ``ring_si``, bit 0
-                                                                         first, then pulse ``ring_update``
-5   settle       cycles                          0                       wait until both port queues are empty, then
-                                                                         this many ``clk_core`` cycles
-6   capture      0                               expected status word    pulse ``ring_capture``, wait 8 ``clk_ring`` cycles,
-                                                                         shift 64 bits out of ``ring_so`` and compare
-7   status mask  0                               mask                    later captures compare only the bits set here
-8   core reset   cycles                          0                       hold ``rst_core_n`` low for this many ``clk_core``
-                                                                         cycles
-9   ring reset   cycles                          0                       hold ``rst_ring_n`` low for this many ``clk_ring``
-                                                                         cycles
-==  ===========  ==============================  ======================  ===================================================
+==  ================  ==============================  ======================  ==============================================
+op  command           argument                        data                    testbench action
+==  ================  ==============================  ======================  ==============================================
+0   end               0                               0                       wait for every expected report word, then
+                                                                              finish
+1   sample            [4] first, [3:0] symbol         sample word             queue the word on ``smp_``
+2   sounding          [9] last, [8:6] entry,          sounding word           queue the word on ``srs_``
+                      [5:0] PRB
+3   ring word         word index 0 to 4               64 ring bits            ring image bits 64i+63 to 64i
+4   ring load         0                               0                       shift the 266-bit image in over ``ring_si``,
+                                                                              bit 0 first, then pulse ``ring_update``
+5   settle            cycles                          0                       wait until both port queues are empty, then
+                                                                              this many ``clk_core`` cycles
+6   capture           0                               expected status word    pulse ``ring_capture``, wait 8 ``clk_ring``
+                                                                              cycles, shift 64 bits out of ``ring_so`` and
+                                                                              compare
+7   status mask       0                               mask                    later captures compare only the bits set here
+8   core reset        cycles                          0                       hold ``rst_core_n`` low for this many
+                                                                              ``clk_core`` cycles
+9   ring reset        cycles                          0                       hold ``rst_ring_n`` low for this many
+                                                                              ``clk_ring`` cycles
+10  report hold       0, or blocked cycles            0                       hold ``rpt_ready`` low from here on. 0 ends
+                                                                              the hold, and any other value also ends it
+                                                                              once ``smp_valid`` has waited that many
+                                                                              ``clk_core`` cycles for ``smp_ready``
+11  load and capture  0                               expected status word    shift the image in as for a ring load, pulse
+                                                                              ``ring_capture``, ``ring_update`` 2
+                                                                              ``clk_ring`` cycles later and
+                                                                              ``ring_capture`` again 2 cycles after that,
+                                                                              then shift the status out 8 cycles after the
+                                                                              second capture and compare
+==  ================  ==============================  ======================  ==============================================
 
 Timing
 ------
@@ -781,6 +923,14 @@ Commands that follow a core reset directly are offered in the first cycle after 
 
 After a core reset the list is empty until a waiting update is applied at the next symbol 0, and that includes an
 update whose ring load came before the reset. No ring reset meets an open update request.
+
+A report hold does not end at a settle. While it lasts, the report FIFO fills, the sequencer waits at the next
+symbol end with a report, and complete symbols stay in its queue, across a settle if need be. A list that waits for
+such a symbol 0 is applied after the settle, so a case that does this gives the same result on either side of it.
+Every hold ends before the next capture, core reset or end command.
+
+The status of a load and capture is taken before its update request opens. The second capture falls while the first
+is still acknowledged and is ignored.
 
 Runs
 ----

@@ -20,6 +20,8 @@ OP_CAPTURE = 6
 OP_STATUS_MASK = 7
 OP_CORE_RESET = 8
 OP_RING_RESET = 9
+OP_REPORT_HOLD = 10
+OP_LOAD_CAPTURE = 11
 
 MAGNITUDES = (0, 33, 64, 90, 110, 123, 127)
 
@@ -330,9 +332,9 @@ class Model:
     def execute(self, op, arg, data):
         before = len(self.reports)
         status = self.dispatch(op, arg, data)
-        if op in (OP_RING_LOAD, OP_CORE_RESET, OP_RING_RESET):
+        if op in (OP_RING_LOAD, OP_LOAD_CAPTURE, OP_CORE_RESET, OP_RING_RESET):
             self.quiet = False
-        if op not in (OP_END, OP_RING_WORD, OP_STATUS_MASK, OP_CORE_RESET):
+        if op not in (OP_END, OP_RING_WORD, OP_STATUS_MASK, OP_CORE_RESET, OP_REPORT_HOLD):
             if not self.trail or self.trail[-1][0] != op or op == OP_SETTLE:
                 self.trail.append((op, before))
         return status
@@ -357,13 +359,20 @@ class Model:
             if not self.quiet:
                 self.hazard("capture without a settle after traffic")
             return self.status()
+        elif op == OP_LOAD_CAPTURE:
+            # the core takes the status two clk_ring cycles before the update request opens
+            if not self.quiet:
+                self.hazard("capture without a settle after traffic")
+            status = self.status()
+            self.ring_load()
+            return status
         elif op == OP_STATUS_MASK:
             self.status_mask = data
         elif op == OP_CORE_RESET:
             self.core_reset_command()
         elif op == OP_RING_RESET:
             self.ring_reset()
-        elif op != OP_END:
+        elif op not in (OP_END, OP_REPORT_HOLD):
             raise ValueError(f"unknown opcode {op}")
         return None
 
@@ -371,7 +380,7 @@ class Model:
         # the bench holds rpt_ready low from the settle before the last one, so reports made since
         # then are still inside and are cleared
         index = len(self.trail) - 1
-        while index >= 0 and self.trail[index][0] in (OP_RING_LOAD, OP_RING_RESET, OP_CAPTURE):
+        while index >= 0 and self.trail[index][0] in (OP_RING_LOAD, OP_LOAD_CAPTURE, OP_RING_RESET, OP_CAPTURE):
             index -= 1
         start = 0
         if index >= 0:
@@ -382,7 +391,7 @@ class Model:
                 start -= 1
         held = self.trail[start:]
         cut = held[0][1] if held else len(self.reports)
-        if any(mark in (OP_CAPTURE, "apply") and count > cut for mark, count in held):
+        if any(mark in (OP_CAPTURE, OP_LOAD_CAPTURE, "apply") and count > cut for mark, count in held):
             self.hazard("capture or list update after a held report before a core reset")
         if len(self.reports) - cut > FIFO_WORDS:
             self.hazard("more reports before a core reset than the report FIFO holds")
@@ -652,7 +661,7 @@ def check_case(folder):
     expected = (folder / "expect.hex").read_text().split()
     _, reports, captures = run(commands, strict=False)
     failures = []
-    stated = [data for op, _, data in commands if op == OP_CAPTURE]
+    stated = [data for op, _, data in commands if op in (OP_CAPTURE, OP_LOAD_CAPTURE)]
     for index, ((status, mask), data) in enumerate(zip(captures, stated)):
         if (status ^ data) & mask:
             failures.append(f"capture {index}: model {status:016x}, file {data:016x}")

@@ -179,6 +179,27 @@ def test_silent_ue_sharing_the_shift_is_not_detected():
     assert statuses == {0: 0, 1: 1, 2: 1, 3: 0}
 
 
+# ring and report commands
+
+def test_load_and_capture_shows_the_status_before_the_update():
+    config = gen.make_list([gen.ue(0, 3, 0, 0, 2)], [])
+    image = config.image
+    commands = [(pm.OP_RING_RESET, 4, 0), (pm.OP_CORE_RESET, 4, 0), (pm.OP_SETTLE, 64, 0)]
+    commands += [(pm.OP_RING_WORD, i, (image >> (64 * i)) & pm.STATUS_ALL) for i in range(5)]
+    commands += [(pm.OP_LOAD_CAPTURE, 0, 0), (pm.OP_SETTLE, 64, 0), (pm.OP_CAPTURE, 0, 0)]
+    model, _, captures = pm.run(commands)
+    assert [status >> 40 & 1 for status, _ in captures] == [0, 1]
+    assert model.shadow == image
+
+
+def test_report_hold_leaves_the_reports_alone():
+    case = gen.decisions()
+    commands = case.commands + [(pm.OP_END, 0, 0)]
+    plain = [command for command in commands if command[0] != pm.OP_REPORT_HOLD]
+    assert len(plain) < len(commands)
+    assert pm.run(plain)[1:] == pm.run(commands)[1:]
+
+
 # cases
 
 def test_case_regenerates_byte_for_byte():

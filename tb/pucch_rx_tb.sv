@@ -119,6 +119,9 @@ module pucch_rx_tb;
   int soundings_queued = 0;
   bit drain_settle [int];
   bit hold_after_reset [int];
+  bit report_hold = 1'b0;
+  int hold_release_blocked = 0;
+  int smp_blocked = 0;
 
   task automatic fail(string reason);
     $display("BENCH FAIL %s (test %s, command %0d, time %0t ps)", reason, test_name, pc, $time);
@@ -214,7 +217,13 @@ module pucch_rx_tb;
 
   // report receiver
   always @(negedge clk_core) begin
-    if (ready_mode == READY_HIGH) begin
+    if (smp_valid && smp_ready === 1'b0) smp_blocked++;
+    else smp_blocked = 0;
+    if (report_hold && smp_blocked >= hold_release_blocked) report_hold = 1'b0;
+
+    if (report_hold) begin
+      rpt_ready = 1'b0;
+    end else if (ready_mode == READY_HIGH) begin
       rpt_ready = 1'b1;
     end else if (ready_mode == READY_LOW) begin
       rpt_ready = 1'b0;
@@ -281,8 +290,7 @@ module pucch_rx_tb;
     while (ring_edges_since_release < 3) @(negedge clk_ring);
   endtask
 
-  task automatic ring_load();
-    wait_ring_ready();
+  task automatic shift_image();
     for (int i = 0; i < RING_BITS; i++) begin
       @(negedge clk_ring);
       ring_shift = 1'b1;
@@ -292,6 +300,11 @@ module pucch_rx_tb;
     @(negedge clk_ring);
     ring_shift = 1'b0;
     ring_si = 1'b0;
+  endtask
+
+  task automatic ring_load();
+    wait_ring_ready();
+    shift_image();
 
     wait_ports_empty();
     @(negedge clk_ring);
@@ -309,13 +322,38 @@ module pucch_rx_tb;
   endtask
 
   task automatic capture(logic [63:0] want);
-    logic [63:0] status;
-    int count;
-    int span;
     wait_ports_empty();
     while ($realtime < probe_settled_ns) @(negedge clk_ring);
     pulse_capture();
     ring_cycles(7);
+    read_status(want);
+  endtask
+
+  // the update opens while the capture is still acknowledged, so the second capture must be ignored and
+  // the status shifted out predates the update
+  task automatic load_capture(logic [63:0] want);
+    wait_ports_empty();
+    while ($realtime < probe_settled_ns) @(negedge clk_ring);
+    wait_ring_ready();
+    shift_image();
+    pulse_capture();
+    @(negedge clk_ring);
+    ring_update = 1'b1;
+    @(negedge clk_ring);
+    ring_update = 1'b0;
+    @(negedge clk_ring);
+    ring_capture = 1'b1;
+    @(negedge clk_ring);
+    ring_capture = 1'b0;
+    ring_cycles(7);
+    read_status(want);
+  endtask
+
+  task automatic read_status(logic [63:0] want);
+    logic [63:0] status;
+    int count;
+    int span;
+    if (report_hold) fail("status captured while rpt_ready is held low");
     for (int i = 0; i < 64; i++) begin
       @(negedge clk_ring);
       status[i] = ring_so;
@@ -505,7 +543,7 @@ module pucch_rx_tb;
     if (expected_count < 0) fail("expect.hex has no end line of all F");
 
     for (int i = 0; i < STIM_DEPTH; i++) begin
-      if ($isunknown(stim[i]) || stim[i][79:76] > 4'd9) fail($sformatf("stim.hex line %0d is not a command", i + 1));
+      if ($isunknown(stim[i]) || stim[i][79:76] > 4'd11) fail($sformatf("stim.hex line %0d is not a command", i + 1));
       if (stim[i][79:76] == 4'd0) begin
         stim_count = i + 1;
         break;
@@ -532,7 +570,7 @@ module pucch_rx_tb;
       if (op != 8) continue;
       compare_reports = 1'b0;
       index = i - 1;
-      while (index > last_reset && stim[index][79:76] inside {4'd3, 4'd4, 4'd6, 4'd7, 4'd9}) index--;
+      while (index > last_reset && stim[index][79:76] inside {4'd3, 4'd4, 4'd6, 4'd7, 4'd9, 4'd11}) index--;
       index--;
       while (index > last_reset && stim[index][79:76] != 4'd5) index--;
       if (index > last_reset) drain_settle[index] = 1'b1;
@@ -544,7 +582,7 @@ module pucch_rx_tb;
   function automatic bit follows_ring_load(int index);
     index--;
     while (index >= 0 && stim[index][79:76] inside {4'd3, 4'd7}) index--;
-    return index >= 0 && stim[index][79:76] == 4'd4;
+    return index >= 0 && stim[index][79:76] inside {4'd4, 4'd11};
   endfunction
 
   // command stream
@@ -605,6 +643,7 @@ module pucch_rx_tb;
         4'd6: capture(data);
         4'd7: status_mask = data;
         4'd8: begin
+          if (report_hold) fail("core reset while rpt_ready is held low");
           reset_index = pc;
           update_waiting = follows_ring_load(pc);
           if (stim[pc + 1][79:76] == 4'd9) begin
@@ -625,6 +664,11 @@ module pucch_rx_tb;
             ring_reset(argument);
           end
         end
+        4'd10: begin
+          report_hold = argument != 0;
+          hold_release_blocked = argument;
+        end
+        4'd11: load_capture(data);
         default: fail($sformatf("unknown command %h", command));
       endcase
       pc++;
@@ -632,6 +676,7 @@ module pucch_rx_tb;
   end
 
   task automatic finish_run();
+    if (report_hold) fail("the run ends with rpt_ready held low");
     wait_ports_empty();
     while (expected_next < expected_count) @(negedge clk_core);
     core_cycles(400);
