@@ -91,3 +91,9 @@ scheme = "qualified"
 from = ["u_ue_list.status_hold"]
 to = ["u_ring.sr"]
 reason = "the status word does not change while the capture acknowledge is open, and sr loads it only on the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop but the reset synchronizers to a scan flop and stitches the chains, so scan_en selects shift and the scan ports are wired only after synthesis"
