@@ -153,4 +153,8 @@ below says which of those have been run and what they gave.
 Status
 ======
 
-No run has been made yet against this table. The runs and scripts named above are the ones that must pass.
+The testbench runs named above pass on the RTL, and on the synthesized and placed netlists from random and all-ones
+starts (runs r02 and r03). The floorplan check, the slice-register count and the free M7 width pass on the placed
+design (run r02). The four-state reset check passes on the RTL and on the synthesized netlist. Cases 18 and 19 are
+built but not yet timed on a routed design, and case 17's congestion has not been seen at global route. Case 8 and the
+IR-drop side of the power plan wait for the first whole sign-off run.
