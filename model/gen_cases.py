@@ -274,7 +274,7 @@ class Case:
                 total += 74 * RING_RATIO
             elif op == pm.OP_LOAD_CAPTURE:
                 total += 350 * RING_RATIO
-            elif op == pm.OP_CORE_RESET:
+            elif op in (pm.OP_CORE_RESET, pm.OP_SCAN_CORE_RESET):
                 total += arg + 3
             elif op == pm.OP_RING_RESET:
                 total += (arg + 3) * RING_RATIO
@@ -707,6 +707,25 @@ def reset_core():
     for e in range(8):
         case.intend(e, 0, 0)
     case.capture()
+
+    # the first reset again in scan mode, where the reset port bypasses its synchronizer
+    case.settle(DRAIN)
+    case.slot(air, [0, 1, 2, 3, 0])
+    case.settle(HOLD)
+    case.add(pm.OP_SCAN_CORE_RESET, 4)
+    case.stray(air.words(6)[:1])
+    case.sounding(4, sounding_words(case.rng, air.transmitters[4], 1800, 60)[:1])
+    case.capture()
+
+    case.load(config)
+    case.lead_in(air)
+    for e in (2, 5):
+        case.sounding(e, sounding_words(case.rng, air.transmitters[e], 1800, 60))
+    case.settle(FENCE)
+    case.slot(air, range(4))
+    for e in range(8):
+        case.intend(e, 0, int(e in (2, 5)))
+    case.capture()
     return case
 
 
@@ -836,7 +855,7 @@ SUMMARIES = {
                    "and capture.",
     "reset_core": "A core reset with eight reports in the FIFO and the next symbol in the gather, a dropped word "
                   "and a sounding word in the first cycle after it, and a reset just after a ring load whose list "
-                  "is then applied.",
+                  "is then applied. The first reset is then repeated in scan mode, and a new list is loaded.",
     "reset_ring": "A ring reset while samples flow and a sounding update is in progress, with words on both core "
                   "ports in its first cycle, then a new list.",
     "reset_both": "Both resets at their minimum length at the start and again with occasions open, followed by a "
@@ -897,6 +916,11 @@ op  command           argument                        data                    te
                                                                               ``ring_capture`` again 2 cycles after that,
                                                                               then shift the status out 8 cycles after the
                                                                               second capture and compare
+12  scan core reset   cycles                          0                       as a core reset, with ``scan_mode`` raised 2
+                                                                              ``clk_core`` cycles before ``rst_core_n``
+                                                                              falls and lowered 4 cycles after it rises.
+                                                                              ``smp_ready`` and ``srs_ready`` may rise at
+                                                                              the first ``clk_core`` edge after the reset
 ==  ================  ==============================  ======================  ==============================================
 
 Timing
@@ -913,6 +937,9 @@ therefore placed wherever the order matters:
 
 Every case begins with a ring reset and a core reset, so the design can start from any state. Report words that
 leave before the first core reset ends are not compared.
+
+A scan core reset has the same effect on the model as a core reset, and every rule below for a core reset
+applies to it as well.
 
 A core reset always follows a settle, so no sample or sounding word is queued when it starts (ring loads, ring
 resets and captures can stand between that settle and the reset). The testbench holds ``rpt_ready`` low from the

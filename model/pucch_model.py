@@ -22,6 +22,7 @@ OP_CORE_RESET = 8
 OP_RING_RESET = 9
 OP_REPORT_HOLD = 10
 OP_LOAD_CAPTURE = 11
+OP_SCAN_CORE_RESET = 12
 
 MAGNITUDES = (0, 33, 64, 90, 110, 123, 127)
 
@@ -332,9 +333,9 @@ class Model:
     def execute(self, op, arg, data):
         before = len(self.reports)
         status = self.dispatch(op, arg, data)
-        if op in (OP_RING_LOAD, OP_LOAD_CAPTURE, OP_CORE_RESET, OP_RING_RESET):
+        if op in (OP_RING_LOAD, OP_LOAD_CAPTURE, OP_CORE_RESET, OP_SCAN_CORE_RESET, OP_RING_RESET):
             self.quiet = False
-        if op not in (OP_END, OP_RING_WORD, OP_STATUS_MASK, OP_CORE_RESET, OP_REPORT_HOLD):
+        if op not in (OP_END, OP_RING_WORD, OP_STATUS_MASK, OP_CORE_RESET, OP_SCAN_CORE_RESET, OP_REPORT_HOLD):
             if not self.trail or self.trail[-1][0] != op or op == OP_SETTLE:
                 self.trail.append((op, before))
         return status
@@ -368,7 +369,7 @@ class Model:
             return status
         elif op == OP_STATUS_MASK:
             self.status_mask = data
-        elif op == OP_CORE_RESET:
+        elif op in (OP_CORE_RESET, OP_SCAN_CORE_RESET):
             self.core_reset_command()
         elif op == OP_RING_RESET:
             self.ring_reset()

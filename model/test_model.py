@@ -200,6 +200,13 @@ def test_report_hold_leaves_the_reports_alone():
     assert pm.run(plain)[1:] == pm.run(commands)[1:]
 
 
+def test_scan_core_reset_acts_as_a_core_reset():
+    commands = gen.reset_core().commands + [(pm.OP_END, 0, 0)]
+    plain = [(pm.OP_CORE_RESET if op == pm.OP_SCAN_CORE_RESET else op, arg, data) for op, arg, data in commands]
+    assert plain != commands
+    assert pm.run(plain)[1:] == pm.run(commands)[1:]
+
+
 # cases
 
 def test_case_regenerates_byte_for_byte():

@@ -3,6 +3,7 @@ module pucch_rx_port_check (
   input  logic        rst_core_n,
   input  logic        clk_ring,
   input  logic        rst_ring_n,
+  input  logic        scan_mode,
   input  logic        smp_valid,
   input  logic        smp_ready,
   input  logic        srs_valid,
@@ -24,6 +25,7 @@ module pucch_rx_port_check (
 
   int core_edges_in_reset;
   int core_edges_since_release;
+  int core_ready_from;
   int ring_edges_in_reset;
   int core_judged_from;
   int ring_judged_from;
@@ -38,6 +40,7 @@ module pucch_rx_port_check (
     violations = 0;
     core_edges_in_reset = 0;
     core_edges_since_release = 0;
+    core_ready_from = 3;
     ring_edges_in_reset = 0;
     core_judged_from = 2;
     ring_judged_from = 2;
@@ -83,7 +86,7 @@ module pucch_rx_port_check (
       end
       rpt_held = 1'b0;
     end else begin
-      if (core_edges_since_release < 3) begin
+      if (core_edges_since_release < core_ready_from) begin
         if (smp_ready !== 1'b0) violation($sformatf("smp_ready is 1 after %0d edges of clk_core since the reset", core_edges_since_release));
         if (srs_ready !== 1'b0) violation($sformatf("srs_ready is 1 after %0d edges of clk_core since the reset", core_edges_since_release));
       end
@@ -116,6 +119,10 @@ module pucch_rx_port_check (
         violation("smp_ready, srs_ready and rpt_valid are not all 0 right after the core reset is asserted");
     end
   end
+
+  // a release in scan mode bypasses the synchronizer, so the ready outputs may rise at the first clk_core edge.
+  // they are then held only to 0 while rst_core_n is low and up to that edge.
+  always @(posedge rst_core_n) core_ready_from = scan_mode === 1'b1 ? 1 : 3;
 
   always @(posedge smp_ready) begin
     if (rst_core_n === 1'b0 && core_edges_in_reset >= core_judged_from) violation("smp_ready rose during the core reset");

@@ -58,7 +58,7 @@ module pucch_rx_tb;
   int port_violations;
 
   pucch_rx_port_check port_check (
-    .clk_core, .rst_core_n, .clk_ring, .rst_ring_n,
+    .clk_core, .rst_core_n, .clk_ring, .rst_ring_n, .scan_mode,
     .smp_valid, .smp_ready, .srs_valid, .srs_ready,
     .rpt_valid, .rpt_ready, .rpt_data, .rpt_last,
     .ring_shift, .ring_so,
@@ -454,7 +454,7 @@ module pucch_rx_tb;
     end
   endtask
 
-  task automatic core_reset(int cycles, bit with_ring, int ring_cycles_held, bit update_waiting);
+  task automatic core_reset(int cycles, bit with_ring, int ring_cycles_held, bit update_waiting, bit scan);
     bit sweep_captures;
     bit sweep_update;
     sweep_captures = sweep_core && !with_ring && !core_swept;
@@ -466,6 +466,10 @@ module pucch_rx_tb;
       sweep_offset = (sweep_offset + 7) % 41;
     end
 
+    if (scan) begin
+      scan_mode = 1'b1;
+      core_cycles(2);
+    end
     assert_core_reset();
     if (with_ring) begin
       rst_ring_n = 1'b0;
@@ -478,6 +482,13 @@ module pucch_rx_tb;
     join
     ready_mode = READY_PATTERN;
     compare_reports = 1'b1;
+
+    // scan_mode stays high until the synchronizer has released as well, because dropping it earlier would
+    // assert the reset again
+    if (scan) begin
+      core_cycles(4);
+      scan_mode = 1'b0;
+    end
 
     if (sweep_captures) begin
       capture_sweep(1'b1, 64);
@@ -543,7 +554,7 @@ module pucch_rx_tb;
     if (expected_count < 0) fail("expect.hex has no end line of all F");
 
     for (int i = 0; i < STIM_DEPTH; i++) begin
-      if ($isunknown(stim[i]) || stim[i][79:76] > 4'd11) fail($sformatf("stim.hex line %0d is not a command", i + 1));
+      if ($isunknown(stim[i]) || stim[i][79:76] > 4'd12) fail($sformatf("stim.hex line %0d is not a command", i + 1));
       if (stim[i][79:76] == 4'd0) begin
         stim_count = i + 1;
         break;
@@ -567,7 +578,7 @@ module pucch_rx_tb;
     for (int i = 0; i < STIM_DEPTH; i++) begin
       op = stim[i][79:76];
       if (op == 0) break;
-      if (op != 8) continue;
+      if (op != 8 && op != 12) continue;
       compare_reports = 1'b0;
       index = i - 1;
       while (index > last_reset && stim[index][79:76] inside {4'd3, 4'd4, 4'd6, 4'd7, 4'd9, 4'd11}) index--;
@@ -648,9 +659,9 @@ module pucch_rx_tb;
           update_waiting = follows_ring_load(pc);
           if (stim[pc + 1][79:76] == 4'd9) begin
             pc++;
-            core_reset(argument, 1'b1, stim[pc][75:64], update_waiting);
+            core_reset(argument, 1'b1, stim[pc][75:64], update_waiting, 1'b0);
           end else begin
-            core_reset(argument, 1'b0, 0, update_waiting);
+            core_reset(argument, 1'b0, 0, update_waiting, 1'b0);
           end
           if (hold_after_reset.exists(reset_index)) ready_mode = READY_LOW;
         end
@@ -658,7 +669,7 @@ module pucch_rx_tb;
           if (stim[pc + 1][79:76] == 4'd8) begin
             pc++;
             reset_index = pc;
-            core_reset(stim[pc][75:64], 1'b1, argument, follows_ring_load(pc - 1));
+            core_reset(stim[pc][75:64], 1'b1, argument, follows_ring_load(pc - 1), 1'b0);
             if (hold_after_reset.exists(reset_index)) ready_mode = READY_LOW;
           end else begin
             ring_reset(argument);
@@ -669,6 +680,12 @@ module pucch_rx_tb;
           hold_release_blocked = argument;
         end
         4'd11: load_capture(data);
+        4'd12: begin
+          if (report_hold) fail("core reset while rpt_ready is held low");
+          reset_index = pc;
+          core_reset(argument, 1'b0, 0, follows_ring_load(pc), 1'b1);
+          if (hold_after_reset.exists(reset_index)) ready_mode = READY_LOW;
+        end
         default: fail($sformatf("unknown command %h", command));
       endcase
       pc++;
