@@ -378,7 +378,8 @@ status word appear, because the shadow and holding registers are not reset and d
 acknowledge is open.
 
 After ``rst_core_n`` rises, ``smp_ready`` and ``srs_ready`` rise no earlier than the third rising edge of
-``clk_core``. A sender may hold ``valid`` from the first cycle. ``rpt_valid`` stays 0 until a report exists.
+``clk_core``. With ``scan_mode`` = 1 the synchronizer is bypassed and the reset ends with the port, so the ready
+signals may rise at the first edge after it. A sender may hold ``valid`` from the first cycle. ``rpt_valid`` stays 0 until a report exists.
 
 Test
 ====
@@ -612,7 +613,7 @@ srs_timing                   an SRS update completing during its UE's occasion, 
 ring_update                  a list update in mid-traffic
 reset_core, reset_ring       each reset alone in mid-traffic, at its minimum length, in each cycle of a transfer between
                              the clocks, with the FIFO full and ``rpt_ready`` low, and a port access in the first cycle
-                             after the reset ends
+                             after the reset ends. One core reset is applied with ``scan_mode`` = 1, through the bypass
 reset_both                   both resets together at minimum length, from a random start state
 workload                     sustained traffic at 941 ps with 13 UE-symbols a symbol, printing
                              ``FIGURE ue_symbol_cycles N`` and giving the activity for power
