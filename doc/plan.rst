@@ -619,6 +619,16 @@ workload                     sustained traffic at 941 ps with 13 UE-symbols a sy
                              ``FIGURE ue_symbol_cycles N`` and giving the activity for power
 ===========================  ============================================================================================
 
+Three mutants of the sign-off draw survive every run, and no stimulus at the ports can catch them:
+
+- ``rtl/lane.sv``, ``end_pipe[4]`` stuck at 1 in lane 4, and ``lane_y_end`` stuck at 1 in the busy term of lane 5.
+  ``lane_y_end`` feeds only the lane's own clock-gate enable (and an assertion, which the mutant run removes), so
+  both mutants hold a lane clock on. Every lane register that moves while idle is cleared or refilled before it
+  reaches the L4 result, so only power changes. The prover ran out of time on both.
+- ``rtl/detector.sv``, ``capture[2]`` stuck at 1. It loads the occupancy flag at an earlier step too, but a detected
+  entry always reaches the occupancy step, which overwrites the flag before the report word is built, and the flag is
+  reported as 0 for every other status.
+
 Assertions in the RTL check that bank address to lane input register is at most five cycles and that each
 accumulator clears on the first subcarrier of a PRB with no bubble. The project's own scripts check the scan shift
 through every chain, control outputs known after reset in a four-state simulation, the floorplan and scan targets,
