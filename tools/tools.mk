@@ -4,10 +4,18 @@ synth_run = gatesyn tools/synth.tcl $(BUILD_DIR)/synth constraints/pucch_rx.sdc 
 
 # a layout stage stops at a constraint that matches nothing or a value that is guessed, and ends on its checks:
 # registers clocked everywhere, and every endpoint timed except while the scan inputs wait for their chains
-stage_checks = $(if $(filter scan_swap slice_place pdn global_place,$(1)),clocked,clocked timed)
+stage_checks = $(strip $(if $(filter scan_swap slice_place pdn global_place,$(1)),clocked,clocked timed) \
+    $(if $(filter route,$(1)),routed) $(if $(filter finish,$(1)),placement routed))
 
 layout_run = STAGE=$(1) STAGE_CHECKS="$(call stage_checks,$(1))" laypnr --no-guess -threads 8 -no_splash \
     -log $(BUILD_DIR)/$(1)/$(1).log -exit tools/stage.tcl > /dev/null
+
+# the router's own overflow and congestion tables at global route, taken from the stage's log
+overflow_report_run = awk '/Routing resources analysis/,/Total wirelength/' $(BUILD_DIR)/route/route.log > $(1) \
+    && grep -q 'Final congestion report' $(1)
+
+clock_report_run = CLOCK_STAGE=$(1) laypnr -threads 8 -no_splash -log $(BUILD_DIR)/$(1)/clock_report.log \
+    -exit flow/clock_report.tcl > /dev/null
 
 netlist_run = NETLIST_STAGE=$(1) laypnr -threads 8 -no_splash -log $(BUILD_DIR)/$(1)/netlist.log -exit flow/netlist.tcl > /dev/null
 
