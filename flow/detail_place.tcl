@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] settings.tcl]
 
 load_stage scan_stitch
 
+# port buffers
+# sign-off asks for a buffer between every port that switches and its logic
+buffer_ports -inputs -outputs
+
 # repair and legalize
 estimate_parasitics -placement
 repair_design

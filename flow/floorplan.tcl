@@ -177,10 +177,11 @@ if {$short > 0} {
 }
 set reserved_width [bands_width $bands]
 set m7 [[$db getTech] findLayer $reserved_layer]
+# each band runs the die's full height, since the top level crosses the block from edge to edge and the router
+# would otherwise use the margins outside the core
 foreach band $bands {
     lassign $band x0 x1
-    odb::dbObstruction_create $block $m7 [expr {round($x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+    odb::dbObstruction_create $block $m7 [expr {round($x0 * $dbu)}] [$die yMin] [expr {round($x1 * $dbu)}] [$die yMax]
 }
 
 # pins

@@ -87,6 +87,35 @@ set slice_row_step 2
 set place_density 0.62
 set place_seed 1
 
+# clock trees
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 20
+# each SRAM clock pin leads its G0 registers by this much at the slow corner, and by at least the second figure at
+# the fast one, through a branch of its own from an earlier tap of the tree. The nearest few taps between the two
+# figures of the window ahead of the target are tried with each drive of the pin buffer, since the branch itself
+# takes at least the first.
+set sram_lead 60
+set sram_lead_fast 30
+set sram_tap_window {40 100}
+set sram_tap_tries 6
+set sram_tap_cell BUFx6f_ASAP7_75t_L
+set sram_lead_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 10
+
+# routing at global route and after
+# the stage goes on to detailed routing only if every clock's worst setup slack at global route is above the limit.
+# The bounds between the clocks and the ports form a group of their own, which the flow's mode times more tightly
+# than any sign-off mode.
+set route_adjustment 0.25
+set route_wns_limit -15
+
+# SLVT cells, in percent of the standard cells without fill and taps
+set slvt_share_max 32
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # scan
 set scan_chains 16
 set ring_chain 15
@@ -95,6 +124,26 @@ set max_chain_length 700
 # stage databases
 proc stage_db {stage} { return $::build_dir/$stage/$::design.odb }
 proc stage_def {stage} { return $::build_dir/$stage/$::design.def }
+
+# the SRAM Liberty is typical only, and a library is read only once under its name, so every corner after the first
+# reads a copy under a name of its own
+proc macro_libs {corner first} {
+    if {$corner eq $first} { return $::macro_libs }
+    set copies {}
+    file mkdir $::build_dir/libs
+    foreach lib $::macro_libs {
+        set channel [open $lib]
+        set text [read $channel]
+        close $channel
+        if {![regsub {^(\s*library\s*\(\s*)(\w+)} $text "\\1\\2_$corner" text]} { error "$lib has no library name" }
+        set copy $::build_dir/libs/[file rootname [file tail $lib]]_$corner.lib
+        set channel [open $copy w]
+        puts -nonewline $channel $text
+        close $channel
+        lappend copies $copy
+    }
+    return $copies
+}
 
 proc load_libraries {{corners slow}} {
     if {[llength $corners] > 1} { define_corners {*}$corners }
@@ -109,20 +158,36 @@ proc load_libraries {{corners slow}} {
                 $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
                 $::lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
         }
-        lappend libs {*}$::macro_libs
+        lappend libs {*}[macro_libs $corner [lindex $corners 0]]
         foreach lib $libs {
             if {[llength $corners] > 1} { read_liberty -corner $corner $lib } else { read_liberty $lib }
         }
     }
 }
 
+# stages that read a database with clock trees
+set tree_stages {cts route finish}
+
+# the port budgets count from the mean clock arrival once the trees stand, so the SDC is read with the flag set
 proc load_stage {stage {corners slow}} {
     load_libraries $corners
     read_db [stage_db $stage]
+    set ::clock_tree_built [expr {$stage in $::tree_stages}]
     read_sdc $::flow_sdc
     source $::platform_dir/setRC.tcl
+    set_layer_rc_top
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+        set_wire_rc -clock -layer $::clock_wire_layer
+    }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_dont_use $::dont_use_cells
+}
+
+# the platform gives M8 and M9 no resistance, which stops any drop analysis, so they take the extraction rules' values
+proc set_layer_rc_top {} {
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 proc save_stage {stage} {
@@ -186,6 +251,56 @@ proc report_timing_by_unit {file margin {count 5000}} {
     puts $out [format "%-40s %8d" "(endpoints within $margin ps)" [tcl::mathop::+ {*}[lmap {key value} $table { lindex $value 0 }]]]
     foreach {key value} [lsort -stride 2 -index {1 1} -real $table] {
         puts $out [format "%-40s %8d %10.1f" $key {*}$value]
+    }
+    close $out
+}
+
+# extracted parasitics for the timer, once the stage's database and DEF are written, since extraction drops the
+# router's patches
+proc time_routed {stage} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::build_dir/$stage/$::design.spef
+    read_spef $::build_dir/$stage/$::design.spef
+}
+
+# instances added since a dict of names was taken, such as the buffers of a hold repair
+proc instance_names {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set names [$inst getName] 1 }
+    return $names
+}
+
+proc added_instances {before} {
+    set added [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]]} { dict set added [$inst getName] 1 }
+    }
+    return $added
+}
+
+# worst slack of each path group in one scene, setup or hold
+proc group_slacks {scene delay} {
+    with_output_to_variable text [list report_checks -path_delay $delay -scene $scene -format end -group_path_count 1]
+    set found [dict create]
+    set group ""
+    foreach line [split $text \n] {
+        if {[regexp {group (.+)$} $line -> name]} { set group [string trim $name] }
+        if {$group ne "" && ![dict exists $found $group] && [regexp {(-?[\d.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
+            dict set found $group $slack
+        }
+    }
+    return $found
+}
+
+proc report_group_slacks {file scenes} {
+    set out [open $file w]
+    puts $out [format "%-8s %-6s %-20s %10s" check corner group "slack ps"]
+    foreach scene $scenes {
+        foreach delay {max min} {
+            dict for {group slack} [group_slacks $scene $delay] {
+                puts $out [format "%-8s %-6s %-20s %10.2f" [expr {$delay eq "max" ? "setup" : "hold"}] $scene $group $slack]
+            }
+        }
     }
     close $out
 }

@@ -2,3 +2,9 @@ run,date,commit,stage,lanes,cells,std_area_um2,core_um,wns_ps,tns_ps,hold_ps,ove
 r01,2026-12-23,2eeb3f4,synthesis,6,51126,,,-212,,,,,,trial synthesis at 6 7 8 lanes; LANES set to 6
 r02,2026-12-23,8c15f30,detail_place,6,56189,7999,188.838x118.260,10.5,0,,,,0,landing flow from empty; ideal clocks
 r03,2026-12-23,201df06,detail_place,6,49861,,,,,,,,,logic checks before routing: crossings fixed by a library-cell reset bypass
+r04a,2026-12-23,24abc4f+wt,cts,6,,,188.838x118.260,,,-227,,,,G0 registers behind delay buffers; hold fails by 227 ps with 2606 hold buffers; run with an SDC read-again fault; dropped
+r04,2026-12-23,24abc4f+wt,cts,6,,,188.838x118.260,2.9,0,10.0,,,,SRAM clock branches from early taps; lead 51 to 68 ps at SS and 31 to 40 at FF; 633 hold buffers and none at SRAM inputs; clk_core group
+r05a,2026-12-23,24abc4f+wt,route,6,58276,8541,188.838x118.260,5.3,0,10.1,0,0,0,first route (flow2); 18 signal shapes on M7 in the bands below the core edge; clk_core group
+r05,2026-12-23,24abc4f+wt,route,6,58441,8574,188.838x118.260,36.6,0,10.3,0,0,0,flow2/r2 with the bands over the die's full height and port buffers; no signal shape in the bands; clk_core group
+r06a,2026-12-23,24abc4f+wt,signoff,6,54710,8435,188.838x118.260,12.8,0,9.7,0,0,0,whole sign-off of flow2; fails electrical (12 ports without a buffer) and record
+r06,2026-12-23,40bbef3+wt,signoff,6,54875,8473,188.838x118.260,49.5,0,10.1,0,0,0,whole sign-off of flow2/r2 by make signoff with --record; SIGNOFF PASS with 28 checks

@@ -10,6 +10,7 @@ from collections import defaultdict
 
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 RESERVED_LAYERS = {"M7", "V6", "V7"}
+FILL = re.compile(r"(FILLER|DECAP)")
 
 
 class CannotRun(Exception):
@@ -109,14 +110,37 @@ def read_def(path):
     design["special_shapes"] = shapes
 
     nets = {}
+    wires = []
     for entry in sections(text, "NETS"):
         name = re.search(r"-\s+(\S+)", entry)
         if not name:
             continue
         nets[name.group(1).replace("\\", "")] = [
             (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])]
+        wires.extend(routed_shapes(entry, scale))
     design["nets"] = nets
+    design["wires"] = wires
     return design
+
+
+def routed_shapes(entry, scale):
+    """(layer or via, x0, x1) of each wire segment and via of a net's routing, by centre line."""
+    shapes = []
+    for segment in re.split(r"\b(?:ROUTED|NEW)\s+", entry)[1:]:
+        words = segment.split()
+        layer = words[0]
+        points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", segment)
+        xs, x = [], None
+        for px, _ in points:
+            x = x if px == "*" else int(px)
+            xs.append(x)
+        if not xs:
+            continue
+        shapes.append((layer, min(xs) / scale, max(xs) / scale))
+        via = re.search(r"\)\s+([A-Za-z]\w*)\s*$", segment.split("RECT")[0].strip())
+        if via and via.group(1) not in ("TAPER", "STYLE", "MASK", "VIRTUAL"):
+            shapes.append((via.group(1), xs[-1] / scale, xs[-1] / scale))
+    return shapes
 
 
 class Check:
@@ -141,7 +165,7 @@ def main():
     parser.add_argument("--limits", default=os.path.join(os.path.dirname(__file__), "..", "signoff", "pucch_rx.limits.toml"))
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--chains", action="store_true", help="the layout is stitched, so chains are checked too")
-    parser.add_argument("--fault", choices=["orientation", "keepout", "pin_side", "band", "slice"],
+    parser.add_argument("--fault", choices=["orientation", "keepout", "pin_side", "band", "wire", "slice"],
                         help="damage the layout as read, to see the check fail")
     args = parser.parse_args()
 
@@ -176,7 +200,8 @@ def main():
         return component["x"], component["y"], component["x"] + width, component["y"] + height
 
     macros = {name: component for name, component in components.items() if component["master"] in blocks}
-    cells = {name: component for name, component in components.items() if component["master"] not in blocks}
+    cells = {name: component for name, component in components.items()
+             if component["master"] not in blocks and not FILL.match(component["master"])}
 
     # outline and utilization
     ratio = core_width / core_height
@@ -292,6 +317,13 @@ def main():
     need = core_width / 3
     print("free %s width %.2f um in %d bands, a third of the core is %.2f um" % (settings["reserved_layer"], free, len(merged), need))
     check.expect(taken == 0, "the power grid draws %.2f um on %s in the reserved bands" % (taken, settings["reserved_layer"]))
+    half = float(settings["reserved_pitch"]) / 4
+    crossing = [shape for shape in design["wires"]
+                if (shape[0] == settings["reserved_layer"] or re.fullmatch(r"VIA(67|78)\w*", shape[0]))
+                and any(shape[1] - half < u1 and shape[2] + half > u0 for u0, u1 in merged)]
+    print("signal wiring on %s in the reserved bands: %d shapes" % (settings["reserved_layer"], len(crossing)))
+    check.expect(not crossing, "%d signal wires or vias lie on %s in the reserved bands, such as %s at x %.3f um" % (
+        len(crossing), settings["reserved_layer"], *(crossing[0][:2] if crossing else ("", 0.0))))
     check.expect(free >= need + int(settings["reserved_margin_tracks"]) * float(settings["reserved_pitch"]) - 1e-3,
                  "free %s width %.2f um is short of a third of the core and the margin" % (settings["reserved_layer"], free))
 
@@ -415,6 +447,9 @@ def damage(design, fault, blocks):
     elif fault == "band":
         layer, x0, y0, x1, y1 = next(b for b in design["blockages"] if b[0] == "M7")
         design["special_shapes"].append(("M7", x0 + 1.0, x0 + 1.544, ""))
+    elif fault == "wire":
+        layer, x0, y0, x1, y1 = next(b for b in design["blockages"] if b[0] == "M7")
+        design["wires"].append(("M7", (x0 + x1) / 2, (x0 + x1) / 2))
     elif fault == "slice":
         name = next(name for name, c in components.items() if c["status"] == "FIXED" and "xbar" in name)
         components[name]["status"] = "PLACED"

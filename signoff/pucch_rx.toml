@@ -1,10 +1,14 @@
 include = "signoff/pucch_rx.limits.toml"
 design = "design.json"
 
+# the build folder of make's BUILD, set with -D build=FOLDER for another one
+[vars]
+build = "build/pucch_rx"
+
 [files]
-synth = "build/pucch_rx/synth/pucch_rx.v"
-def = "build/pucch_rx/final/pucch_rx.def"
-gds = "build/pucch_rx/final/pucch_rx.gds"
+synth = "$build/synth/pucch_rx.v"
+def = "$build/finish/pucch_rx.def"
+gds = "$build/finish/pucch_rx.gds"
 
 [[mode]]
 name = "func"

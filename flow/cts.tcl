@@ -1,0 +1,138 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/clock_tree.tcl
+
+load_stage detail_place {slow fast}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scenes {slow fast}
+file mkdir $build_dir/cts
+
+# SRAM clock pins off the trees
+# the tree builder would balance the macros with the registers, so they are hung on the trees by hand below
+set srams [sram_macros $block]
+set sram_roots [dict create]
+foreach sram $srams {
+    set clock_pin [$sram findITerm clk]
+    dict set sram_roots [$sram getName] [$clock_pin getNet]
+    $clock_pin disconnect
+}
+
+# trees
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_max_skew
+
+# taps, the nets that the buffers of each ungated tree drive
+estimate_parasitics -placement
+set taps [dict create]
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $clock_buffer} continue
+    dict lappend taps [[clock_root $net] getName] $net
+}
+
+# SRAM clock branches
+# each SRAM clock pin gets a branch of two buffers of its own, one beside an earlier tap of the tree and one beside
+# the pin, so that the tap's net only gains a short stub. Of the nearest taps whose arrival lies in a window ahead
+# of the G0 registers less the lead, the tap and pin buffer drive are kept that come nearest the lead at the slow
+# corner and keep the least lead at the fast one.
+set lead_report {}
+foreach sram $srams {
+    set registers [sram_g0_registers $sram]
+    set clock_pin [$sram findITerm clk]
+    set root [[dict get $sram_roots [$sram getName]] getName]
+    set target [expr {[mean [lmap reg $registers { clock_arrival "[plain_name $reg]/CLK" slow }]] - $sram_lead}]
+    set place [iterm_centre $clock_pin]
+    lassign $place pin_x pin_y
+    set near {}
+    foreach net [dict get $taps $root] {
+        set driver [$net getFirstOutput]
+        set at [clock_arrival "[plain_name [$driver getInst]]/Y" slow]
+        if {$at < $target - [lindex $sram_tap_window 1] || $at > $target - [lindex $sram_tap_window 0]} continue
+        lassign [[$driver getInst] getLocation] x y
+        lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+    }
+    if {![llength $near]} { error "no tap of $root for [plain_name $sram] near [format %.1f $target] ps" }
+
+    set name [string map {. _ [ "" ] ""} [plain_name $sram]]
+    set tap_buffer [odb::dbInst_create $block [$db findMaster $sram_tap_cell] ${name}_clktap]
+    set pin_buffer [odb::dbInst_create $block [$db findMaster [lindex $sram_lead_cells 0]] ${name}_clkbuf]
+    set branch [odb::dbNet_create $block ${name}_clkbranch]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $branch setSigType CLOCK
+    $net setSigType CLOCK
+    [$tap_buffer findITerm Y] connect $branch
+    [$pin_buffer findITerm A] connect $branch
+    [$pin_buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    $pin_buffer setLocation {*}$place
+    foreach buffer [list $tap_buffer $pin_buffer] { $buffer setPlacementStatus PLACED }
+
+    set best ""
+    foreach entry [lrange [lsort -integer -index 0 $near] 0 [expr {$sram_tap_tries - 1}]] {
+        set tap [lindex $entry 1]
+        [$tap_buffer findITerm A] disconnect
+        [$tap_buffer findITerm A] connect $tap
+        $tap_buffer setLocation {*}[[[$tap getFirstOutput] getInst] getLocation]
+        foreach cell $sram_lead_cells {
+            $pin_buffer swapMaster [$db findMaster $cell]
+            estimate_parasitics -placement
+            lassign [sram_lead_of $sram $registers slow] slow_mean
+            lassign [sram_lead_of $sram $registers fast] fast_mean fast_least
+            set score [expr {$fast_least >= $sram_lead_fast ? abs($slow_mean - $sram_lead) : 1000 - $fast_least}]
+            if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $tap $cell $slow_mean $fast_least] }
+        }
+    }
+    lassign $best score tap cell slow_mean fast_least
+    [$tap_buffer findITerm A] disconnect
+    [$tap_buffer findITerm A] connect $tap
+    $tap_buffer setLocation {*}[[[$tap getFirstOutput] getInst] getLocation]
+    $pin_buffer swapMaster [$db findMaster $cell]
+    lappend lead_report [format "%-24s %3d G0  tap %-24s %-20s slow mean %5.1f ps, fast least %5.1f ps" \
+        [plain_name $sram] [llength $registers] [$tap getName] $cell $slow_mean $fast_least]
+    set_dont_touch [get_cells [list [$tap_buffer getName] [$pin_buffer getName]]]
+}
+estimate_parasitics -placement
+set report [open $build_dir/cts/sram_lead.rpt w]
+puts $report [join $lead_report \n]
+close $report
+
+# port budgets against the trees
+# the scan controls carry a delay of each clock, and the ring's goes first so that reading the file again ousts
+# nothing
+set ::clock_tree_built 1
+unset_input_delay -clock [get_clocks clk_ring] [get_ports {scan_en scan_mode}]
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repair at both corners
+repair_timing -setup
+set before [instance_names]
+repair_timing -hold -hold_margin $hold_margin
+set hold_buffers [added_instances $before]
+set sram_hold_buffers 0
+foreach sram $srams {
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [dict exists $hold_buffers [[$driver getInst] getName]]} { incr sram_hold_buffers }
+    }
+}
+detailed_placement
+check_placement
+
+# reports
+estimate_parasitics -placement
+report_clock_tree $build_dir/cts/clock_tree.rpt $scenes [dict size $hold_buffers] $sram_hold_buffers
+report_checks -path_delay max -scene slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} > $build_dir/cts/worst_paths.rpt
+report_checks -path_delay min -scene fast -group_path_count 10 -sort_by_slack > $build_dir/cts/hold_paths.rpt
+report_timing_by_unit $build_dir/cts/units.rpt 47
+report_vt_share $build_dir/cts/vt.rpt
+report_worst_slack -max > $build_dir/cts/wns.rpt
+report_tns >> $build_dir/cts/wns.rpt
+report_worst_slack -min >> $build_dir/cts/wns.rpt
+report_tns -min >> $build_dir/cts/wns.rpt
+report_design_area >> $build_dir/cts/wns.rpt
+
+save_stage cts
