@@ -502,11 +502,25 @@ products, the estimator's 16 x 16 multipliers and the report FIFO held in flops 
 Size and outline
 ----------------
 
-The outline follows from the synthesized standard-cell area ``A`` with scan flops and the macro area ``M``: the core
-area is ``A / 0.48 + M``, with a width 1.6 times its height. At ``LANES`` = 6, ``A`` is about 9,400 um2 (8,560 um2
-before scan, plus 8 to 12% for the scan flops) and ``M`` is 8 x 702.24 = 5,618 um2. The core is then about 25,200 um2,
-or 200.9 x 125.6 um (465 rows of 0.27 um), and the all-instance figure reads about 60%. A third of that width is
-66.9 um (1,046 M7 tracks at 0.064 um). The figures are taken again from the frozen netlist at RTL freeze and then fixed.
+The RTL is frozen at commit ``12cba5c``, and the outline with it. The outline follows from the synthesized
+standard-cell area with scan flops, ``A``, and the macro area ``M``: the core area is ``A / 0.48 + M``, with a width
+1.6 times its height, rounded up to whole sites (0.054 um) and rows (0.27 um).
+
+============================================  ==========================================
+figure                                        frozen value
+============================================  ==========================================
+synthesized cells                             50,303
+standard-cell area, before and after scan     7,261.9 um2, 7,999.7 um2
+macro area (8 SRAMs)                          5,617.9 um2
+core                                          188.838 x 118.260 um, 22,332 um2 (3,497 sites, 438 rows)
+die (2.16 um margin on each side)             193.158 x 122.580 um, 23,677 um2
+utilization at the floorplan                  47.9% of the core less macros, 61.0% of the whole core
+a third of the core width, plus 16 tracks     62.95 um + 1.02 um = 63.97 um
+reserved M7 bands (die x, um)                 18.384 to 38.620, 53.123 to 76.876, 91.380 to 111.616
+reserved M7 width                             64.23 um (20.24 + 23.75 + 20.24)
+============================================  ==========================================
+
+A later RTL change needs a reason from a report, a review or a failing test, and keeps this outline.
 
 Floorplan
 =========

@@ -22,8 +22,9 @@ set dont_use_cells {DFFHQx4* DFFLQx4* DFFLQN* DHLx* DLLx* ICGx2* ICGx3* ICGx4* I
 set flow_sdc $root_dir/constraints/pucch_rx.sdc
 
 # floorplan
-# the core follows the netlist until the RTL is frozen; the frozen outline is then written here as {width height} in um
-set frozen_core {}
+# the outline frozen with the RTL, {width height} of the core in um: 3497 sites by 438 rows, from 7,999.7 um2 of
+# standard cells with scan flops at 48% beside 5,617.9 um2 of macros
+set frozen_core {188.838 118.260}
 set target_utilization 0.48
 set aspect_ratio 1.6
 set core_margin 2.16
