@@ -22,7 +22,7 @@ view                              contents
 ``pucch_rx.v``                    the final netlist, scan chains stitched
 ``pucch_rx.spef``                 parasitics of the final layout
 ``func.sdc``, ``shift.sdc``       the constraints the block was signed off with (``pucch_rx.sdc`` is shared by
-                                  both and sources sign-off's port-budget helper)
+                                  both and sources sign-off's sdc.tcl for the port budgets)
 ``flow/slice_place.tcl``          the slice-placement script of the crossbar output and lane input registers
 ================================  ============================================================================
 
