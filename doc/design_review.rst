@@ -153,8 +153,12 @@ below says which of those have been run and what they gave.
 Status
 ======
 
-The testbench runs named above pass on the RTL, and on the synthesized and placed netlists from random and all-ones
-starts (runs r02 and r03). The floorplan check, the slice-register count and the free M7 width pass on the placed
-design (run r02). The four-state reset check passes on the RTL and on the synthesized netlist. Cases 18 and 19 are
-built but not yet timed on a routed design, and case 17's congestion has not been seen at global route. Case 8 and the
-IR-drop side of the power plan wait for the first whole sign-off run.
+Every run and check named in the table has been run and passes. The testbench runs pass on the RTL and, in sign-off's
+gate simulation, on the synthesized and routed netlists from three random starts and from all ones (runs r06 and
+r07). The floorplan check (utilization, keep-outs, pin sides, orientations, free M7 width, no signal or power shape
+in the reserved bands), the slice-register count and the SLVT share pass on the routed layout. The four-state reset
+check passes on the RTL and the synthesized netlist. Case 17's congestion was read at global route (run r05): no
+overflow, 21.4% usage, the busiest region the lane band between the west bank columns. Case 18's SRAM lead is 49 to
+68 ps at SS and 28 to 42 ps at FF, with no hold buffer at an SRAM input (run r04), and hold at the SRAM inputs holds at
+least 22.5 ps at FF on the routed layout (run r06). Case 19's port passes sign-off setup at every corner (run r06).
+For case 8, sign-off takes the SRAM power from Liberty alone (24.0 mW for the eight), and the drop is 1.16% (run r06).
