@@ -6,7 +6,7 @@ CHECK_SEED ?= 1
 SYNTH_NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
 SCAN_NETLIST ?= $(BUILD_DIR)/$(EQ_STAGE)/$(DESIGN).v
 
-.PHONY: check-reset-x check-scan
+.PHONY: check-reset-x check-scan check-bench-sim
 
 # cell models
 # the kit models only the RVT cells, so the LVT and SLVT names are given to copies of the same logic
@@ -36,6 +36,21 @@ define poppy_check
 @$(poppy_sim) > $(1:.f=.log) 2>&1; status=$$?; grep -E '^(XCHECK|SCAN) ' $(1:.f=.log); \
     if [ $$status -ne 0 ] || ! grep -qx '$(3)' $(1:.f=.log); then echo "see $(1:.f=.log)"; exit 1; fi
 endef
+
+# the top-level testbench in the simulator, every run of design.json, as sign-off runs it in Verilator
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+check-bench-sim: $(CHECK_DIR)/cells.f
+	@mkdir -p $(CHECK_DIR)/bench
+	@printf '%s\n' $(RTL) tb/fakeram_256x64.sv -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v tb/pucch_rx_port_check.sv tb/pucch_rx_tb.sv > $(CHECK_DIR)/bench/bench.f
+	@status=0; for run in $(BENCH_RUNS); do \
+	    name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
+	    poppy sim -f $(CHECK_DIR)/bench/bench.f --top pucch_rx_tb --seed $(CHECK_SEED) --threads 2 --build-threads 2 \
+	        $$(echo $$run | tr ',' ' ') +period_ns=0.941 > $(CHECK_DIR)/bench/$$name.log 2>&1; rc=$$?; \
+	    if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $(CHECK_DIR)/bench/$$name.log)" = "BENCH PASS" ]; then echo "PASS $$run"; \
+	    else echo "FAIL $$run (see $(CHECK_DIR)/bench/$$name.log)"; status=1; fi; \
+	done; exit $$status
 
 # outputs known after each reset, on the RTL and on the synthesized netlist when there is one
 check-reset-x: $(CHECK_DIR)/cells.f $(wildcard $(SYNTH_NETLIST))
