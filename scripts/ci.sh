@@ -33,6 +33,7 @@ check cases python3 model/pucch_model.py tests/cases
 check flow make BUILD="$build" ci
 check scan make BUILD="$build" check-scan
 check reset-x make BUILD="$build" check-reset-x
+check bench-sim make BUILD="$build" check-bench-sim
 check early signoff run signoff/pucch_rx.toml --early "$build/detail_place/pucch_rx.def" --out "$build/signoff-early"
 
 echo "== function: signoff run --only lock,design,bench,coverage,mutants"
