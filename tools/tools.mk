@@ -19,6 +19,12 @@ clock_report_run = CLOCK_STAGE=$(1) laypnr -threads 8 -no_splash -log $(BUILD_DI
 
 netlist_run = NETLIST_STAGE=$(1) laypnr -threads 8 -no_splash -log $(BUILD_DIR)/$(1)/netlist.log -exit flow/netlist.tcl > /dev/null
 
+# hand-off views of the finished layout, one session for the abstract and one for each corner's timing model. The
+# model leaves out the exceptions that end at the reset-gated ports or between the clocks (LPN-0006), which can only
+# make it tighter at the top level, so that message passes.
+views_run = VIEW=$(1) laypnr --no-guess --allow LPN-0006 -threads 4 -no_splash -log $(VIEWS_WORK)/$(1).log \
+    -exit flow/views.tcl > /dev/null
+
 # equivalence of a placed netlist with the RTL
 # the scan outputs come off both sides and scan_en is held at 0; with two clocks the glitch rule is off, and
 # since the RTL reads some arrays past their end, an x of the reference lets the netlist take any value
