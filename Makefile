@@ -10,10 +10,10 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan scan_swap slice_place pdn global_place scan_stitch detail_place place cts route finish gds \
         check-floorplan check-floorplan-fault slice-moved check-vt-share clock-report clock-report-fault netlist \
-        equivalence ci test picture congestion signoff FORCE
+        equivalence ci test picture congestion signoff views check-views-fault FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: views
 
 # stamps
 # a stage runs again when the content of its inputs or its command changes, never for a date alone: each stamp
@@ -83,6 +83,73 @@ $(BUILD_DIR)/finish/$(DESIGN).gds: $(BUILD_DIR)/finish/$(DESIGN).odb $(BUILD_DIR
 	    || { tail -20 $(BUILD_DIR)/finish/stream.log; exit 1; }
 
 gds: $(BUILD_DIR)/finish/$(DESIGN).gds
+
+# hand-off views, taken from the finished layout, which make builds first if it is missing or out of date
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_WORK := $(BUILD_DIR)/views_work
+VIEW_CORNERS := SS TT FF
+FINISH_FILES := $(addprefix $(BUILD_DIR)/finish/$(DESIGN),.odb .v .spef .gds)
+SIGNOFF_SDC := constraints/func.sdc constraints/shift.sdc constraints/pucch_rx.sdc
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef $(VIEW_CORNERS:%=_%.lib) .v .spef .gds) \
+    $(SIGNOFF_SDC:constraints/%=$(VIEWS_DIR)/%)
+
+$(VIEWS_WORK)/inputs.sha: $(BUILD_DIR)/finish/$(DESIGN).odb FORCE
+	$(call stamp,$(FINISH_FILES) flow/settings.tcl flow/views.tcl $(SIGNOFF_SDC),$(call views_run,VIEW))
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_WORK)/inputs.sha
+	$(call views_run,abstract)
+
+# the timing models read the functional constraints without the ports' driving cells, so that the top level's own
+# drivers are the only ones counted
+$(VIEWS_WORK)/sdc/func.sdc: constraints/func.sdc constraints/pucch_rx.sdc
+	@mkdir -p $(@D)
+	grep -v -E '^\s*set_driving_cell\b' constraints/pucch_rx.sdc > $(@D)/pucch_rx.sdc
+	! grep -n set_driving_cell $(@D)/pucch_rx.sdc
+	cp constraints/func.sdc $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_WORK)/inputs.sha $(VIEWS_WORK)/sdc/func.sdc
+	$(call views_run,$*)
+
+$(addprefix $(VIEWS_DIR)/$(DESIGN),.v .spef .gds): $(VIEWS_DIR)/%: $(VIEWS_WORK)/inputs.sha
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/finish/$* $@
+
+# the sign-off constraints as they stand; pucch_rx.sdc sources sign-off's sdc.tcl from /opt/signoff for the port
+# budgets, and the two modes source pucch_rx.sdc from their own folder
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# each view reads back before it is handed over: the abstract in OpenROAD with the technology LEF, with a pin for
+# every port of the final netlist and M7 free over the bands, and the timing models in OpenSTA, with every port and
+# each clock's minimum period and each clocked output's delay greater at SS than at TT and at TT than at FF
+check_views = VIEWS_DIR=$(1) VIEW_CHECK=abstract openroad -no_splash -exit flow/check_views.tcl \
+    && VIEWS_DIR=$(1) VIEW_CHECK=models sta -no_splash -exit flow/check_views.tcl
+
+views: $(VIEWS)
+	$(call check_views,$(VIEWS_DIR))
+
+# the checks must fail on the abstract as first written, with M7 blocked over the bands, on an abstract and a
+# model without one pin, on a fast model with the slow times, and on one with a slow minimum period alone
+FAULT_DIR := $(VIEWS_WORK)/fault
+
+check-views-fault: views
+	@for fault in bands lef-pin lib-pin corner period; do \
+	    rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR) && cp $(VIEWS_DIR)/*.lef $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/$(DESIGN).v $(FAULT_DIR); \
+	    case $$fault in \
+	    bands) cp $(VIEWS_WORK)/$(DESIGN).lef $(FAULT_DIR);; \
+	    lef-pin) sed '/^  PIN rpt_valid$$/,/^  END rpt_valid$$/d' $(VIEWS_DIR)/$(DESIGN).lef > $(FAULT_DIR)/$(DESIGN).lef;; \
+	    lib-pin) sed '/^    pin("rpt_valid") {$$/,/^    }$$/d' $(VIEWS_DIR)/$(DESIGN)_TT.lib > $(FAULT_DIR)/$(DESIGN)_TT.lib;; \
+	    corner) sed 's/^library ($(DESIGN)_SS)/library ($(DESIGN)_FF)/' $(VIEWS_DIR)/$(DESIGN)_SS.lib > $(FAULT_DIR)/$(DESIGN)_FF.lib;; \
+	    period) sed '/timing_type : minimum_period;/,/^      }$$/ s/values("[0-9.]*")/values("9999")/' \
+	        $(VIEWS_DIR)/$(DESIGN)_FF.lib > $(FAULT_DIR)/$(DESIGN)_FF.lib;; \
+	    esac; \
+	    if ( $(call check_views,$(FAULT_DIR)) ) > $(VIEWS_WORK)/fault_$$fault.log 2>&1; then \
+	        echo "FAIL the view checks pass with the $$fault fault"; exit 1; \
+	    fi; \
+	    grep -q '^FAIL' $(VIEWS_WORK)/fault_$$fault.log || { echo "FAIL the view checks stop on the $$fault fault without naming it"; exit 1; }; \
+	    grep -h -m 1 '^FAIL' $(VIEWS_WORK)/fault_$$fault.log | sed "s/^FAIL/caught the $$fault fault:/"; \
+	done
 
 # checks
 CHECK_STAGE ?= detail_place
