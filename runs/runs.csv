@@ -9,3 +9,4 @@ r05,2026-12-23,24abc4f+wt,route,6,58441,8574,188.838x118.260,36.6,0,10.3,0,0,0,f
 r06a,2026-12-23,24abc4f+wt,signoff,6,54710,8435,188.838x118.260,12.8,0,9.7,0,0,0,whole sign-off of flow2; fails electrical (12 ports without a buffer) and record
 r06,2026-12-23,40bbef3+wt,signoff,6,54875,8473,188.838x118.260,49.5,0,10.1,0,0,0,whole sign-off of flow2/r2 by make signoff with --record; SIGNOFF PASS with 28 checks
 r07,2026-12-23,12cba5c,signoff,6,54875,8473,188.838x118.260,49.5,0,10.1,0,0,0,make signoff from a clean clone; SIGNOFF PASS; same figures as r06
+r08,2026-12-23,b751ab6,signoff,6,54875,8473,188.838x118.260,49.5,0,10.1,0,0,0,make signoff and make views on the frozen design from a clean clone; SIGNOFF PASS with lock compared
