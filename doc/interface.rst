@@ -4,8 +4,8 @@ Interface
 
 pucch_rx has three valid/ready streaming ports on ``clk_core`` (samples and sounding estimates in, reports out), a
 configuration ring on ``clk_ring``, and scan. The processing behind the ports, the ring's bit map and the report word
-layout are given in the specification (``doc/plan.rst``). This document gives what is seen at each port and what
-happens wherever two requests meet on one address or resource.
+layout are given in the specification. This document gives what is seen at each port and what happens wherever two
+requests meet on one address or resource.
 
 Ports
 =====
