@@ -288,67 +288,17 @@ Reports
 
 A report is two words on ``rpt_``, the second with ``rpt_last`` = 1. A word is taken when ``rpt_valid`` and
 ``rpt_ready`` are both 1. The report FIFO holds 16 words. When it cannot take the reports of a symbol's end, the
-sequencer waits, which in turn stops the ingest through ``smp_ready``. No report is dropped.
-
-======  =========  ==============================================================================================
-word    bits       field
-======  =========  ==============================================================================================
-0       2:0        UE entry
-0       4:3        status: 0 detected, 1 DTX, 2 LBT failure, 3 no probe
-0       5          data occupied
-0       6          prior used (``prior_valid`` during the occasion)
-0       7          0
-0       11:8       symbol ``s`` at which the occasion ended
-0       15:12      0
-0       39:16      ``usat(floor(E / 256), 24)``
-0       63:40      ``usat(floor(N / 256), 24)``
-1       23:0       ``zre`` (signed)
-1       47:24      ``zim`` (signed)
-1       63:48      ``usat(floor(H / 256), 16)``
-======  =========  ==============================================================================================
+sequencer waits, which in turn stops the ingest through ``smp_ready``. No report is dropped. The words are laid out as
+the interface description's Report words section gives.
 
 Configuration ring
 ==================
 
-The ring is a 266-bit shift register ``sr`` on ``clk_ring``. At a rising edge with ``ring_shift`` = 1,
-``sr <= {ring_si, sr[265:1]}``. ``ring_so`` is ``sr[0]``. A list is therefore shifted in with bit 0 first.
-
-=============  =====================  ===============================================================
-bits           field                  layout
-=============  =====================  ===============================================================
-24e + 23:24e   UE entry ``e``, 0..7   [0] valid, [3:1] m, [8:4] u, [12:9] cs, [16:13] s0, [17] lc4,
-                                      [19:18] c, [21:20] beta, [23:22] 0
-10m + 201:192  probe ``m``, 0..4      [0] valid, [5:1] u, [9:6] cs
-249:242        ``thr_det``
-257:250        ``thr_lbt``
-265:258        ``thr_code``
-=============  =====================  ===============================================================
-
-``ring_update`` = 1 at a rising edge copies ``sr``, as it was before that edge, into the shadow register and raises the update request, unless a
-request is already open, in which case it is ignored. The core side sees the request through ``sync_2ff`` and applies
-the shadow to the core list before the next symbol with ``s`` = 0 is sequenced (`Sequencing`_), then raises its
-acknowledge. The ring side lowers the request when it sees the acknowledge, and the core side lowers the acknowledge when
-it sees the request fall. The shadow register does not change while the request is open.
-
-``ring_capture`` = 1 at a rising edge raises the capture request, unless one is open. The core side copies its status
-word into a holding register and raises its acknowledge. When the ring side sees the acknowledge it loads
-``sr[63:0]`` with the holding register and lowers its request. That load takes precedence over a shift at the same
-edge. The status is in ``sr`` 8 ``clk_ring`` cycles after
-``ring_capture`` at most, and the controller must not shift in that time.
-
-====== ========================================================================================================
-bits   status word field
-====== ========================================================================================================
-7:0    symbols sequenced since the core reset, modulo 256
-11:8   UE-symbols of the last sequenced symbol
-23:12  cycles from the start of its first UE-symbol to the start of its last (0 when it had one or none)
-31:24  dropped sample words since the core reset, saturating at 255
-39:32  reports made since the core reset, modulo 256, counted when a report's last word enters the report FIFO
-40     a list update is waiting to be applied
-63:41  in-band energy ``T`` of the last sequenced symbol, ``usat(T, 23)``
-====== ========================================================================================================
-
-The throughput figure is ``span / (count - 1)`` for a symbol of 13 UE-symbols, and must be 24.
+The UE list, the probes and the thresholds reach the core over a 266-bit shift register on ``clk_ring``. A ring
+update copies it into a shadow register, and a four-phase handshake moves the shadow into the core list before the
+next symbol with ``s`` = 0 is sequenced (`Sequencing`_). A capture moves the core's status word back the other way.
+The bit map, the handshakes and the status word are given in the interface description's Configuration ring section.
+The throughput figure is ``span / (count - 1)`` of the status word for a symbol of 13 UE-symbols, and must be 24.
 
 Resets
 ======
