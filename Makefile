@@ -10,7 +10,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan scan_swap slice_place pdn global_place scan_stitch detail_place place cts route finish gds \
         check-floorplan check-floorplan-fault slice-moved check-vt-share clock-report clock-report-fault netlist \
-        equivalence ci test picture congestion signoff views check-views-fault FORCE
+        equivalence ci test picture congestion signoff views check-views-fault slice-moved-fault FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -163,6 +163,12 @@ check-floorplan-fault: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
 
 slice-moved: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
 	tclsh flow/slice_moved.tcl $(BUILD_DIR)/slice_place/$(DESIGN).def $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def
+
+# the count must fail on a layout in which one crossbar output register is moved to the bottom row
+slice-moved-fault: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
+	sed -E '0,/xbar_q.*FIXED \( [0-9]+ [0-9]+ \)/s/(xbar_q.*FIXED \( [0-9]+ )[0-9]+/\10/' \
+	    $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def > $(BUILD_DIR)/$(CHECK_STAGE)/moved.def
+	! tclsh flow/slice_moved.tcl $(BUILD_DIR)/slice_place/$(DESIGN).def $(BUILD_DIR)/$(CHECK_STAGE)/moved.def
 
 check-vt-share: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
 	python3 scripts/check_vt_share.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def
