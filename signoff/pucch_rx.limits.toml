@@ -66,3 +66,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_ue_symbol_cycles"
 max = 24
+
+# outline frozen with the RTL: a 1.6:1 die whose core less macros is 48% standard cells
+[[goal]]
+figure = "die_area_um2"
+min = 23600
+max = 23740
