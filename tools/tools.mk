@@ -19,11 +19,12 @@ clock_report_run = CLOCK_STAGE=$(1) laypnr -threads 8 -no_splash -log $(BUILD_DI
 
 netlist_run = NETLIST_STAGE=$(1) laypnr -threads 8 -no_splash -log $(BUILD_DIR)/$(1)/netlist.log -exit flow/netlist.tcl > /dev/null
 
-# hand-off views of the finished layout, one session for the abstract and one for each corner's timing model. The
-# model leaves out the exceptions that end at the reset-gated ports or between the clocks (LPN-0006), which can only
-# make it tighter at the top level, so that message passes.
-views_run = VIEW=$(1) laypnr --no-guess --allow LPN-0006 -threads 4 -no_splash -log $(VIEWS_WORK)/$(1).log \
-    -exit flow/views.tcl > /dev/null
+# hand-off views of the finished layout, one session for the abstract, one for each corner's timing model and one
+# for each mode's constraints. The model leaves out the exceptions that end at the reset-gated ports or between the
+# clocks (LPN-0006), which can only make it tighter at the top level, so that message passes. The constraints'
+# session loads both corners, where the kit's FF libraries lack a few XOR and XNOR arcs of the SS ones (STA-1122).
+views_run = VIEW=$(1) laypnr --no-guess --allow LPN-0006 $(if $(filter sdc_%,$(1)),--allow STA-1122) -threads 4 \
+    -no_splash -log $(VIEWS_WORK)/$(1).log -exit flow/views.tcl > /dev/null
 
 # equivalence of a placed netlist with the RTL
 # the scan outputs come off both sides and scan_en is held at 0; with two clocks the glitch rule is off, and
