@@ -157,9 +157,10 @@ CHECK_STAGE ?= detail_place
 check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def --chains
 
-# the check must fail on a floorplan with a mirrored bank
+# the check must fail on a floorplan with a mirrored bank, and on the die of the outline first frozen
 check-floorplan-fault: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
 	! python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def --fault orientation
+	! python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def --fault outline
 
 slice-moved: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
 	tclsh flow/slice_moved.tcl $(BUILD_DIR)/slice_place/$(DESIGN).def $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def

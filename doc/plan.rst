@@ -190,6 +190,15 @@ A lane's L4 register keeps its value until the lane next completes a PRB. In pas
 ``NP(m) - LANES - 1`` complete a PRB, so the other lanes keep their pass-0 results until the next UE-symbol's pass 0
 ends.
 
+Each lane has a clock gate of its own (``lane_clk[l]`` in ``pucch_rx``). The gate opens in the cycle of a UE-symbol's
+start pulse ``us_start`` and stays open through the three cycles before the first beat and the 24 beats of both
+passes, whether or not the lane has a PRB in them, and then until the cycle after the lane's last L4 result of that
+UE-symbol. An isolated UE-symbol on interlace ``m`` therefore gives lane ``l`` exactly 34 rising edges if it has a PRB
+in pass 1 (``LANES + l < NP(m)``) and 28 if it has not, the first at the edge after the pulse. Starts 24 cycles apart
+keep the gate open through a whole symbol's list. The gate is also open while ``rst_core`` is asserted, so that the
+lane registers take their reset, and in every cycle with ``scan_en`` = 1. In functional operation a lane clock
+therefore has no rising edge later than 34 cycles after the last start, outside the core reset.
+
 Estimator
 ---------
 
@@ -452,9 +461,12 @@ products, the estimator's 16 x 16 multipliers and the report FIFO held in flops 
 Size and outline
 ----------------
 
-The RTL is frozen at commit ``12cba5c``, and the outline with it. The outline follows from the synthesized
-standard-cell area with scan flops, ``A``, and the macro area ``M``: the core area is ``A / 0.48 + M``, with a width
-1.6 times its height, rounded up to whole sites (0.054 um) and rows (0.27 um).
+The RTL is frozen at commit ``12cba5c``. The outline frozen with it took the 1.6:1 ratio on the core, and is replaced
+by the one below, in which the top level's slot sets the ratio: the die is the 1.6:1 rectangle. The core is the die less a margin of 2.16 um on each side, on whole sites (0.054 um) and rows
+(0.27 um), and the core less the macros holds the synthesized standard-cell area with scan flops at 48%. Two grids
+meet these exactly at 1.6:1: 434 rows of 3,520 sites (48.0%, a die of 194.400 x 121.500 um) and 435 rows of 3,528
+sites (47.7%, 194.832 x 121.770 um). The first is used, because it is nearer the 48% that placement and routing were
+judged at and gives the top level the smaller slot.
 
 ============================================  ==========================================
 figure                                        frozen value
@@ -462,12 +474,12 @@ figure                                        frozen value
 synthesized cells                             50,303
 standard-cell area, before and after scan     7,261.9 um2, 7,999.7 um2
 macro area (8 SRAMs)                          5,617.9 um2
-core                                          188.838 x 118.260 um, 22,332 um2 (3,497 sites, 438 rows)
-die (2.16 um margin on each side)             193.158 x 122.580 um, 23,677 um2
-utilization at the floorplan                  47.9% of the core less macros, 61.0% of the whole core
-a third of the core width, plus 16 tracks     62.95 um + 1.02 um = 63.97 um
-reserved M7 bands (die x, um)                 18.384 to 38.620, 53.123 to 76.876, 91.380 to 111.616
-reserved M7 width                             64.23 um (20.24 + 23.75 + 20.24)
+die                                           194.400 x 121.500 um, 23,619.6 um2, 1.6:1
+core (2.16 um margin on each side)            190.080 x 117.180 um, 22,273.6 um2 (3,520 sites, 434 rows)
+utilization at the floorplan                  48.0% of the core less macros, 61.1% of the whole core
+a third of the core width, plus 16 tracks     63.36 um + 1.02 um = 64.38 um
+reserved M7 bands (die x, um)                 18.384 to 38.724, 53.308 to 77.268, 91.852 to 112.192
+reserved M7 width                             64.64 um (20.34 + 23.96 + 20.34)
 ============================================  ==========================================
 
 A later RTL change needs a reason from a report, a review or a failing test, and keeps this outline.
@@ -477,8 +489,8 @@ Floorplan
 
 Utilization is standard-cell area over the core area less the macro footprints, as placement density is usually
 counted. The floorplan script also reports all instance area, macros included, over the whole core, the figure that
-the floorplan tool and sign-off print. The outline is a rectangle 1.6 times as wide as high, sized at 48% utilization
-from the synthesized netlist with scan flops.
+the floorplan tool and sign-off print. The die is a rectangle 1.6 times as wide as high, and the core inside its
+margin is sized at 48% utilization from the synthesized netlist with scan flops (`Size and outline`_).
 
 The eight SRAMs are ``fakeram_256x64`` (16.72 x 42 um, every pin on the west edge on M4, read data in the lower
 18 um). The six grid banks form a ring in two rows of three, north B0 B1 B2 and south B5 B4 B3 from west to east, so
@@ -503,7 +515,7 @@ edge, because rows under 14 um beside a macro get no taps.
 
 The bank columns stand in the west part of the core, west to east with a gap between each pair sized for the bank
 registers and their share of the gather. The ingest takes a strip west of them, sized from its cells. The lane band
-between the macro rows is only about 34 um high, and the six lanes with the gather need about 8,000 um2 at the target
+between the macro rows is only about 33 um high, and the six lanes with the gather need about 8,000 um2 at the target
 density, so the band runs the whole width of the core. Each lane's slice registers stand in front of its bank, and its
 multipliers and accumulators spread along the band. The region east of the bank columns holds the estimator, the
 detector, the report FIFO, the sequencer, the UE list and the ring, with ``u_est_bank`` and ``u_snd_bank`` flush with
@@ -658,6 +670,7 @@ u     0     1     2     3     4     5     6     7     8     9     10    11
 29    -3    3     -3    3     -3    -3    3     -1    -1    1     3     -3
 ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
-The table was typed into this specification, and has not been compared here with the standard's own text. The model
-and the design both take it from this section, so a typing error would not show in any test of this project.
+The model and the design both take the table from this section, so an error in it would not show in any test of this
+project. Its 30 rows were compared, outside this repository, with Table 5.2.2.2-2 of 3GPP TS 38.211, section 5.2.2.2,
+as reproduced in three published open-source implementations, and every row agrees.
 

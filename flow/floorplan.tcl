@@ -40,8 +40,8 @@ set core_area [expr {$scan_cell_area / $target_utilization + $macro_area}]
 set core_width [expr {sqrt($core_area * $aspect_ratio)}]
 set core_height [expr {$core_width / $aspect_ratio}]
 if {[llength $frozen_core]} { lassign $frozen_core core_width core_height }
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_height / $row_height))}]
+set sites [expr {int(ceil($core_width / $site_width - 1e-6))}]
+set rows [expr {int(ceil($core_height / $row_height - 1e-6))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 

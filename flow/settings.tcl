@@ -22,9 +22,10 @@ set dont_use_cells {DFFHQx4* DFFLQx4* DFFLQN* DHLx* DLLx* ICGx2* ICGx3* ICGx4* I
 set flow_sdc $root_dir/constraints/pucch_rx.sdc
 
 # floorplan
-# the outline frozen with the RTL, {width height} of the core in um: 3497 sites by 438 rows, from 7,999.7 um2 of
-# standard cells with scan flops at 48% beside 5,617.9 um2 of macros
-set frozen_core {188.838 118.260}
+# the outline frozen with the RTL, {width height} of the core in um: 3520 sites by 434 rows, so that the die with
+# its margin is 1.6:1 on the site and row grid and the core less macros holds 7,999.7 um2 of standard cells with
+# scan flops at 48.0%
+set frozen_core {190.080 117.180}
 set target_utilization 0.48
 set aspect_ratio 1.6
 set core_margin 2.16

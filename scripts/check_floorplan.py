@@ -165,7 +165,7 @@ def main():
     parser.add_argument("--limits", default=os.path.join(os.path.dirname(__file__), "..", "signoff", "pucch_rx.limits.toml"))
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--chains", action="store_true", help="the layout is stitched, so chains are checked too")
-    parser.add_argument("--fault", choices=["orientation", "keepout", "pin_side", "band", "wire", "slice"],
+    parser.add_argument("--fault", choices=["orientation", "outline", "keepout", "pin_side", "band", "wire", "slice"],
                         help="damage the layout as read, to see the check fail")
     args = parser.parse_args()
 
@@ -204,9 +204,14 @@ def main():
              if component["master"] not in blocks and not FILL.match(component["master"])}
 
     # outline and utilization
-    ratio = core_width / core_height
-    check.expect(abs(ratio / float(settings["aspect_ratio"]) - 1) < 0.02,
-                 "core is %.2f x %.2f um, %.3f:1 against %s:1" % (core_width, core_height, ratio, settings["aspect_ratio"]))
+    # the top level places the die, so its ratio is held to within one site in width and one row in height
+    die_width, die_height = die_x1 - die_x0, die_y1 - die_y0
+    aspect = float(settings["aspect_ratio"])
+    site, row = float(settings["site_width"]), float(settings["row_height"])
+    print("die %.3f x %.3f um, %.4f:1" % (die_width, die_height, die_width / die_height))
+    check.expect(abs(die_width - aspect * die_height) <= site + 1e-6 and abs(die_height - die_width / aspect) <= row + 1e-6,
+                 "die is %.3f x %.3f um, %.4f:1 against %s:1 within a site and a row" % (
+                     die_width, die_height, die_width / die_height, settings["aspect_ratio"]))
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros.values())
     cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values())
     netlist_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values()
@@ -450,6 +455,10 @@ def damage(design, fault, blocks):
     elif fault == "wire":
         layer, x0, y0, x1, y1 = next(b for b in design["blockages"] if b[0] == "M7")
         design["wires"].append(("M7", (x0 + x1) / 2, (x0 + x1) / 2))
+    elif fault == "outline":
+        # the outline frozen first, whose core and not die was 1.6:1
+        x0, y0 = design["die"][:2]
+        design["die"] = [x0, y0, x0 + 193.158, y0 + 122.580]
     elif fault == "slice":
         name = next(name for name, c in components.items() if c["status"] == "FIXED" and "xbar" in name)
         components[name]["status"] = "PLACED"
