@@ -10,7 +10,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan scan_swap slice_place pdn global_place scan_stitch detail_place place cts route finish gds \
         check-floorplan check-floorplan-fault slice-moved check-vt-share clock-report clock-report-fault netlist \
-        equivalence ci test picture congestion signoff views check-views-fault slice-moved-fault FORCE
+        equivalence ci test picture congestion signoff release views check-views-fault slice-moved-fault pin-table FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -90,8 +90,9 @@ VIEWS_WORK := $(BUILD_DIR)/views_work
 VIEW_CORNERS := SS TT FF
 FINISH_FILES := $(addprefix $(BUILD_DIR)/finish/$(DESIGN),.odb .v .spef .gds)
 SIGNOFF_SDC := constraints/func.sdc constraints/shift.sdc constraints/pucch_rx.sdc
+HANDOFF_MODES := func shift
 VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef $(VIEW_CORNERS:%=_%.lib) .v .spef .gds) \
-    $(SIGNOFF_SDC:constraints/%=$(VIEWS_DIR)/%)
+    $(HANDOFF_MODES:%=$(VIEWS_DIR)/%.sdc)
 
 $(VIEWS_WORK)/inputs.sha: $(BUILD_DIR)/finish/$(DESIGN).odb FORCE
 	$(call stamp,$(FINISH_FILES) flow/settings.tcl flow/views.tcl $(SIGNOFF_SDC),$(call views_run,VIEW))
@@ -114,11 +115,10 @@ $(addprefix $(VIEWS_DIR)/$(DESIGN),.v .spef .gds): $(VIEWS_DIR)/%: $(VIEWS_WORK)
 	@mkdir -p $(@D)
 	cp $(BUILD_DIR)/finish/$* $@
 
-# the sign-off constraints as they stand; pucch_rx.sdc sources sign-off's sdc.tcl from /opt/signoff for the port
-# budgets, and the two modes source pucch_rx.sdc from their own folder
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# the hand-off constraints of each mode, which stand alone, with the port budgets against reference pins of the
+# finished layout
+$(VIEWS_DIR)/%.sdc: $(VIEWS_WORK)/inputs.sha
+	$(call views_run,sdc_$*)
 
 # each view reads back before it is handed over: the abstract in OpenROAD with the technology LEF, with a pin for
 # every port of the final netlist and M7 free over the bands, and the timing models in OpenSTA, with every port and
@@ -126,8 +126,17 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 check_views = VIEWS_DIR=$(1) VIEW_CHECK=abstract openroad -no_splash -exit flow/check_views.tcl \
     && VIEWS_DIR=$(1) VIEW_CHECK=models sta -no_splash -exit flow/check_views.tcl
 
+# the hand-off constraints read back in OpenSTA with the final netlist and its SPEF, at SS and FF, in a session each
+HANDOFF_CORNERS := SS FF
+check_handoff = for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+    VIEWS_DIR=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner sta -no_splash -exit flow/check_handoff.tcl \
+    > $(2)/handoff_$${mode}_$$corner.log 2>&1 || { grep -h '^FAIL\|Error' $(2)/handoff_$${mode}_$$corner.log; exit 1; }; \
+    grep -h '^hand-off' $(2)/handoff_$${mode}_$$corner.log; done; done
+
 views: $(VIEWS)
 	$(call check_views,$(VIEWS_DIR))
+	@( $(call check_handoff,$(VIEWS_DIR),$(VIEWS_WORK)) ) > $(VIEWS_WORK)/handoff.rpt || { cat $(VIEWS_WORK)/handoff.rpt; exit 1; }
+	@cat $(VIEWS_WORK)/handoff.rpt
 
 # the checks must fail on the abstract as first written, with M7 blocked over the bands, on an abstract and a
 # model without one pin, on a fast model with the slow times, and on one with a slow minimum period alone
@@ -148,6 +157,18 @@ check-views-fault: views
 	        echo "FAIL the view checks pass with the $$fault fault"; exit 1; \
 	    fi; \
 	    grep -q '^FAIL' $(VIEWS_WORK)/fault_$$fault.log || { echo "FAIL the view checks stop on the $$fault fault without naming it"; exit 1; }; \
+	    grep -h -m 1 '^FAIL' $(VIEWS_WORK)/fault_$$fault.log | sed "s/^FAIL/caught the $$fault fault:/"; \
+	done
+	@for fault in sdc-name sdc-source; do \
+	    rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR) && cp $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/*.sdc $(FAULT_DIR); \
+	    case $$fault in \
+	    sdc-name) sed 's/get_ports rpt_ready\]/get_ports rpt_redy]/' $(VIEWS_DIR)/func.sdc > $(FAULT_DIR)/func.sdc;; \
+	    sdc-source) sed '1i source /opt/signoff/sdc.tcl' $(VIEWS_DIR)/func.sdc > $(FAULT_DIR)/func.sdc;; \
+	    esac; \
+	    if ( $(call check_handoff,$(FAULT_DIR),$(FAULT_DIR)) ) > $(VIEWS_WORK)/fault_$$fault.log 2>&1; then \
+	        echo "FAIL the hand-off check passes with the $$fault fault"; exit 1; \
+	    fi; \
+	    grep -q '^FAIL' $(VIEWS_WORK)/fault_$$fault.log || { echo "FAIL the hand-off check stops on the $$fault fault without naming it"; exit 1; }; \
 	    grep -h -m 1 '^FAIL' $(VIEWS_WORK)/fault_$$fault.log | sed "s/^FAIL/caught the $$fault fault:/"; \
 	done
 
@@ -219,6 +240,15 @@ signoff: gds
 	done; \
 	signoff run signoff/pucch_rx.toml -D build=$(BUILD_DIR) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# the release: the whole sign-off with the release bars, under which nothing may stay open, then the views
+release:
+	$(MAKE) --no-print-directory BUILD=$(BUILD) SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" signoff
+	$(MAKE) --no-print-directory BUILD=$(BUILD) views
+
+# the pin table of the integration notes, from the abstract of the views; RUN names the run that built them
+pin-table: $(VIEWS_DIR)/$(DESIGN).lef
+	python3 scripts/pin_table.py $< --run $(or $(RUN),$(error give RUN=NAME of the run)) -o doc/pins.rst
 
 # a picture of a stage's layout, drawn by OpenROAD
 PICTURE_STAGE ?= detail_place
