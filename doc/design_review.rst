@@ -4,7 +4,9 @@ Design review
 
 The plan was reviewed against the requirements alone, before any design work, by reading concrete cases through it and
 recomputing its budgets. A second reading of the plan found cases 12 to 16, and the review of the change to six
-lanes found cases 17 to 21. Each row gives the failing case, its
+lanes found cases 17 to 21. A reading of the signed-off block (its pictures, constraints, floorplan, slice and views
+scripts, run records and tables, with no flow run) found cases 22 to 24, and a reading of the views for hand-off found
+cases 25 and 26. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run or flow check that covers it. The Status section
 below says which of those have been run and what they gave.
 
@@ -149,6 +151,45 @@ below says which of those have been run and what they gave.
      - serious
      - The bands are widened into the gaps beside the bank columns, to a third of the core width plus 16 tracks.
      - the floorplan check script on every placed and routed run
+   * - 22
+     - The outline's 1.6:1 ratio was taken on the core, so the die that the top level places was 193.158 x
+       122.580 um, 1.576:1. A 1.6:1 slot of the same area (194.6 x 121.7 um) is 0.9 um lower than the block, and the
+       floorplan check passed it because it tested the core's ratio within 2%.
+     - serious
+     - The die is the 1.6:1 rectangle, 194.400 x 121.500 um, and the core the die less its 2.16 um margin, 190.080 x
+       117.180 um (434 rows of 3,520 sites), which holds the standard cells at 48.0% of the core less macros. The
+       floorplan check holds the die's ratio to 1.6 within one site and one row.
+     - the floorplan check script (and ``make check-floorplan-fault`` on the old outline), the locked die-area goal,
+       the whole sign-off run
+   * - 23
+     - The IR drop was computed with the SRAMs' Liberty power, about 24 mW for the eight at TT since their clocks run
+       in every cycle, while the specification's condition is 8.2 mW (1.2 mW a grid bank, 0.5 mW an estimate bank).
+       No document said that the figure belonged to another condition.
+     - minor
+     - The specification and the README give the SRAM power that the drop was computed with, and state that it
+       bounds the drop at the specified condition, because a static drop grows with every current drawn.
+     - sign-off power and IR checks
+   * - 24
+     - Two surviving mutants held the clock gates of lanes 4 and 5 open. A lane clock that never stops costs power in
+       every pass, and no test noticed.
+     - minor
+     - The specification states when each lane's clock gate is open and when it stops. A second testbench,
+       ``lane_clock_tb``, runs the main bench and watches each lane's gate cell: lanes 1 to 3 clock with lane 0,
+       and where lane 0's clock stops, lane 5's stopped six cycles earlier and lane 4's then or with lane 0.
+     - ``lane_clock_tb`` in sign-off's bench, coverage and mutant runs (not counted at a release)
+   * - 25
+     - The hand-off constraints sourced the sign-off helper, so a top-level timing session on a machine without it
+       stopped at the source line.
+     - serious
+     - The views' ``func.sdc`` and ``shift.sdc`` stand alone, with the port budgets against reference pins of the
+       finished layout, and are read back in OpenSTA at SS and FF.
+     - ``make views`` and ``make check-views-fault``
+   * - 26
+     - The base-sequence table was typed into the specification and had not been compared with the standard.
+     - minor
+     - Its 30 rows were compared, outside this repository, with Table 5.2.2.2-2 of 3GPP TS 38.211 as reproduced in
+       three published open-source implementations, and every row agrees.
+     - none in this project, since the model and the design take the table from the specification
 
 Status
 ======

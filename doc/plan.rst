@@ -564,9 +564,12 @@ leaves the macro about 218 ps after its clock.
 Power
 =====
 
-Static IR drop is at most 3% of the supply on each rail. SRAM clock pins are not gated, so each memory draws its
-Liberty power, about 3.0 mW at 1.0625 GHz, which exceeds the 1.2 mW a grid bank and 0.5 mW an estimate bank that the
-drop target assumes. The check is therefore stricter than the target. No macro power is added on top of the Liberty's.
+Static IR drop is at most 3% of the supply on each rail, at a condition in which each grid bank draws 1.2 mW and
+each estimate bank 0.5 mW, 8.2 mW for the eight. SRAM clock pins are not gated, so in the workload at TT, from which
+sign-off computes the drop, each memory draws its Liberty power of about 3.0 mW at 1.0625 GHz, 24.0 mW for the eight
+(run r10). A static drop grows with every current drawn, so the figure at that load, 1.13% (run r10), bounds the drop
+at the specified condition. No macro power is added on top of the Liberty's, and the SRAM figures are estimates,
+because the memories have typical views only.
 SLVT cells are at most 32% of all cells, with LVT as the base.
 
 Verification
@@ -595,15 +598,30 @@ workload                     sustained traffic at 941 ps with 13 UE-symbols a sy
                              ``FIGURE ue_symbol_cycles N`` and giving the activity for power
 ===========================  ============================================================================================
 
-Three mutants of the sign-off draw survive every run, and no stimulus at the ports can catch them:
+A second testbench, ``lane_clock_tb``, runs the same bench in the directed, full_list, decisions, shared_shift,
+reset_core and workload runs and watches the six lane clock gates through their gate cells, counting the rising edges
+of each ``GCLK``. It reads no internal net, so it also runs on sign-off's mutated netlists. Outside the core reset
+(while ``rst_core_n`` is low and for three cycles after) and away from ``scan_en`` = 1, it requires that:
 
-- ``rtl/lane.sv``, ``end_pipe[4]`` stuck at 1 in lane 4, and ``lane_y_end`` stuck at 1 in the busy term of lane 5.
-  ``lane_y_end`` feeds only the lane's own clock-gate enable (and an assertion, which the mutant run removes), so
-  both mutants hold a lane clock on. Every lane register that moves while idle is cleared or refilled before it
-  reaches the L4 result, so only power changes. The prover ran out of time on both.
-- ``rtl/detector.sv``, ``capture[2]`` stuck at 1. It loads the occupancy flag at an earlier step too, but a detected
-  entry always reaches the occupancy step, which overwrites the flag before the report word is built, and the flag is
-  reported as 0 for every other status.
+- lanes 1 to 3 clock in exactly the cycles in which lane 0 clocks, and no lane clocks in a cycle that the lane below it
+  skips;
+- a gate that opens opens every lane's gate in the same cycle;
+- a lane's clock runs at least 34 edges at a time for lanes 0 to 3 and at least 28 for lanes 4 and 5;
+- where lane 0's clock stops, lane 5's stopped exactly six cycles earlier and lane 4's either then or with lane 0;
+- lane 0's clock stops at least once in each run.
+
+It cannot see the interlace of a UE-symbol, so it accepts either ending for lane 4 at every stop, and it cannot see the
+start pulse, so the bound of 34 edges after the last start is not checked. The gate's opening under reset and under
+``scan_en`` is not checked by it either.
+
+The sign-off mutant draw has two mutants in ``rtl/lane.sv`` that only hold a lane clock on: ``end_pipe[4]`` stuck at
+1 in lane 4 and ``lane_y_end`` stuck at 1 in the busy term of lane 5. Every lane register that moves while idle is
+cleared or refilled before it reaches the L4 result, so the main bench cannot see them, and ``lane_clock_tb`` catches
+both. Sign-off counts that second bench in every run but a release, where the main bench alone binds, so a release
+run lists both as survivors. One more mutant, ``capture[2]`` stuck at 1 in ``rtl/detector.sv``, changes no output: it
+loads the occupancy flag at an earlier step too, but a detected entry always reaches the occupancy step, which
+overwrites the flag before the report word is built, and the flag is reported as 0 for every other status. Sign-off's
+prover sets it aside in some runs and runs out of time in others, when it stays a survivor.
 
 Assertions in the RTL check that bank address to lane input register is at most five cycles and that each
 accumulator clears on the first subcarrier of a PRB with no bubble. The project's own scripts check the scan shift

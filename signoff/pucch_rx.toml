@@ -101,3 +101,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop but the reset synchronizers to a scan flop and stitches the chains, so scan_en selects shift and the scan ports are wired only after synthesis"
+
+# watches the lane clock gates, which no port shows, through their gate cells
+[[extra_bench]]
+top = "lane_clock_tb"
+files = ["tb/pucch_rx_port_check.sv", "tb/pucch_rx_tb.sv", "tb/lane_clock_tb.sv"]
+plusargs = ["+test=directed", "+test=full_list", "+test=decisions", "+test=shared_shift", "+test=reset_core", "+test=workload"]
