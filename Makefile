@@ -256,13 +256,17 @@ PICTURE_FILE ?= $(BUILD_DIR)/$(PICTURE_STAGE)/$(DESIGN).png
 PICTURE_RESOLUTION ?= 0.35
 
 picture: $(BUILD_DIR)/$(PICTURE_STAGE)/$(DESIGN).odb flow/picture.tcl
+	@mkdir -p $(dir $(abspath $(PICTURE_FILE))) && rm -f $(PICTURE_FILE)
 	PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_FILE=$(abspath $(PICTURE_FILE)) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 4 -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+	@test -s $(PICTURE_FILE) || { echo "no picture written: $(PICTURE_FILE)"; exit 1; }
 
 # the congestion map of the placed layout with its trees, by OpenROAD's own global router
 congestion: $(BUILD_DIR)/cts/$(DESIGN).odb flow/congestion_picture.tcl
+	@rm -f $(BUILD_DIR)/cts/congestion.png
 	PICTURE_STAGE=cts PICTURE_FILE=$(BUILD_DIR)/cts/congestion.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 4 -exit flow/congestion_picture.tcl > $(BUILD_DIR)/congestion.log 2>&1
+	@test -s $(BUILD_DIR)/cts/congestion.png || { echo "no picture written: $(BUILD_DIR)/cts/congestion.png"; exit 1; }
 
 # the simulation checks read the netlists of the stages above
 include tools/checks.mk
