@@ -195,11 +195,18 @@ Status
 ======
 
 Every run and check named in the table has been run and passes. The testbench runs pass on the RTL and, in sign-off's
-gate simulation, on the synthesized and routed netlists from three random starts and from all ones (runs r06 and
-r07). The floorplan check (utilization, keep-outs, pin sides, orientations, free M7 width, no signal or power shape
-in the reserved bands), the slice-register count and the SLVT share pass on the routed layout. The four-state reset
-check passes on the RTL and the synthesized netlist. Case 17's congestion was read at global route (run r05): no
-overflow, 21.4% usage, the busiest region the lane band between the west bank columns. Case 18's SRAM lead is 49 to
-68 ps at SS and 28 to 42 ps at FF, with no hold buffer at an SRAM input (run r04), and hold at the SRAM inputs holds at
-least 22.5 ps at FF on the routed layout (run r06). Case 19's port passes sign-off setup at every corner (run r06).
-For case 8, sign-off takes the SRAM power from Liberty alone (24.0 mW for the eight), and the drop is 1.16% (run r06).
+gate simulation, on the synthesized and routed netlists from three random starts and from all ones (run r10, from a
+clean checkout). The floorplan check (die ratio, utilization, keep-outs, pin sides, orientations, free M7 width, no
+signal or power shape in the reserved bands), the slice-register count and the SLVT share pass on the routed layout.
+The four-state reset check passes on the RTL and the synthesized netlist. Case 17's congestion was read at global
+route (run r05): no overflow, 21.4% usage, the busiest region the lane band between the west bank columns. Case 18's
+SRAM lead is 39.6 to 66.6 ps at SS and 30.0 to 37.3 ps at FF (clock report, run r10), with no hold buffer at an SRAM
+input (run r04). Case 19's port passes sign-off setup at every corner (run r10). For cases 8 and 23, sign-off takes
+the SRAM power from Liberty alone (24.0 mW for the eight), and the drop is 1.13% (run r10).
+
+Case 22's die is 194.400 x 121.500 um (1.6000:1), and ``make check-floorplan-fault`` on the layout of run r10
+fails the old outline on its ratio. Case 24's
+mutants are caught by ``lane_clock_tb`` in run r10, which also failed every run on two copies of the RTL with those
+mutations. A release run counts the main bench alone, so there both stay survivors. Case 25's constraints are read
+back at SS and FF by ``make views`` (run r10), and ``make check-views-fault`` on the same views fails a constraint
+that names a missing port and one that sources the sign-off helper. Case 26 rests on a comparison made outside this repository.

@@ -2,87 +2,193 @@
 Integration notes
 =================
 
-pucch_rx is delivered as a hard block for the chip's top level, which instantiates it four times, once for each
-20 MHz subband. Each instance is the same layout. This document gives what the top level needs to place, connect,
-power and time it. The behaviour at the ports is given in the interface description, and the processing in the
-specification.
+pucch_rx is delivered as a hard block for the chip's top level, which places it four times, once for each 20 MHz
+LBT subband of the 80 MHz carrier. The four instances are the same layout with the same views, and each has its own
+ports, clocks, resets and scan chains. This document gives what the top level needs to place, connect, power and time
+them, for release 1.0. The behaviour at the ports is given in the interface description, and the processing in the
+specification. Every figure below comes from run r10, the sign-off of the released layout, unless another run is
+named.
 
 Deliverables
 ============
 
-``make views`` writes every view into ``build/pucch_rx/views`` from the signed-off layout, and ``make signoff``
-rebuilds that layout from the repository and signs it off.
+``make release`` signs the layout off and then writes every view into ``build/pucch_rx/views``. ``make views``
+writes the views alone, from the finished layout, which make rebuilds from the repository first if it is missing.
 
-================================  ============================================================================
-view                              contents
-================================  ============================================================================
-``pucch_rx.gds``                  the layout, with the SRAMs as black boxes of their LEF
-``pucch_rx.lef``                  the block's abstract: outline, pins, M9 supply pins, obstructions
-``pucch_rx_SS.lib`` and TT, FF    timing models, each written in a session with that corner alone
-``pucch_rx.v``                    the final netlist, scan chains stitched
-``pucch_rx.spef``                 parasitics of the final layout
-``func.sdc``, ``shift.sdc``       the constraints the block was signed off with (``pucch_rx.sdc`` is shared by
-                                  both and sources sign-off's sdc.tcl for the port budgets)
-``flow/slice_place.tcl``          the slice-placement script of the crossbar output and lane input registers
-================================  ============================================================================
+================================  ============================  ===============================================
+view                              contents                      checked by
+================================  ============================  ===============================================
+``pucch_rx.gds``                  the layout, with the SRAMs    sign-off DRC and LVS on this stream
+                                  as black boxes of their LEF
+``pucch_rx.lef``                  outline, pins, M9 supply      read back in OpenROAD: a pin for every port of
+                                  pins, obstructions            the netlist, VDD and VSS on M9, no M7
+                                                                obstruction over a reserved band
+``pucch_rx_SS.lib``, ``_TT``,     timing models, each written   read back in OpenSTA: every port in every model,
+``_FF``                           in a session with that        each clock's minimum period and each clocked
+                                  corner alone                  output's delay ordered SS > TT > FF
+``pucch_rx.v``                    the final netlist, scan       sign-off's equivalence and RTL proofs, gate-level
+                                  chains stitched               bench runs and the scan shift simulation
+``pucch_rx.spef``                 parasitics of the final       read in the hand-off sessions below
+                                  layout
+``func.sdc``, ``shift.sdc``       constraints of each mode,     read back in OpenSTA with the netlist and SPEF
+                                  standing alone                at SS and FF (`Constraints`_)
+``flow/slice_place.tcl``          the slice-placement script    `Slice placement`_
+================================  ============================  ===============================================
 
-Outline, pins and layers
-========================
+``make check-views-fault`` shows each read-back failing on a damaged view: the abstract with M7 blocked over the bands
+or without a pin, a model without a pin, with the slow times under the fast name or with a slow minimum period alone,
+and constraints with a port name that matches nothing or a line that sources the sign-off helper.
 
-The die is 193.158 x 122.580 um, with the core inset by 2.16 um on every side. Signal pins lie on M4 on the west and
-east edges and on M5 on the south edge.
+Outline and placement
+=====================
 
-==========  ======================================================================================
+The die is 194.400 x 121.500 um (23,619.6 um2, 1.6:1), with its origin at the lower left corner. The core is inset by
+2.16 um on every side, 190.080 x 117.180 um. Each instance is placed unrotated (R0) with its origin on a multiple of
+0.96 um in x and y, the least common multiple of the M4 to M9 track pitches (0.048, 0.064 and 0.080 um), so that its
+pins and supply straps lie on the top level's tracks. Mirrored placement has not been checked, and a mirror about the
+x axis would move the M4 pins off the top level's M4 tracks.
+
+Pins
+====
+
+Signal pins lie on M4 on the west and east edges and on M5 on the south edge. Every pin is in the generated table
+``doc/pins.rst`` with its edge, layer and position.
+
+==========  ==============================================================================================
 edge        ports
-==========  ======================================================================================
-west        ``smp_*`` and ``srs_*``, the FFT and the SRS receiver sitting beside the block
+==========  ==============================================================================================
+west        ``smp_*`` and ``srs_*``, for the FFT and the SRS receiver beside the block
 east        ``rpt_*``, towards the UCI decoder
-south       ``clk_core`` (at x = 92.892 um, near the middle), ``clk_ring``, both resets, ``ring_*`` and
-            ``scan_*``
-==========  ======================================================================================
+south       ``clk_core`` (x = 93.468 um, near the middle), ``clk_ring``, both resets, ``ring_*`` and ``scan_*``
+==========  ==============================================================================================
 
-The block routes signals on M2 to M7. Three vertical bands of M7 are left free for the top level, over the grid-bank
-columns and widened into the gaps beside them, at die x 18.384 to 38.620, 53.123 to 76.876 and 91.380 to 111.616 um,
-64.23 um in all, which is a third of the core width plus 16 tracks. Nothing of the block, power vias included, is
-drawn on M7 in those bands over the die's full height. M8 and M9 carry the block's power straps.
+Layers
+======
+
+The block routes signals on M2 to M7. Three vertical bands of M7 are left free for the top level over the die's full
+height: die x 18.384 to 38.724, 53.308 to 77.268 and 91.852 to 112.192 um, 64.64 um in all, against a third of the
+core width plus 16 tracks (64.38 um). They lie over the grid-bank columns and are widened into the gaps beside them.
+Nothing of the block, power vias included, is drawn on M7 in a band, and the abstract blocks M7 only between them.
+M8 and M9 carry the block's power straps.
 
 Power
 =====
 
-``VDD`` and ``VSS`` are the block's M9 straps, nine of each, 1.6 um wide at a 21.6 um pitch, running the die's full
-height. The top level connects its grid to them from above. In the workload at TT the block draws 36.0 mW, of which
-the eight SRAMs take about 24 mW, since their clocks are not gated. The static drop inside the block, fed at its M9
-pins, is 1.16% of the supply (run r06). The 3% limit is shared between the levels, so the top level's own drop to the
-block's M9 pins must stay within 1.84%.
+``VDD`` and ``VSS`` are the block's M9 straps, nine of each, 1.6 um wide at a 21.6 um pitch, from y = 2.151 to
+119.349 um. ``VDD`` straps are centred at x = 9.36 + 21.6k um and ``VSS`` straps at x = 6.16 + 21.6k um (k = 0 to 8).
+M8 straps of the same width and pitch lie under them. The top level connects its grid to the M9 straps.
 
-Clocks and resets
-=================
+In the workload at TT the block draws 36.3 mW, of which the eight SRAMs take 24.0 mW from their Liberty, since their
+clocks are not gated. The SRAM figures are estimates, because the memories have typical views only. The static drop
+inside the block, fed at its M9 pins with that load, is 1.13% of the supply. The 3% limit is shared between the
+levels, so the top level's own drop to the block's M9 pins must stay within 1.87%.
 
-================  =========  ==========================================================================
-clock             period     insertion delay from the pin, mean (run r06)
-================  =========  ==========================================================================
-``clk_core``      941 ps     239 ps at SS, 177 ps at TT and 142 ps at FF, skew 14 ps at SS
-``clk_ring``      10 ns      152 ps at SS, 111 ps at TT and 89 ps at FF, asynchronous to ``clk_core``
-================  =========  ==========================================================================
+Clocks
+======
 
-The top level balances its own registers that talk to the block against these figures. Port budgets count from the
-mean clock arrival at the block's port registers: ``smp_*`` and ``srs_*`` inputs 375 ps, ``smp_ready`` and
-``srs_ready`` outputs 375 ps, ``rpt_*`` outputs and ``rpt_ready`` 470 ps, ``ring_*`` 4 ns against ``clk_ring``. Both
-resets are asynchronous active-low inputs. Either can be asserted at any time and must stay low for at least four
-cycles of its own clock with that clock running. Their order is free.
+==============  =======  ===============================================================================
+clock           period   mean insertion delay at the registers, from the pin
+==============  =======  ===============================================================================
+``clk_core``    941 ps   253.1 ps at SS, 185.6 ps at TT, 148.3 ps at FF
+``clk_ring``    10 ns    150.6 ps at SS, 110.4 ps at TT, 87.8 ps at FF, asynchronous to ``clk_core``
+==============  =======  ===============================================================================
+
+Skew across the registers is 14.2 ps (sign-off). The spread of the sinks' arrivals is 16.5 ps at SS and 9.4 ps at FF
+on ``clk_core``, and 4.8 ps and 3.9 ps on ``clk_ring`` (clock report of the finished layout). The port registers lie
+within 7.9 ps of the mean. The top level balances its own registers that talk to the block against the mean insertion
+delay of each corner. Port budgets count from that mean:
+
+==================================  ==========  ======================================================
+ports                               clock       budget inside the block, in and out
+==================================  ==========  ======================================================
+``smp_*``, ``srs_*`` inputs         clk_core    375 ps
+``smp_ready``, ``srs_ready``        clk_core    375 ps
+``rpt_*`` outputs, ``rpt_ready``    clk_core    470 ps
+``ring_*``                          clk_ring    4 ns
+``scan_in``, ``scan_out``           the chain's 200 ps
+``scan_en``, ``scan_mode``          both        200 ps
+==================================  ==========  ======================================================
+
+Each port is registered next to its pin. The timing models carry the same arcs for the top level's own timing.
+
+Resets
+======
+
+==============  ====================  ==========================================================================
+reset           minimum length        effect
+==============  ====================  ==========================================================================
+``rst_core_n``  4 ``clk_core`` cycles clears every ``clk_core`` register but the bank read data: ingest, symbols,
+                with the clock        sequencer, core list, priors, detector, report FIFO, status counters and
+                running               the core halves of both handshakes. ``smp_ready``, ``srs_ready`` and
+                                      ``rpt_valid`` fall at once, and ``smp_ready`` and ``srs_ready`` rise no
+                                      earlier than the third ``clk_core`` edge after release
+``rst_ring_n``  4 ``clk_ring`` cycles clears the ring shift register and the ring halves of the handshakes.
+                with the clock        ``ring_so`` is 0. The shadow register keeps its value
+                running
+==============  ====================  ==========================================================================
+
+Both are asynchronous active-low inputs, asserted at any time and released through a synchronizer of their own
+clock. Their order is free, and either alone leaves the other domain running. Memory contents survive both.
 
 Test
 ====
 
-The block has 16 scan chains, ``scan_in[c]`` to ``scan_out[c]``: chains 0 to 14 on ``clk_core`` (640 or 638 flops
-each) and chain 15 on ``clk_ring`` (522 flops). Every flop but those of the two reset synchronizers is on a chain.
-Each stage inverts, since the scan flop has only an inverting output. ``scan_en`` = 1 shifts and opens every clock
-gate. ``scan_mode`` = 1 bypasses both reset synchronizers so that the reset ports drive the resets. The top level
-must hold ``scan_en`` and ``scan_mode`` at 0 in functional operation.
+The block has 16 scan chains, ``scan_in[c]`` to ``scan_out[c]``: chains 0 to 13 on ``clk_core`` with 640 flops each,
+chain 14 on ``clk_core`` with 638 and chain 15 on ``clk_ring`` with 522. Every flop but those of the two reset
+synchronizers is on a chain. A chain inverts at each stage whose scan flop has only an inverting output, so the
+pattern generator counts the inversions of each chain from the netlist. ``scan_en`` = 1 shifts and opens every clock
+gate. ``scan_mode`` = 1 bypasses both reset synchronizers, so that the reset ports drive the resets. Shift runs at
+100 MHz on both clocks (the ``shift`` mode, with setup slack of 5.48 ns at SS). The top level holds ``scan_en`` and
+``scan_mode`` at 0 in functional operation. The scan shift simulation of the finished netlist shifts a pattern
+through all 16 chains.
+
+Constraints
+===========
+
+``func.sdc`` and ``shift.sdc`` hold the clocks, the uncertainty and derates, the case analysis of each mode, the port
+delays and every exception with its reason. They source nothing. The port delays count from a reference pin in each
+clock domain, the clock pin of the register nearest the mean insertion delay at SS and FF, so that the budgets are
+those of sign-off on this layout. Driving cells are left to the top level, and the ports keep the 10 fF load of the
+budgets. ``make views`` reads each file back in a fresh OpenSTA session with the final netlist and its SPEF, one
+session for each mode and corner, and fails on a name that matches nothing, an unconstrained endpoint or a
+reference pin that is not exactly one pin.
+
+OpenSTA passes no rising edge through a clock gate whose test pin a case analysis holds at 1, which would leave the
+gated registers untimed in shift mode. The shift sessions therefore hold the scan flops' ``SE`` pins at 1 in place of
+the port and leave the clock gates' test pins free. A top level that times shift mode in OpenSTA needs the same.
+
+==========  ======  ===================  ===================  ===================  ===================
+mode        corner  setup, hand-off      setup, sign-off      hold, hand-off       hold, sign-off
+==========  ======  ===================  ===================  ===================  ===================
+func        SS      +50.8 ps             +56.9 ps             +25.7 ps             +25.3 ps
+func        FF      +270.2 ps            +265.9 ps            +9.5 ps              +9.3 ps
+shift       SS      +5,478.3 ps          +5,478.9 ps          +25.7 ps             +25.3 ps
+shift       FF      +5,728.4 ps          +5,728.5 ps          +9.5 ps              +9.3 ps
+==========  ======  ===================  ===================  ===================  ===================
+
+The sessions read the flow's own extraction and no driving cells, while sign-off extracts the layout again and
+drives every input through a ``BUFx4_ASAP7_75t_R``, which accounts for the few picoseconds between the columns. The
+SRAM arcs take twice the derate in both, because their view is typical only.
+
+Slice placement
+===============
+
+``flow/slice_place.tcl`` placed the crossbar output and lane input registers of each lane before global placement.
+It reads the database after the scan swap and finds the registers by name with the patterns of
+``flow/settings.tcl``: ``u_gather.g_lane[l].xbar_q[b]`` (52 bits a lane) and ``g_lane[l].u_lane.lane_in[b]`` (48 bits a
+lane), and the grid banks by ``u_bank[i]``. It stops if a lane has another count. Lane ``l``'s registers go in front
+of bank ``(5l + 2) mod 6``, in eight bit-ordered columns across the bank's width (each 16-bit crossbar field beside
+the 12-bit lane field it rounds to), one register every second row from the bank's keep-out, on free sites, and are
+fixed. It guarantees that each lane's 100 registers lie within its bank's column in bit order, which keeps every
+crossbar wire within two bank columns. After routing, ``make slice-moved`` compares every one of the 600 registers
+of the finished layout with the slice-placement layout and prints the number moved (0 in run r10), and the floorplan
+check finds each of them fixed and inside its bank's column. The script belongs to the block's own flow: the top level
+receives it as a record of the placement and does not run it.
 
 Timing models
 =============
 
 The SRAMs have a typical timing view only, so the block's figures that rest on them are estimates, derated by 10% in
 sign-off. The timing models are written from constraints without the ports' driving cells, so that the top level's
-own drivers are not counted twice.
+own drivers are not counted twice. Each corner's model was written in a session with that corner alone, because with
+the slow corner loaded as well the fast model takes the slow clock-to-output and would hide hold misses at the top.
