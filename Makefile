@@ -211,6 +211,10 @@ EQ_STAGE ?= detail_place
 netlist: $(BUILD_DIR)/$(EQ_STAGE)/$(DESIGN).odb
 	$(call netlist_run,$(EQ_STAGE))
 
+# the placed netlist that the scan check reads when it runs alone on a landing's build
+$(BUILD_DIR)/detail_place/$(DESIGN).v: $(BUILD_DIR)/detail_place/$(DESIGN).odb
+	$(call netlist_run,detail_place)
+
 equivalence: netlist $(BUILD_DIR)/synth/$(DESIGN).v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cp -r $(BUILD_DIR)/synth/stages $(EQ_DIR)/in/stages
