@@ -18,8 +18,8 @@ writes the views alone, from the finished layout, which make rebuilds from the r
 ================================  ============================  ===============================================
 view                              contents                      checked by
 ================================  ============================  ===============================================
-``pucch_rx.gds``                  the layout, with the SRAMs    sign-off DRC and LVS on this stream
-                                  as black boxes of their LEF
+``pucch_rx.gds``                  the layout, with the SRAMs    sign-off DRC (on the windows its deck
+                                  as black boxes of their LEF   draws, 52 of 260) and LVS on this stream
 ``pucch_rx.lef``                  outline, pins, M9 supply      read back in OpenROAD: a pin for every port of
                                   pins, obstructions            the netlist, VDD and VSS on M9, no M7
                                                                 obstruction over a reserved band
@@ -29,15 +29,23 @@ view                              contents                      checked by
 ``pucch_rx.v``                    the final netlist, scan       sign-off's equivalence and RTL proofs, gate-level
                                   chains stitched               bench runs and the scan shift simulation
 ``pucch_rx.spef``                 parasitics of the final       read in the hand-off sessions below
-                                  layout
+                                  layout, one extraction with
+                                  the platform's RC, which
+                                  serves every corner
 ``func.sdc``, ``shift.sdc``       constraints of each mode,     read back in OpenSTA with the netlist and SPEF
                                   standing alone                at SS and FF (`Constraints`_)
-``flow/slice_place.tcl``          the slice-placement script    `Slice placement`_
+``flow/slice_place.tcl``          the slice-placement script,   `Slice placement`_
+                                  from the repository with
+                                  ``flow/settings.tcl``
 ================================  ============================  ===============================================
+
+The kit has no layout for the SRAM ``fakeram_256x64``, so the GDS leaves each of the eight instances empty inside
+its LEF outline. The top level's GDS merge must supply the memories' layout, which this block does not deliver.
 
 ``make check-views-fault`` shows each read-back failing on a damaged view: the abstract with M7 blocked over the bands
 or without a pin, a model without a pin, with the slow times under the fast name or with a slow minimum period alone,
-and constraints with a port name that matches nothing or a line that sources the sign-off helper.
+and constraints with a port name that matches nothing or a line that sources the port-budget script of the
+sign-off command's installation.
 
 Outline and placement
 =====================
@@ -45,8 +53,10 @@ Outline and placement
 The die is 194.400 x 121.500 um (23,619.6 um2, 1.6:1), with its origin at the lower left corner. The core is inset by
 2.16 um on every side, 190.080 x 117.180 um. Each instance is placed unrotated (R0) with its origin on a multiple of
 0.96 um in x and y, the least common multiple of the M4 to M9 track pitches (0.048, 0.064 and 0.080 um), so that its
-pins and supply straps lie on the top level's tracks. Mirrored placement has not been checked, and a mirror about the
-x axis would move the M4 pins off the top level's M4 tracks.
+pins and supply straps lie on the top level's tracks. Neither the die's width nor its height is a multiple of
+0.96 um, so instances side by side stand at least 195.36 um apart in x, and stacked ones 122.88 um in y. Other
+orientations have not been checked, and a mirror about the x axis would move the M4 pins off the top level's M4
+tracks.
 
 Pins
 ====
@@ -68,20 +78,24 @@ Layers
 The block routes signals on M2 to M7. Three vertical bands of M7 are left free for the top level over the die's full
 height: die x 18.384 to 38.724, 53.308 to 77.268 and 91.852 to 112.192 um, 64.64 um in all, against a third of the
 core width plus 16 tracks (64.38 um). They lie over the grid-bank columns and are widened into the gaps beside them.
-Nothing of the block, power vias included, is drawn on M7 in a band, and the abstract blocks M7 only between them.
-M8 and M9 carry the block's power straps.
+Nothing of the block, power vias included, is drawn on M7 in a band. The abstract blocks M1 to M9 over the whole die
+but for those bands, so the top level routes over the block only on M7 in the bands and reaches the block's supply
+through its M9 pins.
 
 Power
 =====
 
-``VDD`` and ``VSS`` are the block's M9 straps, nine of each, 1.6 um wide at a 21.6 um pitch, from y = 2.151 to
-119.349 um. ``VDD`` straps are centred at x = 9.36 + 21.6k um and ``VSS`` straps at x = 6.16 + 21.6k um (k = 0 to 8).
-M8 straps of the same width and pitch lie under them. The top level connects its grid to the M9 straps.
+``VDD`` and ``VSS`` are the block's vertical M9 straps, nine of each, 1.6 um wide at a 21.6 um pitch, from y = 2.151
+to 119.349 um. ``VDD`` straps are centred at x = 9.36 + 21.6k um and ``VSS`` straps at x = 6.16 + 21.6k um (k = 0 to
+8). Below them, horizontal M8 straps of the same width and pitch are centred at y = 9.36 + 21.6k um (``VDD``) and
+6.16 + 21.6k um (``VSS``, k = 0 to 5), joined to M9 at every crossing and to the M7, M6 and M5 grid beneath. The top
+level connects its grid to the M9 straps.
 
 In the workload at TT the block draws 36.3 mW, of which the eight SRAMs take 24.0 mW from their Liberty, since their
 clocks are not gated. The SRAM figures are estimates, because the memories have typical views only. The static drop
-inside the block, fed at its M9 pins with that load, is 1.13% of the supply. The 3% limit is shared between the
-levels, so the top level's own drop to the block's M9 pins must stay within 1.87%.
+inside the block, fed at its M9 pins with that load, is 1.13% of the 0.7 V supply at TT (7.91 mV, at ``u_bank[4]``).
+That load is three times the 8.2 mW of the specification's IR condition, so the figure bounds the drop there. The 3%
+limit is shared between the levels, so the top level's own drop to the block's M9 pins must stay within 1.87%.
 
 Clocks
 ======
@@ -93,10 +107,13 @@ clock           period   mean insertion delay at the registers, from the pin
 ``clk_ring``    10 ns    150.6 ps at SS, 110.4 ps at TT, 87.8 ps at FF, asynchronous to ``clk_core``
 ==============  =======  ===============================================================================
 
-Skew across the registers is 14.2 ps (sign-off). The spread of the sinks' arrivals is 16.5 ps at SS and 9.4 ps at FF
-on ``clk_core``, and 4.8 ps and 3.9 ps on ``clk_ring`` (clock report of the finished layout). The port registers lie
-within 7.9 ps of the mean. The top level balances its own registers that talk to the block against the mean insertion
-delay of each corner. Port budgets count from that mean:
+The mean is taken over the registers. Each SRAM's clock pin is clocked 30 to 67 ps ahead of its bank's address and
+data registers (clock report of the finished layout), which the SRAMs' input hold needs, and does not count in the
+mean. Sign-off's skew between launching and capturing registers is 14.2 ps at SS. The spread of all sinks' arrivals,
+latest less earliest, is 16.5 ps at SS and 9.4 ps at FF on ``clk_core``, and 4.8 ps and 3.9 ps on ``clk_ring`` (clock
+report). The port registers lie within 4.0 ps of the mean at SS in the func mode, and within 7.9 ps in the shift mode,
+whose port registers include the chains' ends. The top level balances its own registers that talk to the block against
+the mean insertion delay of each corner. Port budgets count from that mean:
 
 ==================================  ==========  ======================================================
 ports                               clock       budget inside the block, in and out
@@ -109,7 +126,9 @@ ports                               clock       budget inside the block, in and 
 ``scan_en``, ``scan_mode``          both        200 ps
 ==================================  ==========  ======================================================
 
-Each port is registered next to its pin. The timing models carry the same arcs for the top level's own timing.
+Inputs have a hold budget of 0 ps from the same mean arrival. Each port is registered next to its pin. The resets
+carry no budget: they are asynchronous, and inside the block each is bounded to one period of its clock from the pin
+to every pin it reaches. The timing models carry the same arcs for the top level's own timing.
 
 Resets
 ======
@@ -135,12 +154,35 @@ Test
 
 The block has 16 scan chains, ``scan_in[c]`` to ``scan_out[c]``: chains 0 to 13 on ``clk_core`` with 640 flops each,
 chain 14 on ``clk_core`` with 638 and chain 15 on ``clk_ring`` with 522. Every flop but those of the two reset
-synchronizers is on a chain. A chain inverts at each stage whose scan flop has only an inverting output, so the
-pattern generator counts the inversions of each chain from the netlist. ``scan_en`` = 1 shifts and opens every clock
-gate. ``scan_mode`` = 1 bypasses both reset synchronizers, so that the reset ports drive the resets. Shift runs at
-100 MHz on both clocks (the ``shift`` mode, with setup slack of 5.48 ns at SS). The top level holds ``scan_en`` and
-``scan_mode`` at 0 in functional operation. The scan shift simulation of the finished netlist shifts a pattern
-through all 16 chains.
+synchronizers is on a chain. Each scan flop (``SDFH``) has only an inverting output, and some buffers between stages
+invert too, so the pattern generator counts the inversions of each chain from the final netlist. On the finished
+layout every chain has an even count (the table), so each passes its data to ``scan_out`` uninverted. ``scan_en`` = 1
+shifts and opens every clock gate. ``scan_mode`` = 1 bypasses both reset synchronizers, so that the reset ports drive
+the resets. Shift runs at 100 MHz on both clocks (the ``shift`` mode, with setup slack of 5.48 ns at SS). The top
+level holds ``scan_en`` and ``scan_mode`` at 0 in functional operation. The scan shift simulation of the finished
+netlist shifts a pattern through all 16 chains, with the lengths and inversions below, which the project's chain trace
+takes from the final netlist.
+
+=====  ============  =====  ==========
+chain  clock         flops  inversions
+=====  ============  =====  ==========
+0      ``clk_core``  640    654
+1      ``clk_core``  640    692
+2      ``clk_core``  640    650
+3      ``clk_core``  640    646
+4      ``clk_core``  640    678
+5      ``clk_core``  640    642
+6      ``clk_core``  640    668
+7      ``clk_core``  640    672
+8      ``clk_core``  640    650
+9      ``clk_core``  640    676
+10     ``clk_core``  640    674
+11     ``clk_core``  640    646
+12     ``clk_core``  640    648
+13     ``clk_core``  640    640
+14     ``clk_core``  638    642
+15     ``clk_ring``  522    524
+=====  ============  =====  ==========
 
 Constraints
 ===========
@@ -166,29 +208,31 @@ shift       SS      +5,478.3 ps          +5,478.9 ps          +25.7 ps          
 shift       FF      +5,728.4 ps          +5,728.5 ps          +9.5 ps              +9.3 ps
 ==========  ======  ===================  ===================  ===================  ===================
 
-The sessions read the flow's own extraction and no driving cells, while sign-off extracts the layout again and
-drives every input through a ``BUFx4_ASAP7_75t_R``, which accounts for the few picoseconds between the columns. The
-SRAM arcs take twice the derate in both, because their view is typical only.
+The scan flops' hold checks at their SI pins do not depend on ``scan_en``, so the worst hold path, a scan path inside
+a lane, is the same in both modes. The sessions read the flow's own extraction and no driving cells, while sign-off
+extracts the layout again and drives every input through a ``BUFx4_ASAP7_75t_R``, which accounts for the few
+picoseconds between the columns. The SRAM arcs take twice the derate in both, because their view is typical only.
 
 Slice placement
 ===============
 
-``flow/slice_place.tcl`` placed the crossbar output and lane input registers of each lane before global placement.
-It reads the database after the scan swap and finds the registers by name with the patterns of
-``flow/settings.tcl``: ``u_gather.g_lane[l].xbar_q[b]`` (52 bits a lane) and ``g_lane[l].u_lane.lane_in[b]`` (48 bits a
-lane), and the grid banks by ``u_bank[i]``. It stops if a lane has another count. Lane ``l``'s registers go in front
-of bank ``(5l + 2) mod 6``, in eight bit-ordered columns across the bank's width (each 16-bit crossbar field beside
-the 12-bit lane field it rounds to), one register every second row from the bank's keep-out, on free sites, and are
-fixed. It guarantees that each lane's 100 registers lie within its bank's column in bit order, which keeps every
-crossbar wire within two bank columns. After routing, ``make slice-moved`` compares every one of the 600 registers
-of the finished layout with the slice-placement layout and prints the number moved (0 in run r10), and the floorplan
-check finds each of them fixed and inside its bank's column. The script belongs to the block's own flow: the top level
-receives it as a record of the placement and does not run it.
+``flow/slice_place.tcl`` placed the crossbar output and lane input registers of each lane before global placement. It
+reads the database after the scan swap and finds the registers by name with the patterns of ``flow/settings.tcl``:
+``u_gather.g_lane[l].xbar_q[b]`` (52 bits a lane) and ``g_lane[l].u_lane.lane_in[b]`` (48 bits a lane), and the grid
+banks by ``u_bank[i]``. It stops if a lane has another count. Lane ``l``'s registers go in front of bank ``(5l + 2)
+mod 6``, in eight bit-ordered columns across the bank's width (each 16-bit crossbar field beside the 12-bit lane field
+it rounds to), one register every second row from the bank's keep-out, on free sites, and are fixed. It guarantees
+that each lane's 100 registers lie within its bank's column in bit order, which keeps every crossbar wire within two
+bank columns. After routing, ``make slice-moved`` compares every one of the 600 registers of the finished layout with
+the slice-placement layout and prints the number moved (0 in run r10), and the floorplan check finds each of them
+fixed and inside its bank's column. The script belongs to the block's own flow: the top level receives it as a record
+of the placement and does not run it.
 
 Timing models
 =============
 
+The models are written at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), the corners of the kit's Liberty.
 The SRAMs have a typical timing view only, so the block's figures that rest on them are estimates, derated by 10% in
-sign-off. The timing models are written from constraints without the ports' driving cells, so that the top level's
-own drivers are not counted twice. Each corner's model was written in a session with that corner alone, because with
-the slow corner loaded as well the fast model takes the slow clock-to-output and would hide hold misses at the top.
+sign-off. The timing models are written from constraints without the ports' driving cells, so that the top level's own
+drivers are not counted twice. Each corner's model was written in a session with that corner alone, because with the
+slow corner loaded as well the fast model takes the slow clock-to-output and would hide hold misses at the top.

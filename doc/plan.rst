@@ -346,8 +346,8 @@ Test
 Every flip-flop is a scan flop except those of the reset synchronizers. The core domain has 15 chains and the ring
 domain one (``scan_in[15]`` to ``scan_out[15]``). ``scan_en`` selects shift in every scan flop and enables every clock
 gate. ``scan_mode`` bypasses both reset synchronizers, so that the reset ports drive the resets directly. Because
-ASAP7's scan flop has only an inverting output, a chain inverts the data at every other stage, and the scan check counts
-that.
+ASAP7's scan flop has only an inverting output, every stage of a chain inverts the data, as do some buffers between
+stages, and the scan check counts the inversions of each chain from the netlist.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``: one for each lane, the estimator, the detector,
 the report FIFO and the ring logic.

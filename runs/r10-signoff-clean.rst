@@ -19,7 +19,8 @@ constraints and the lane clock testbench ``lane_clock_tb``.
    SCAN PASS
    PASS  lock         2 of 2 items passed, 0 s
    PASS  mutants      2 of 2 items passed, 691 s
-           all: 29 of 30 caught (1 others proved equivalent); control: 20 of 20 caught
+           all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+           control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
    PASS  goals        3 of 3 items passed, 0 s
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS pucch_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -44,8 +45,9 @@ clock-gate mutants of the draw are caught by ``lane_clock_tb`` in the shared_shi
 Before it joined the configuration, the bench was run on two copies of the RTL, one with each of those mutations,
 and failed in every one of its runs on both (first lines "lane 4 clock rose in a cycle where lane 3 clock stayed low"
 and "lane 5 clock rose in a cycle where lane 4 clock stayed low"). On the RTL as it stands it passes, with 14 to 48
-stops of lane 0's clock judged a run. The third survivor of earlier runs, ``capture[2]`` stuck at 1 in the detector,
-survived here (the prover did not finish); in r09 it was set aside. The bars are 26 of 30 and 14 of 20.
+stops of lane 0's clock judged a run. Of the 30 mutants counted over all modules, the one not caught is ``capture[2]``
+stuck at 1 in the detector, which the prover did not settle here (in r09 it was set aside). One other drawn mutant
+was proved to change no output and was replaced by a new draw, which the "1 others proved equivalent" counts. The bars are 26 of 30 and 14 of 20.
 
 Before and after
 ================

@@ -47,6 +47,33 @@ def table(headers, rows):
     return lines + [rule, ""]
 
 
+# pins of one port more than this far apart along the edge are listed as separate groups
+CLUSTER_GAP_UM = 10.0
+
+
+def split_clusters(members):
+    clusters = [[members[0]]]
+    for member in members[1:]:
+        if member[1] - clusters[-1][-1][1] > CLUSTER_GAP_UM:
+            clusters.append([])
+        clusters[-1].append(member)
+    return clusters
+
+
+def bit_ranges(bits):
+    bits = sorted(bits)
+    ranges = []
+    start = previous = bits[0]
+    for bit in bits[1:] + [None]:
+        if bit is not None and bit == previous + 1:
+            previous = bit
+            continue
+        ranges.append(str(start) if start == previous else "%d to %d" % (start, previous))
+        if bit is not None:
+            start = previous = bit
+    return ", ".join(ranges)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef")
@@ -70,13 +97,16 @@ def main():
             label = base
         positions = [position for _, position in members]
         axis = "y" if edge in ("west", "east") else "x"
+        clusters = split_clusters(sorted(members, key=lambda member: member[1]))
         if len(positions) == 1:
             place = "%s = %.3f" % (axis, positions[0])
+        elif len(clusters) > 1 and bits:
+            place = "%s = %s" % (axis, "; ".join("%.3f to %.3f (bits %s)" % (
+                cluster[0][1], cluster[-1][1], bit_ranges([bit for bit, _ in cluster])) for cluster in clusters))
         else:
             place = "%s = %.3f to %.3f" % (axis, min(positions), max(positions))
-        if bits and len(bits) > 1:
+        if bits and len(bits) > 1 and len(clusters) == 1:
             first = min(members)[1]
-            last = max(members)[1]
             place += ", bit %d at %.3f" % (min(bits), first)
         rows.append((label, direction, edge, layer, str(len(members)), place))
 
