@@ -115,16 +115,16 @@ report). The port registers lie within 4.0 ps of the mean at SS in the func mode
 whose port registers include the chains' ends. The top level balances its own registers that talk to the block against
 the mean insertion delay of each corner. Port budgets count from that mean:
 
-==================================  ==========  ======================================================
-ports                               clock       budget inside the block, in and out
-==================================  ==========  ======================================================
-``smp_*``, ``srs_*`` inputs         clk_core    375 ps
-``smp_ready``, ``srs_ready``        clk_core    375 ps
-``rpt_*`` outputs, ``rpt_ready``    clk_core    470 ps
-``ring_*``                          clk_ring    4 ns
-``scan_in``, ``scan_out``           the chain's 200 ps
-``scan_en``, ``scan_mode``          both        200 ps
-==================================  ==========  ======================================================
+==================================  =============  ===================================================
+ports                               clock          budget inside the block, in and out
+==================================  =============  ===================================================
+``smp_*``, ``srs_*`` inputs         clk_core       375 ps
+``smp_ready``, ``srs_ready``        clk_core       375 ps
+``rpt_*`` outputs, ``rpt_ready``    clk_core       470 ps
+``ring_*``                          clk_ring       4 ns
+``scan_in``, ``scan_out``           the chain's    200 ps
+``scan_en``, ``scan_mode``          both           200 ps
+==================================  =============  ===================================================
 
 Inputs have a hold budget of 0 ps from the same mean arrival. Each port is registered next to its pin. The resets
 carry no budget: they are asynchronous, and inside the block each is bounded to one period of its clock from the pin
@@ -133,18 +133,18 @@ to every pin it reaches. The timing models carry the same arcs for the top level
 Resets
 ======
 
-==============  ====================  ==========================================================================
-reset           minimum length        effect
-==============  ====================  ==========================================================================
-``rst_core_n``  4 ``clk_core`` cycles clears every ``clk_core`` register but the bank read data: ingest, symbols,
-                with the clock        sequencer, core list, priors, detector, report FIFO, status counters and
-                running               the core halves of both handshakes. ``smp_ready``, ``srs_ready`` and
-                                      ``rpt_valid`` fall at once, and ``smp_ready`` and ``srs_ready`` rise no
-                                      earlier than the third ``clk_core`` edge after release
-``rst_ring_n``  4 ``clk_ring`` cycles clears the ring shift register and the ring halves of the handshakes.
-                with the clock        ``ring_so`` is 0. The shadow register keeps its value
-                running
-==============  ====================  ==========================================================================
+==============  ======================  ========================================================================
+reset           minimum length          effect
+==============  ======================  ========================================================================
+``rst_core_n``  4 ``clk_core`` cycles   clears every ``clk_core`` register but the bank read data: ingest,
+                with the clock running  symbols, sequencer, core list, priors, detector, report FIFO, status
+                                        counters and the core halves of both handshakes. ``smp_ready``,
+                                        ``srs_ready`` and ``rpt_valid`` fall at once, and ``smp_ready`` and
+                                        ``srs_ready`` rise no earlier than the third ``clk_core`` edge after
+                                        release
+``rst_ring_n``  4 ``clk_ring`` cycles   clears the ring shift register and the ring halves of the handshakes.
+                with the clock running  ``ring_so`` is 0. The shadow register keeps its value
+==============  ======================  ========================================================================
 
 Both are asynchronous active-low inputs, asserted at any time and released through a synchronizer of their own
 clock. Their order is free, and either alone leaves the other domain running. Memory contents survive both.

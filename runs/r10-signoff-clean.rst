@@ -1,6 +1,6 @@
-=======================================================
+========================================================
 r10: sign-off of the 1.6:1 outline from a clean checkout
-=======================================================
+========================================================
 
 Commit ``c6bda3f`` was cloned into an empty folder with the locked limits beside it, and ``make signoff
 SIGNOFF_ARGS=--record`` took it from synthesis to GDS, ran the project's checks on the finished layout and then the
