@@ -2,12 +2,13 @@
 Integration notes
 =================
 
-pucch_rx is delivered as a hard block for the chip's top level, which places it four times, once for each 20 MHz
-LBT subband of the 80 MHz carrier. The four instances are the same layout with the same views, and each has its own
-ports, clocks, resets and scan chains. This document gives what the top level needs to place, connect, power and time
-them, for release 1.0. The behaviour at the ports is given in the interface description, and the processing in the
-specification. Every figure below comes from run r10, the sign-off of the released layout, unless another run is
-named.
+pucch_rx is delivered as a hard block for the chip's top level, which places it four times, once for each 20 MHz LBT
+subband of the 80 MHz carrier. The four instances are the same layout with the same views, and each has its own ports,
+clocks, resets and scan chains. This document gives what the top level needs to place, connect, power and time them,
+for release 1.0. The behaviour at the ports is given in the interface description, and the processing in the
+specification. Release 1.0 is the layout that run r12 built and signed off under the release bars from a clean
+checkout. Every figure below comes from run r10, the sign-off of the same layout, which r12 rebuilt to the same
+figures and views, unless another run is named.
 
 Deliverables
 ============

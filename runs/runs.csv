@@ -12,3 +12,5 @@ r07,2026-12-23,12cba5c,signoff,6,54875,8473,188.838x118.260,49.5,0,10.1,0,0,0,ma
 r08,2026-12-23,b751ab6,signoff,6,54875,8473,188.838x118.260,49.5,0,10.1,0,0,0,make signoff and make views on the frozen design from a clean clone; SIGNOFF PASS with lock compared
 r09,2026-12-23,7afc3fe+wt,signoff,6,55178,8512,190.080x117.180,56.9,0,9.3,0,0,0,trial sign-off on the 1.6:1 die (194.400x121.500); SIGNOFF PASS with 29 checks; lane clock-gate mutants survive
 r10,2026-12-23,c6bda3f,signoff,6,55178,8512,190.080x117.180,56.9,0,9.3,0,0,0,make signoff with --record from a clean clone of the 1.6:1 outline; SIGNOFF PASS with 28 checks and the lock compared; lane clock-gate mutants caught
+r11,2026-12-23,b7a8b4e,signoff,6,55178,8512,190.080x117.180,56.9,0,9.3,0,0,0,make release from a clean clone; SIGNOFF PASS under the release bars with the record compared; views read back
+r12,2026-12-23,6ab62c8,signoff,6,55178,8512,190.080x117.180,56.9,0,9.3,0,0,0,release 1.0: make release from a clean clone; SIGNOFF PASS under the release bars with the lock and record compared; views read back; three more DRC draws clean
