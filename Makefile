@@ -10,7 +10,8 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan scan_swap slice_place pdn global_place scan_stitch detail_place place cts route finish gds \
         check-floorplan check-floorplan-fault slice-moved check-vt-share clock-report clock-report-fault netlist \
-        equivalence ci test picture congestion signoff release views check-views-fault slice-moved-fault pin-table FORCE
+        equivalence ci test picture congestion signoff release views check-views-fault slice-moved-fault pin-table \
+        power-groups FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -249,6 +250,10 @@ signoff: gds
 release:
 	$(MAKE) --no-print-directory BUILD=$(BUILD) SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" signoff
 	$(MAKE) --no-print-directory BUILD=$(BUILD) views
+
+# power by group and the SRAMs' access duty, from the power check of a finished sign-off run
+power-groups:
+	python3 scripts/power_groups.py $(SIGNOFF_OUT) $(if $(RUN),--name $(RUN))
 
 # the pin table of the integration notes, from the abstract of the views; RUN names the run that built them
 pin-table: $(VIEWS_DIR)/$(DESIGN).lef

@@ -14,3 +14,4 @@ r09,2026-12-23,7afc3fe+wt,signoff,6,55178,8512,190.080x117.180,56.9,0,9.3,0,0,0,
 r10,2026-12-23,c6bda3f,signoff,6,55178,8512,190.080x117.180,56.9,0,9.3,0,0,0,make signoff with --record from a clean clone of the 1.6:1 outline; SIGNOFF PASS with 28 checks and the lock compared; lane clock-gate mutants caught
 r11,2026-12-23,b7a8b4e,signoff,6,55178,8512,190.080x117.180,56.9,0,9.3,0,0,0,make release from a clean clone; SIGNOFF PASS under the release bars with the record compared; views read back
 r12,2026-12-23,6ab62c8,signoff,6,55178,8512,190.080x117.180,56.9,0,9.3,0,0,0,release 1.0: make release from a clean clone; SIGNOFF PASS under the release bars with the lock and record compared; views read back; three more DRC draws clean
+r13,2026-12-23,4595a01,signoff,6,55178,8512,190.080x117.180,56.9,0,9.3,0,0,0,release 1.0 rebuilt from a clean clone for the power baseline; SIGNOFF PASS with 29 checks; 36.33 mW with 23.98 mW in the eight SRAMs
