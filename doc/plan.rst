@@ -46,8 +46,26 @@ clock           period    runs
 ==============  ========  =================================================================================
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer (``reset_sync``) of its own
-clock. All other registers have synchronous resets driven from that synchronizer's output. Every clock gate's
-enable is ORed with its domain's reset, so that the logic behind it sees clock edges while its reset is asserted.
+clock. All other registers have synchronous resets driven from that synchronizer's output. The enable of every
+logic clock gate is ORed with its domain's reset, so that the logic behind it sees clock edges while its reset is
+asserted.
+
+SRAM clocks
+-----------
+
+Each of the eight SRAMs has a clock gate of its own inside its wrapper ``sram_256x64``. The gate's enable is the
+registered enable that drives the macro's ``ce_in`` (``bank_ce[b]`` of the gather for the grid banks, ``est_ce`` of
+the estimator for ``u_est_bank``, and ``snd_rd_ce`` OR ``snd_wr_en`` for ``u_snd_bank``). The macro's clock
+therefore rises at exactly those rising edges of ``clk_core`` at which ``ce_in`` is 1, and at no other. A memory
+that is not accessed sees no edge, which removes the clock-pin energy that the macro's Liberty charges at every
+edge, accessed or not.
+
+The macros have no reset, so their gates are not opened by it. The enables are reset to 0, so during a core reset
+a macro sees at most the edge that completes an access already registered when the reset was asserted, and then
+none until the reset ends and the first access follows. A ring reset does not reach the SRAM clocks. With
+``scan_en`` = 1 (scan shift) every SRAM clock runs at every edge of ``clk_core``, and the macros take whatever
+enable, write enable, address and data the chains hold, so memory contents are not kept across a scan test. In
+scan capture (``scan_mode`` = 1, ``scan_en`` = 0) the gates follow the enables as in functional operation.
 
 The effect of each reset, its minimum length and the port behaviour are given in `Resets`_.
 
@@ -350,7 +368,8 @@ ASAP7's scan flop has only an inverting output, every stage of a chain inverts t
 stages, and the scan check counts the inversions of each chain from the netlist.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``: one for each lane, the estimator, the detector,
-the report FIFO and the ring logic.
+the report FIFO and the ring logic, and one inside each SRAM wrapper (`SRAM clocks`_). ``scan_en`` drives the test
+enable of all eighteen.
 
 Units
 =====
@@ -375,7 +394,7 @@ module            contents
 ``sequencer``     symbol queue, UE-symbol lists, the 24-cycle schedule, open occasions, status word
 ``ue_list``       core copy of the list, active decode, changed-entry detection, core halves of the handshakes
 ``ring``          ``clk_ring`` shift register, shadow, ring halves of the handshakes
-``sram_256x64``   wrapper of ``fakeram_256x64``
+``sram_256x64``   ``fakeram_256x64`` with its clock gate
 ``clock_gate``    wrapper of ``ICGx1_ASAP7_75t_R``
 ``sync_2ff``      two-flop synchronizer
 ``reset_sync``    reset synchronizer with the scan bypass
@@ -561,6 +580,12 @@ its bank's address, enable and write-data registers (G0), which covers the macro
 without hold buffers. The read registers (G2) stay on the common clock and gain that time on setup, since read data
 leaves the macro about 218 ps after its clock.
 
+The lead comes from a clock branch of each SRAM's own: a buffer at an early tap of the ``clk_core`` tree, a wire to
+the macro, the SRAM's clock gate and a pin buffer beside the clock pin. The gate cell cannot drive the pin's 25 fF
+itself within the macro's 227 ps slew limit at SS, so the pin buffer is sized for that load, and the tap is chosen
+earlier by the gate's delay. The gate's enable comes from a G0 register, which is clocked after the gate, so the
+enable has most of a period to reach the gate's latch.
+
 Power
 =====
 
@@ -613,6 +638,27 @@ of each ``GCLK``. It reads no internal net, so it also runs on sign-off's mutate
 It cannot see the interlace of a UE-symbol, so it accepts either ending for lane 4 at every stop, and it cannot see the
 start pulse, so the bound of 34 edges after the last start is not checked. The gate's opening under reset and under
 ``scan_en`` is not checked by it either.
+
+A third testbench, ``sram_clock_tb``, runs the same bench in the directed, full_list, reset_core, reset_both and
+workload runs, and watches the eight SRAM clocks through a probe bound into each ``fakeram_256x64``, which it names by
+its instance path, so it also runs on flat netlists. It samples ``ce_in`` and ``scan_en`` at each falling edge of
+``clk_core`` and counts the rising edges of the macro's clock in the cycle that follows. It requires that:
+
+- each of the eight macros carries exactly one probe;
+- the macro's clock rises exactly once in a cycle in which ``ce_in`` or ``scan_en`` is 1, and in no other cycle,
+  during a core reset as well as outside it;
+- the clock never passes through an unknown value where its enable is known, and ``ce_in`` is known outside a core
+  reset (while ``rst_core_n`` is low and for three cycles after).
+
+The main bench never raises ``scan_en``, so ``sram_clock_tb`` holds it at 1 for the first rising edge of the start-up
+reset, which the reset then clears. The scan rule is therefore judged on one edge a run, and scan capture is not
+checked. The bench passes the main bench's verdict on, which it rebuilds from that bench's state since it cannot
+read its pass line. It shows that each edge comes with its enable, not that the access is the right one, and it
+checks no timing. ``make check-sram-clock`` runs it on the RTL and on the final netlist, and
+``make check-sram-clock-fault`` plants three faults in copies of the RTL (``tests/faults/``): a gate held open, a gate
+enabled from the D input of its enable register, one cycle early, and a gate bypassed. The bench fails on each. On
+the early gate the macro takes no edge in the last cycle of each run of accesses, and every run of the main bench
+fails on it as well.
 
 The sign-off mutant draw has two mutants in ``rtl/lane.sv`` that only hold a lane clock on: ``end_pipe[4]`` stuck at
 1 in lane 4 and ``lane_y_end`` stuck at 1 in the busy term of lane 5. Every lane register that moves while idle is

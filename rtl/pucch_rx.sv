@@ -211,6 +211,7 @@ module pucch_rx
   for (genvar b = 0; b < LANES; b++) begin : u_bank
     sram_256x64 u_sram (
       .clk(clk_core),
+      .test_en(scan_en),
       .ce(bank_ce[b]),
       .we(bank_we[b]),
       .addr(bank_addr[b]),
@@ -329,6 +330,7 @@ module pucch_rx
 
   sram_256x64 u_est_bank (
     .clk(clk_core),
+    .test_en(scan_en),
     .ce(est_ce),
     .we(est_we),
     .addr(est_addr),
@@ -368,6 +370,7 @@ module pucch_rx
 
   sram_256x64 u_snd_bank (
     .clk(clk_core),
+    .test_en(scan_en),
     .ce(snd_rd_ce || snd_wr_en),
     .we(snd_wr_en),
     .addr(snd_wr_en ? snd_wr_addr : snd_rd_addr),
