@@ -107,3 +107,14 @@ reason = "the layout flow swaps every flop but the reset synchronizers to a scan
 top = "lane_clock_tb"
 files = ["tb/pucch_rx_port_check.sv", "tb/pucch_rx_tb.sv", "tb/lane_clock_tb.sv"]
 plusargs = ["+test=directed", "+test=full_list", "+test=decisions", "+test=shared_shift", "+test=reset_core", "+test=workload"]
+
+# watches the SRAM clock gates edge by edge against each macro's enable
+[[extra_bench]]
+top = "sram_clock_tb"
+files = ["tb/pucch_rx_port_check.sv", "tb/pucch_rx_tb.sv", "tb/sram_clock_tb.sv"]
+plusargs = ["+test=directed", "+test=full_list", "+test=reset_core", "+test=reset_both", "+test=workload"]
+
+# a grid bank's gate enabled one cycle early loses the last access of each run, which the main bench must see
+[[fault]]
+patch = "tests/faults/sram_gate_early.patch"
+fails = "bench"
