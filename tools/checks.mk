@@ -75,4 +75,74 @@ check-scan: $(SCAN_NETLIST) $(CHECK_DIR)/cells.f
 	    > $(CHECK_DIR)/scan/netlist.f
 	$(call poppy_check,$(CHECK_DIR)/scan/netlist.f,scan_shift_tb,SCAN PASS,+chains=$(CHECK_DIR)/scan/chains.memh)
 
+# SRAM clocks edge by edge, on the RTL and on a netlist
+SRAM_CLOCK_DIR = $(CHECK_DIR)/sram_clock
+SRAM_CLOCK_NETLIST ?= $(BUILD_DIR)/finish/$(DESIGN).v
+SRAM_CLOCK_TB = tb/pucch_rx_port_check.sv tb/pucch_rx_tb.sv tb/sram_clock_tb.sv
+SRAM_CLOCK_RUNS = directed full_list reset_core reset_both workload
+SRAM_CLOCK_FAULTS = sram_gate_open sram_gate_early sram_gate_bypass
+
+.PHONY: check-sram-clock check-sram-clock-fault
+
+# $(1) file list, $(2) log, $(3) test, $(4) more options
+sram_clock_sim = poppy sim -f $(1) --top sram_clock_tb --seed $(CHECK_SEED) --threads 2 --build-threads 2 $(4) \
+    +test=$(3) +period_ns=0.941 > $(2) 2>&1
+
+# a run passes on exit 0 with a line for each macro and two pass lines, the main bench's and the last. A fault is
+# caught by a run that ends on the bench's own verdict after its macro lines and at least one violation of its own.
+sram_clock_lines = [ "$$(grep -c '^sram clock u_' $(1))" -eq 8 ]
+sram_clock_passed = [ $$rc -eq 0 ] && $(call sram_clock_lines,$(1)) && [ "$$(grep -cx 'BENCH PASS' $(1))" -eq 2 ] \
+    && ! grep -q '^BENCH FAIL' $(1) && [ "$$(tail -n 1 $(1))" = "BENCH PASS" ]
+sram_clock_caught = $(call sram_clock_lines,$(1)) && grep -q '^BENCH FAIL sram clocks, ' $(1) \
+    && tail -n 1 $(1) | grep -q '^BENCH FAIL [0-9]* sram clock violations'
+
+sram_clock_rtl_list = printf '%s\n' $(addprefix $(2),$(RTL)) tb/fakeram_256x64.sv \
+    -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(3) > $(1)
+
+check-sram-clock: $(CHECK_DIR)/cells.f
+	@mkdir -p $(SRAM_CLOCK_DIR)
+	@$(call sram_clock_rtl_list,$(SRAM_CLOCK_DIR)/rtl.f,,$(SRAM_CLOCK_TB))
+	@status=0; for test in $(SRAM_CLOCK_RUNS); do \
+	    log=$(SRAM_CLOCK_DIR)/rtl_$$test.log; \
+	    $(call sram_clock_sim,$(SRAM_CLOCK_DIR)/rtl.f,$$log,$$test); rc=$$?; \
+	    if $(call sram_clock_passed,$$log); then echo "PASS rtl $$test"; \
+	    else echo "FAIL rtl $$test (see $$log)"; status=1; fi; \
+	done; \
+	if [ ! -s $(SRAM_CLOCK_NETLIST) ]; then echo "FAIL no netlist at $(SRAM_CLOCK_NETLIST)"; exit 1; fi; \
+	{ cat $(CHECK_DIR)/cells.f; printf '%s\n' tb/fakeram_256x64.sv $(SRAM_CLOCK_NETLIST) $(SRAM_CLOCK_TB); } \
+	    > $(SRAM_CLOCK_DIR)/netlist.f; \
+	for test in $(SRAM_CLOCK_RUNS); do \
+	    log=$(SRAM_CLOCK_DIR)/netlist_$$test.log; \
+	    $(call sram_clock_sim,$(SRAM_CLOCK_DIR)/netlist.f,$$log,$$test,-nospecify); rc=$$?; \
+	    if $(call sram_clock_passed,$$log); then echo "PASS netlist $$test"; \
+	    else echo "FAIL netlist $$test (see $$log)"; status=1; fi; \
+	done; exit $$status
+
+# the bench must fail on each planted fault, with a violation of its own and its verdict last. The early gate
+# loses the access in the last cycle of each run of accesses, so every run of the main bench must fail on that
+# copy as well.
+check-sram-clock-fault:
+	@mkdir -p $(SRAM_CLOCK_DIR)
+	@status=0; for fault in $(SRAM_CLOCK_FAULTS); do \
+	    copy=$(SRAM_CLOCK_DIR)/$$fault; log=$$copy/sram_clock.log; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ \
+	        && patch -p1 --quiet -d $$copy < tests/faults/$$fault.patch \
+	        || { echo "FAIL $$fault does not apply"; status=1; continue; }; \
+	    $(call sram_clock_rtl_list,$$copy/bench.f,$$copy/,$(SRAM_CLOCK_TB)); \
+	    $(call sram_clock_sim,$$copy/bench.f,$$log,directed); \
+	    if $(call sram_clock_caught,$$log); \
+	    then echo "caught $$fault: $$(grep -m 1 '^BENCH FAIL sram clocks, ' $$log | cut -d ' ' -f 5-)"; \
+	    else echo "FAIL $$fault not caught (see $$log)"; status=1; fi; \
+	done; \
+	copy=$(SRAM_CLOCK_DIR)/sram_gate_early; \
+	$(call sram_clock_rtl_list,$$copy/main.f,$$copy/,tb/pucch_rx_port_check.sv tb/pucch_rx_tb.sv); \
+	for run in $(BENCH_RUNS); do \
+	    log=$$copy/main_$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
+	    poppy sim -f $$copy/main.f --top pucch_rx_tb --seed $(CHECK_SEED) --threads 2 --build-threads 2 \
+	        $$(echo $$run | tr ',' ' ') +period_ns=0.941 > $$log 2>&1; \
+	    if grep -q '^BENCH FAIL' $$log && ! grep -qx 'BENCH PASS' $$log; \
+	    then echo "main bench fails $$run on sram_gate_early: $$(grep -m 1 '^BENCH FAIL' $$log | cut -d ' ' -f 3-)"; \
+	    else echo "FAIL the main bench does not fail $$run on sram_gate_early (see $$log)"; status=1; fi; \
+	done; exit $$status
+
 .DEFAULT_GOAL := $(checks_default_goal)
