@@ -11,7 +11,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan scan_swap slice_place pdn global_place scan_stitch detail_place place cts route finish gds \
         check-floorplan check-floorplan-fault slice-moved check-vt-share clock-report clock-report-fault netlist \
         equivalence ci test picture congestion signoff release views check-views-fault slice-moved-fault pin-table \
-        power-groups FORCE
+        power-groups ir-condition FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -203,8 +203,13 @@ clock-report: $(BUILD_DIR)/$(CLOCK_STAGE)/$(DESIGN).odb
 	$(call clock_report_run,$(CLOCK_STAGE))
 	@cat $(BUILD_DIR)/$(CLOCK_STAGE)/clock_tree.rpt
 
-clock-report-fault: $(BUILD_DIR)/detail_place/$(DESIGN).odb
+# and on a stage with trees where one SRAM's clock pin bypasses its gate, or where a hold buffer drives an SRAM input
+clock-report-fault: $(BUILD_DIR)/detail_place/$(DESIGN).odb $(BUILD_DIR)/$(CLOCK_STAGE)/$(DESIGN).odb
 	! $(call clock_report_run,detail_place)
+	! CLOCK_FAULT=ungated $(call clock_report_run,$(CLOCK_STAGE))
+	grep -m 1 'is not driven by a clock gate' $(BUILD_DIR)/$(CLOCK_STAGE)/clock_report.log
+	! CLOCK_FAULT=held $(call clock_report_run,$(CLOCK_STAGE))
+	grep -m 1 'hold buffers drive SRAM inputs' $(BUILD_DIR)/$(CLOCK_STAGE)/clock_report.log
 
 # equivalence of the last netlist of a stage with the RTL
 EQ_STAGE ?= detail_place
@@ -235,7 +240,7 @@ test:
 # sign-off run in both modes at every corner. Every part runs, and the target fails if any part does.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 SIGNOFF_ARGS ?=
-FINAL_CHECKS := check-floorplan slice-moved check-vt-share clock-report check-reset-x check-scan
+FINAL_CHECKS := check-floorplan slice-moved check-vt-share clock-report check-reset-x check-scan check-sram-clock
 
 signoff: gds
 	@status=0; \
@@ -246,9 +251,18 @@ signoff: gds
 	signoff run signoff/pucch_rx.toml -D build=$(BUILD_DIR) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-# the release: the whole sign-off with the release bars, under which nothing may stay open, then the views
+# the static drop at the specification's IR condition, in a sign-off run of its own in which every SRAM draws 1.2 mW
+# more than its workload power
+IR_OUT ?= $(BUILD_DIR)/signoff_ir
+
+ir-condition: gds
+	signoff run signoff/pucch_rx_ir.toml -D build=$(BUILD_DIR) --only power,ir -j 8 --out $(IR_OUT)
+
+# the release: the whole sign-off with the release bars, under which nothing may stay open, then the drop at the IR
+# condition and the views
 release:
 	$(MAKE) --no-print-directory BUILD=$(BUILD) SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" signoff
+	$(MAKE) --no-print-directory BUILD=$(BUILD) ir-condition
 	$(MAKE) --no-print-directory BUILD=$(BUILD) views
 
 # power by group and the SRAMs' access duty, from the power check of a finished sign-off run

@@ -15,6 +15,21 @@ proc sram_macros {block} {
     return $found
 }
 
+# the clock gate that drives a macro's clock pin, directly or through the pin buffer of its branch
+proc sram_gate {sram} {
+    set net [[$sram findITerm clk] getNet]
+    for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} { return $inst }
+        if {![string match BUF* $master]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    error "the clock pin of [plain_name $sram] is not driven by a clock gate"
+}
+
 # data inputs of a macro, as timing pins
 proc sram_data_pins {inst} {
     set pins {}
@@ -122,14 +137,31 @@ proc report_clock_tree {file scenes {hold_buffers {}} {sram_hold_buffers {}}} {
         }
     }
     puts $out ""
-    puts $out [format "%-28s %-6s %7s %9s %9s" "SRAM" corner G0 "mean ps" "least ps"]
+    puts $out [format "%-28s %-34s %-6s %7s %9s %9s" "SRAM" gate corner G0 "mean ps" "least ps"]
     foreach sram [sram_macros $block] {
+        if {[catch {sram_gate $sram} gate]} { close $out; error $gate }
         set registers [sram_g0_registers $sram]
         foreach scene $scenes {
-            puts $out [format "%-28s %-6s %7d %9.1f %9.1f" [plain_name $sram] $scene [llength $registers] \
-                {*}[sram_lead_of $sram $registers $scene]]
+            lassign [sram_lead_of $sram $registers $scene] mean least
+            if {$least <= 0} { close $out; error "the clock pin of [plain_name $sram] lags a G0 register in scene $scene" }
+            puts $out [format "%-28s %-34s %-6s %7d %9.1f %9.1f" [plain_name $sram] [plain_name $gate] $scene \
+                [llength $registers] $mean $least]
         }
     }
+    # the lead covers the macros' input hold, so no hold buffer may stand at an SRAM input
+    set held {}
+    foreach sram [sram_macros $block] {
+        foreach iterm [$sram getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match hold* [[$driver getInst] getName]]} {
+                lappend held "[plain_name $sram]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    puts $out ""
+    puts $out "hold buffers at SRAM inputs, by name: [llength $held]"
+    if {[llength $held]} { close $out; error "hold buffers drive SRAM inputs: [join [lrange $held 0 9]]" }
     if {$hold_buffers ne ""} {
         puts $out ""
         puts $out "hold buffers $hold_buffers, at SRAM inputs $sram_hold_buffers"

@@ -8,14 +8,16 @@ set block [ord::get_db_block]
 set scenes {slow fast}
 file mkdir $build_dir/cts
 
-# SRAM clock pins off the trees
-# the tree builder would balance the macros with the registers, so they are hung on the trees by hand below
+# SRAM clock gates off the trees
+# the tree builder would balance the gates with the registers, so each gate's clock pin is hung on the tree by hand
+# below. The gate stays between the tree and the macro: its output net is the macro's clock.
 set srams [sram_macros $block]
 set sram_roots [dict create]
 foreach sram $srams {
-    set clock_pin [$sram findITerm clk]
-    dict set sram_roots [$sram getName] [$clock_pin getNet]
-    $clock_pin disconnect
+    set gate [sram_gate $sram]
+    set gate_clock [$gate findITerm CLK]
+    dict set sram_roots [$sram getName] [$gate_clock getNet]
+    $gate_clock disconnect
 }
 
 # trees
@@ -32,14 +34,18 @@ foreach net [$block getNets] {
 }
 
 # SRAM clock branches
-# each SRAM clock pin gets a branch of two buffers of its own, one beside an earlier tap of the tree and one beside
-# the pin, so that the tap's net only gains a short stub. Of the nearest taps whose arrival lies in a window ahead
-# of the G0 registers less the lead, the tap and pin buffer drive are kept that come nearest the lead at the slow
-# corner and keep the least lead at the fast one.
+# each SRAM gets a branch of its own: a buffer beside an earlier tap of the tree, the gate and a pin buffer beside the
+# macro's clock pin, since the gate cell alone can't drive the pin's load within its slew limit. Of the nearest taps
+# whose arrival lies in a window ahead of the G0 registers less the lead, the tap and pin buffer drive are kept that
+# come nearest the lead at the slow corner and keep the least lead at the fast one.
 set lead_report {}
+set branches [dict create]
+set branch_cells {}
 foreach sram $srams {
     set registers [sram_g0_registers $sram]
     set clock_pin [$sram findITerm clk]
+    set gate [sram_gate $sram]
+    set gated [$clock_pin getNet]
     set root [[dict get $sram_roots [$sram getName]] getName]
     set target [expr {[mean [lmap reg $registers { clock_arrival "[plain_name $reg]/CLK" slow }]] - $sram_lead}]
     set place [iterm_centre $clock_pin]
@@ -62,11 +68,20 @@ foreach sram $srams {
     $branch setSigType CLOCK
     $net setSigType CLOCK
     [$tap_buffer findITerm Y] connect $branch
-    [$pin_buffer findITerm A] connect $branch
+    [$gate findITerm CLK] connect $branch
+    $clock_pin disconnect
+    [$pin_buffer findITerm A] connect $gated
     [$pin_buffer findITerm Y] connect $net
     $clock_pin connect $net
-    $pin_buffer setLocation {*}$place
-    foreach buffer [list $tap_buffer $pin_buffer] { $buffer setPlacementStatus PLACED }
+    # the gate and pin buffer start just outside the macro's halo on the pin's side, where legalizing moves them least
+    set box [$sram getBBox]
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+        set beside [expr {[$box xMin] - round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+    } else {
+        set beside [expr {[$box xMax] + round(($macro_halo + 0.5) * [$block getDbUnitsPerMicron])}]
+    }
+    foreach cell [list $gate $pin_buffer] { $cell setLocation $beside $pin_y }
+    foreach cell [list $tap_buffer $gate $pin_buffer] { $cell setPlacementStatus PLACED }
 
     set best ""
     foreach entry [lrange [lsort -integer -index 0 $near] 0 [expr {$sram_tap_tries - 1}]] {
@@ -88,10 +103,32 @@ foreach sram $srams {
     [$tap_buffer findITerm A] connect $tap
     $tap_buffer setLocation {*}[[[$tap getFirstOutput] getInst] getLocation]
     $pin_buffer swapMaster [$db findMaster $cell]
-    lappend lead_report [format "%-24s %3d G0  tap %-24s %-20s slow mean %5.1f ps, fast least %5.1f ps" \
-        [plain_name $sram] [llength $registers] [$tap getName] $cell $slow_mean $fast_least]
-    set_dont_touch [get_cells [list [$tap_buffer getName] [$pin_buffer getName]]]
+    dict set branches [$sram getName] [list $registers $tap $pin_buffer]
+    lappend lead_report [format "%-24s %3d G0  tap %-24s gate %-30s %-20s slow mean %5.1f ps, fast least %5.1f ps" \
+        [plain_name $sram] [llength $registers] [$tap getName] [plain_name $gate] $cell $slow_mean $fast_least]
+    lappend branch_cells [$tap_buffer getName] [plain_name $gate] [$pin_buffer getName]
 }
+# legalizing moves the gates and pin buffers off their first spots, so each pin buffer's drive is chosen again
+detailed_placement
+lappend lead_report "" "after legalizing"
+foreach sram $srams {
+    lassign [dict get $branches [$sram getName]] registers tap pin_buffer
+    set best ""
+    foreach cell $sram_lead_cells {
+        $pin_buffer swapMaster [$db findMaster $cell]
+        estimate_parasitics -placement
+        lassign [sram_lead_of $sram $registers slow] slow_mean
+        lassign [sram_lead_of $sram $registers fast] fast_mean fast_least
+        set score [expr {$fast_least >= $sram_lead_fast ? abs($slow_mean - $sram_lead) : 1000 - $fast_least}]
+        if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $cell $slow_mean $fast_least] }
+    }
+    lassign $best score cell slow_mean fast_least
+    $pin_buffer swapMaster [$db findMaster $cell]
+    lappend lead_report [format "%-24s %-20s slow mean %5.1f ps, fast least %5.1f ps" [plain_name $sram] $cell \
+        $slow_mean $fast_least]
+}
+detailed_placement
+set_dont_touch [get_cells $branch_cells]
 estimate_parasitics -placement
 set report [open $build_dir/cts/sram_lead.rpt w]
 puts $report [join $lead_report \n]

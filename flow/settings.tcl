@@ -95,12 +95,12 @@ set clock_wire_layer M5
 set clock_max_skew 20
 # each SRAM clock pin leads its G0 registers by this much at the slow corner, and by at least the second figure at
 # the fast one, through a branch of its own from an earlier tap of the tree. The nearest few taps between the two
-# figures of the window ahead of the target are tried with each drive of the pin buffer, since the branch itself
-# takes at least the first.
+# figures of the window ahead of the target are tried with each drive of the pin buffer, since the branch with its
+# clock gate takes at least the first.
 set sram_lead 60
 set sram_lead_fast 30
-set sram_tap_window {40 100}
-set sram_tap_tries 6
+set sram_tap_window {60 150}
+set sram_tap_tries 8
 set sram_tap_cell BUFx6f_ASAP7_75t_L
 set sram_lead_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 10
