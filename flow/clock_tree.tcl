@@ -137,15 +137,15 @@ proc report_clock_tree {file scenes {hold_buffers {}} {sram_hold_buffers {}}} {
         }
     }
     puts $out ""
-    puts $out [format "%-28s %-34s %-6s %7s %9s %9s" "SRAM" gate corner G0 "mean ps" "least ps"]
+    puts $out [format "%-28s %-34s %-6s %7s %9s %9s %9s" "SRAM" gate corner G0 "pin ps" "lead ps" "least ps"]
     foreach sram [sram_macros $block] {
         if {[catch {sram_gate $sram} gate]} { close $out; error $gate }
         set registers [sram_g0_registers $sram]
         foreach scene $scenes {
             lassign [sram_lead_of $sram $registers $scene] mean least
             if {$least <= 0} { close $out; error "the clock pin of [plain_name $sram] lags a G0 register in scene $scene" }
-            puts $out [format "%-28s %-34s %-6s %7d %9.1f %9.1f" [plain_name $sram] [plain_name $gate] $scene \
-                [llength $registers] $mean $least]
+            puts $out [format "%-28s %-34s %-6s %7d %9.1f %9.1f %9.1f" [plain_name $sram] [plain_name $gate] $scene \
+                [llength $registers] [clock_arrival "[plain_name $sram]/clk" $scene] $mean $least]
         }
     }
     # the lead covers the macros' input hold, so no hold buffer may stand at an SRAM input
