@@ -6,7 +6,8 @@ The plan was reviewed against the requirements alone, before any design work, by
 recomputing its budgets. A second reading of the plan found cases 12 to 16, and the review of the change to six
 lanes found cases 17 to 21. A reading of the signed-off block (its pictures, constraints, floorplan, slice and views
 scripts, run records and tables, with no flow run) found cases 22 to 24, and a reading of the views for hand-off found
-cases 25 and 26. Each row gives the failing case, its
+cases 25 and 26. A reading of the SRAM clock gates of release 1.1 against the sources of release 1.0, with no flow
+run, found cases 27 to 30. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run or flow check that covers it. The Status section
 below says which of those have been run and what they gave.
 
@@ -190,6 +191,42 @@ below says which of those have been run and what they gave.
      - Its 30 rows were compared, outside this repository, with Table 5.2.2.2-2 of 3GPP TS 38.211 as reproduced in
        three published open-source implementations, and every row agrees.
      - none in this project, since the model and the design take the table from the specification
+   * - 27
+     - With each SRAM clock gated, ``ICGx1`` drove the macro's 25 fF clock pin itself: about 184 ps of delay and
+       357 ps of slew at SS, over the 227 ps limit of the SRAM's Liberty, on all eight pins, and the lost lead put
+       the macro's 50 ps input hold back on the G0 registers.
+     - serious
+     - The gate drives the pin through a buffer beside it, sized from ``BUFx2``, ``BUFx4`` and ``BUFx12`` for the lead,
+       and the branch starts at a tap of the tree earlier by the gate's delay (specification, Timing).
+     - sign-off electrical and slack checks, the clock report's SRAM lead at SS and FF, and the count of hold buffers
+       at SRAM inputs in the clock tree stage
+   * - 28
+     - The clock tree stage of release 1.0 took the SRAM pin's own net off before building the trees. With the gate,
+       that net is the gate's output, and the tap search follows buffers only, so the stage would stop. Following
+       gates instead would hang the pin on the free tree, ungated, while every RTL bench still passed.
+     - serious
+     - The stage takes the gate's clock pin off the tree, and builds each branch from a tap through a tap buffer, the
+       gate and a pin buffer to the macro. The clock report fails where a macro's clock pin is not driven by a gate,
+       or where it lags a G0 register.
+     - ``sram_clock_tb`` on the final netlist (``make check-sram-clock``), the power check's figure for each SRAM,
+       and ``make clock-report-fault``, which moves one pin onto the free tree
+   * - 29
+     - A count of edges cannot see an enable taken one cycle early. With the enable taken from the D input of the
+       enable register, a run of 12 accesses gets 12 edges starting a cycle early: the first lands on ``ce_in`` = 0
+       and the last access is lost, yet the counts agree.
+     - minor
+     - ``sram_clock_tb`` checks each macro's clock edge by edge against ``ce_in`` (specification, Verification).
+     - ``make check-sram-clock`` on the RTL and the final netlist, and ``make check-sram-clock-fault`` on a gate
+       held open, an early enable and a bypassed gate. Every run of the locked main bench fails on the early
+       enable, in ``make check-sram-clock-fault`` and in sign-off's faults check.
+   * - 30
+     - The per-bank power estimates of the gated SRAMs counted the clock pin and leakage only. The Liberty also
+       charges 0.013 pJ at every input transition, and the estimate bank's margin to 0.5 mW was 0.04 mW by
+       arithmetic.
+     - minor
+     - The SRAM targets are judged from the power check's figure for each instance, which includes every pin's
+       energy.
+     - ``make power-groups`` on the sign-off run of the release
 
 Status
 ======
@@ -210,3 +247,15 @@ mutants are caught by ``lane_clock_tb`` in run r10, which also failed every run 
 mutations. A release run counts the main bench alone, so there both stay survivors. Case 25's constraints are read
 back at SS and FF by ``make views`` (run r10), and ``make check-views-fault`` on the same views fails a constraint
 that names a missing port and one that sources the sign-off helper. Case 26 rests on a comparison made outside this repository.
+
+For release 1.1 (run r15, from a clean checkout), sign-off's electrical check finds no slew or capacitance over its
+limit and its slack check passes in both modes at every corner, with the pin buffers of case 27 in place. The clock
+report of the finished layout gives each SRAM a lead of 46.6 to 57.8 ps at SS and at least 32.1 ps at FF, each pin
+driven through its gate, and no hold buffer at an SRAM input. ``sram_clock_tb`` passes on the RTL and on the final
+netlist, and the power check gives each SRAM a figure that follows its traffic (0.16 to 1.07 mW), so no macro runs
+from the free tree (case 28). ``make clock-report-fault``, run on the finished layout of the trial r14, which r15
+equals, fails it with one SRAM pin moved onto the free tree and with a hold buffer named at an SRAM input. ``make
+check-sram-clock-fault``, run on the sources of r15, shows the bench failing on all three
+faults of case 29, and every run of the main bench failing on the early enable; sign-off's faults check plants that
+copy too and sees the main bench fail. Case 30's figures are the power check's for each instance (``make
+power-groups``): 1.067 mW for the worst grid bank and 0.467 mW for the estimate bank.

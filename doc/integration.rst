@@ -92,11 +92,17 @@ to 119.349 um. ``VDD`` straps are centred at x = 9.36 + 21.6k um and ``VSS`` str
 6.16 + 21.6k um (``VSS``, k = 0 to 5), joined to M9 at every crossing and to the M7, M6 and M5 grid beneath. The top
 level connects its grid to the M9 straps.
 
-In the workload at TT the block draws 36.3 mW, of which the eight SRAMs take 24.0 mW from their Liberty, since their
-clocks are not gated. The SRAM figures are estimates, because the memories have typical views only. The static drop
-inside the block, fed at its M9 pins with that load, is 1.13% of the 0.7 V supply at TT (7.91 mV, at ``u_bank[4]``).
-That load is three times the 8.2 mW of the specification's IR condition, so the figure bounds the drop there. The 3%
-limit is shared between the levels, so the top level's own drop to the block's M9 pins must stay within 1.87%.
+In the workload at TT the block draws 18.7 mW (run r15). The eight SRAMs take 6.6 mW of it, because each SRAM clock
+is gated by the macro's enable: a grid bank draws 0.93 to 1.07 mW, ``u_est_bank`` 0.47 mW and ``u_snd_bank`` 0.16 mW.
+Registers take 5.9 mW, logic 3.6 mW and the clock network 2.6 mW, and leakage is 1.1 mW of the total. Release 1.0
+drew 36.3 mW, 24.0 mW of it in the ungated SRAMs (run r10). The SRAM figures are estimates, because the memories have
+typical views only.
+
+The static drop inside the block, fed at its M9 pins, is 0.83% of the 0.7 V supply at TT on ``VDD`` and 0.79% on
+``VSS`` in the workload. At the specification's IR condition, computed in a run of its own with every SRAM charged
+1.2 mW more than its workload power, so that each draws at least the condition's figure, it is 1.02% (7.15 mV) on
+``VDD`` and 0.94% on ``VSS`` (run r15). The 3% limit is shared between the levels, so the top level's own drop to the
+block's M9 pins must stay within 1.98% at that condition.
 
 Clocks
 ======
@@ -104,17 +110,19 @@ Clocks
 ==============  =======  ===============================================================================
 clock           period   mean insertion delay at the registers, from the pin
 ==============  =======  ===============================================================================
-``clk_core``    941 ps   253.1 ps at SS, 185.6 ps at TT, 148.3 ps at FF
-``clk_ring``    10 ns    150.6 ps at SS, 110.4 ps at TT, 87.8 ps at FF, asynchronous to ``clk_core``
+``clk_core``    941 ps   244.4 ps at SS, 178.7 ps at TT, 142.0 ps at FF
+``clk_ring``    10 ns    137.3 ps at SS, 99.5 ps at TT, 78.8 ps at FF, asynchronous to ``clk_core``
 ==============  =======  ===============================================================================
 
-The mean is taken over the registers. Each SRAM's clock pin is clocked 30 to 67 ps ahead of its bank's address and
-data registers (clock report of the finished layout), which the SRAMs' input hold needs, and does not count in the
-mean. Sign-off's skew between launching and capturing registers is 14.2 ps at SS. The spread of all sinks' arrivals,
-latest less earliest, is 16.5 ps at SS and 9.4 ps at FF on ``clk_core``, and 4.8 ps and 3.9 ps on ``clk_ring`` (clock
-report). The port registers lie within 4.0 ps of the mean at SS in the func mode, and within 7.9 ps in the shift mode,
-whose port registers include the chains' ends. The top level balances its own registers that talk to the block against
-the mean insertion delay of each corner. Port budgets count from that mean:
+The mean is taken over the port registers (sign-off's clock check, run r15). Each SRAM's clock runs through a
+branch of its own with the macro's clock gate, and its pin is clocked 186 to 195 ps after the ``clk_core`` pin at SS
+and 104 to 110 ps after it at FF, 46.6 to 57.8 ps ahead of its bank's address and data registers at SS and at least
+32.1 ps ahead at FF (clock report of the finished layout), which the SRAMs' input hold needs. It does not count in the
+mean, and it rises only in the cycles in which the macro is accessed, or in every cycle while ``scan_en`` is 1. The
+spread of all register arrivals, latest less earliest, is 10.8 ps at SS and 10.4 ps at FF on ``clk_core``, and 3.0 ps
+and 4.7 ps on ``clk_ring`` (clock report). The port registers lie within 4.2 ps of the mean at SS in the func mode,
+and within 4.3 ps in the shift mode, whose port registers include the chains' ends. The top level balances its own
+registers that talk to the block against the mean insertion delay of each corner. Port budgets count from that mean:
 
 ==================================  =============  ===================================================
 ports                               clock          budget inside the block, in and out

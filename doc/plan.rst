@@ -590,11 +590,20 @@ Power
 =====
 
 Static IR drop is at most 3% of the supply on each rail, at a condition in which each grid bank draws 1.2 mW and
-each estimate bank 0.5 mW, 8.2 mW for the eight. SRAM clock pins are not gated, so in the workload at TT, from which
-sign-off computes the drop, each memory draws its Liberty power of about 3.0 mW at 1.0625 GHz, 24.0 mW for the eight
-(run r10). A static drop grows with every current drawn, so the figure at that load, 1.13% (run r10), bounds the drop
-at the specified condition. No macro power is added on top of the Liberty's, and the SRAM figures are estimates,
-because the memories have typical views only.
+each estimate bank 0.5 mW, 8.2 mW for the eight.
+
+The SRAM's Liberty charges about 1.345 pJ at each edge of its clock pin, accessed or not, about 2.86 mW at
+1.0625 GHz, so the SRAM clocks are gated by access (`SRAM clocks`_). In the workload at TT a grid bank then draws
+0.93 to 1.07 mW, ``u_est_bank`` 0.47 mW and ``u_snd_bank`` 0.16 mW, 6.6 mW for the eight against 24.0 mW ungated, and
+the block 18.7 mW (run r15). These are the power check's figures for each instance, which count the clock pin,
+every input pin's energy and leakage.
+
+The workload now draws less from the SRAMs than the IR condition, so its drop does not bound the drop there. The
+drop at the condition comes from a sign-off run of its own (``make ir-condition``) in which every SRAM is charged
+1.2 mW on top of its workload power, which gives each memory at least the condition's figure: 1.02% on ``VDD`` and
+0.94% on ``VSS`` (run r15), against 0.83% and 0.79% in the workload. No other macro power is added, and the SRAM
+figures are estimates, because the memories have typical views only.
+
 SLVT cells are at most 32% of all cells, with LVT as the base.
 
 Verification

@@ -15,3 +15,5 @@ r10,2026-12-23,c6bda3f,signoff,6,55178,8512,190.080x117.180,56.9,0,9.3,0,0,0,mak
 r11,2026-12-23,b7a8b4e,signoff,6,55178,8512,190.080x117.180,56.9,0,9.3,0,0,0,make release from a clean clone; SIGNOFF PASS under the release bars with the record compared; views read back
 r12,2026-12-23,6ab62c8,signoff,6,55178,8512,190.080x117.180,56.9,0,9.3,0,0,0,release 1.0: make release from a clean clone; SIGNOFF PASS under the release bars with the lock and record compared; views read back; three more DRC draws clean
 r13,2026-12-23,4595a01,signoff,6,55178,8512,190.080x117.180,56.9,0,9.3,0,0,0,release 1.0 rebuilt from a clean clone for the power baseline; SIGNOFF PASS with 29 checks; 36.33 mW with 23.98 mW in the eight SRAMs
+r14,2026-12-23,3cdda6b-wt,signoff,6,54941,8508,190.080x117.180,25.3,0,9.9,0,0,0,trial sign-off of the gated SRAM clocks from the working tree; SIGNOFF FAIL on record alone (power 18.74 against 36.33 mW); lead and legalizing fixed in the clock tree stage before it
+r15,2026-12-23,3cdda6b,signoff,6,54941,8508,190.080x117.180,25.3,0,9.9,0,0,0,make signoff with --record from a clean clone with the SRAM clocks gated; SIGNOFF PASS with 29 checks; 18.74 mW; IR 1.02% with every SRAM charged 1.2 mW more
