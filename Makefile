@@ -11,7 +11,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan scan_swap slice_place pdn global_place scan_stitch detail_place place cts route finish gds \
         check-floorplan check-floorplan-fault slice-moved check-vt-share clock-report clock-report-fault netlist \
         equivalence ci test picture congestion signoff release views check-views-fault slice-moved-fault pin-table \
-        power-groups ir-condition FORCE
+        power-groups ir-condition frozen-pins FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -47,7 +47,7 @@ $(BUILD_DIR)/$(1)/$(DESIGN).odb: $(BUILD_DIR)/$(1)/inputs.sha
 $(1): $(BUILD_DIR)/$(1)/$(DESIGN).odb
 endef
 
-$(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth/$(DESIGN).v))
+$(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth/$(DESIGN).v flow/pins_1.0.tcl))
 $(eval $(call layout_stage,scan_swap,$(BUILD_DIR)/floorplan/$(DESIGN).odb))
 $(eval $(call layout_stage,slice_place,$(BUILD_DIR)/scan_swap/$(DESIGN).odb))
 $(eval $(call layout_stage,pdn,$(BUILD_DIR)/slice_place/$(DESIGN).odb))
@@ -179,10 +179,12 @@ CHECK_STAGE ?= detail_place
 check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def --chains
 
-# the check must fail on a floorplan with a mirrored bank, and on the die of the outline first frozen
+# the check must fail on a floorplan with a mirrored bank, on the die of the outline first frozen, and on a pin
+# moved from where release 1.0 put it
 check-floorplan-fault: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
 	! python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def --fault orientation
 	! python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def --fault outline
+	! python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def --fault pin_moved
 
 slice-moved: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
 	tclsh flow/slice_moved.tcl $(BUILD_DIR)/slice_place/$(DESIGN).def $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def
@@ -268,6 +270,12 @@ release:
 # power by group and the SRAMs' access duty, from the power check of a finished sign-off run
 power-groups:
 	python3 scripts/power_groups.py $(SIGNOFF_OUT) $(if $(RUN),--name $(RUN))
+
+# release 1.0's pins as place_pin commands, which the floorplan of later releases sources; PINS_DEF names a DEF of
+# release 1.0's layout, such as its floorplan rebuilt from commit 6ab62c8
+frozen-pins:
+	python3 scripts/frozen_pins.py $(or $(PINS_DEF),$(error give PINS_DEF=FILE of release 1.0's layout)) \
+	    --source "$(or $(PINS_SOURCE),$(PINS_DEF))" -o flow/pins_1.0.tcl
 
 # the pin table of the integration notes, from the abstract of the views; RUN names the run that built them
 pin-table: $(VIEWS_DIR)/$(DESIGN).lef

@@ -7,7 +7,7 @@ recomputing its budgets. A second reading of the plan found cases 12 to 16, and 
 lanes found cases 17 to 21. A reading of the signed-off block (its pictures, constraints, floorplan, slice and views
 scripts, run records and tables, with no flow run) found cases 22 to 24, and a reading of the views for hand-off found
 cases 25 and 26. A reading of the SRAM clock gates of release 1.1 against the sources of release 1.0, with no flow
-run, found cases 27 to 30. Each row gives the failing case, its
+run, found cases 27 to 30, and a reading of that release's first build (run r16) found case 31. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run or flow check that covers it. The Status section
 below says which of those have been run and what they gave.
 
@@ -227,6 +227,14 @@ below says which of those have been run and what they gave.
      - The SRAM targets are judged from the power check's figure for each instance, which includes every pin's
        energy.
      - ``make power-groups`` on the sign-off run of the release
+   * - 31
+     - The floorplan sized the bank gaps from the new netlist's cell areas and placed the pins on that netlist, so in
+       run r16 four grid banks and the second and third M7 bands moved by 48 to 96 nm, and 236 of the 257 pins moved
+       along their edges. A top level built on release 1.0's abstract would not have fitted release 1.1's.
+     - serious
+     - The floorplan keeps release 1.0's bank gap and sources release 1.0's pins (specification, Floorplan).
+     - the floorplan check on every placed and finished layout, which compares each pin and band with release 1.0's,
+       ``make check-floorplan-fault`` with one pin moved, and the pin table of the views
 
 Status
 ======

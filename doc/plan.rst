@@ -547,6 +547,11 @@ slice placement and routing is recorded in the run table and must be zero.
 Pins follow the edges: ``smp_`` and ``srs_`` west, ``rpt_`` east, ``ring_``, ``scan_``, clocks and resets south, with
 ``clk_core`` near the middle of the south edge.
 
+From release 1.1 on, the floorplan keeps release 1.0's bank gap (21.78 um) and its pins, so that the banks, the M7
+bands and every pin stand where the top level placed and wired them, whatever the netlist's cell areas. The pins come
+from ``flow/pins_1.0.tcl``, which ``scripts/frozen_pins.py`` wrote from release 1.0's floorplan, and the floorplan
+check fails where a pin or a band differs from release 1.0.
+
 Signals use M2 to M7, with M1 for cell pins and rails, and the supply straps M8 and M9. The top level keeps vertical
 bands of M7 whose total width is at least a third of the core width plus a margin of 16 tracks (1.02 um). They lie
 over the three grid-bank columns, which give 50.2 um, and are widened into the gaps beside them, because that falls

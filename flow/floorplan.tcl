@@ -104,6 +104,7 @@ for {set column 0} {$column < $columns - 1} {incr column} {
 }
 set gaps [tcl::mathop::+ 0 {*}$gap_after]
 set gap [expr {($core_width - $west_width - $east_width - $columns * $bank_width) / $gaps}]
+if {$frozen_gap ne ""} { set gap $frozen_gap }
 if {$gap < $least_gap} { error "bank gaps of [format %.2f $gap] um are too narrow" }
 set column_x [list [snap [expr {$core_x0 + $west_width}] 0.0 up]]
 foreach spaced $gap_after {
@@ -185,46 +186,58 @@ foreach band $bands {
 }
 
 # pins
-set centre_x [expr {$die_x1 / 2}]
-foreach inst $macros {
-    set box [$inst getBBox]
-    set x0 [expr {double([$box xMin]) / $dbu - $macro_halo}]
-    set x1 [expr {double([$box xMax]) / $dbu + $macro_halo}]
-    if {[on_south_edge $inst] && $centre_x > $x0 && $centre_x < $x1} {
-        set centre_x [expr {$centre_x - $x0 < $x1 - $centre_x ? $x0 : $x1}]
+# later releases keep the pins of release 1.0, so that the top level's wiring to the block stands
+if {$frozen_pins ne ""} {
+    source $flow_dir/$frozen_pins
+    foreach bterm [$block getBTerms] {
+        if {![llength [$bterm getBPins]] || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+            error "port [$bterm getName] has no pin in $frozen_pins"
+        }
     }
-}
-set track_pitch 0.048
-set centre_x [expr {0.012 + $track_pitch * round(($centre_x - 0.012) / $track_pitch)}]
-place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $centre_x 0] -force_to_die_boundary
-
-set west_names {}
-set east_names {}
-set south_names {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {$name eq "clk_core"} continue
-    if {[matches_any $west_ports $name]} {
-        lappend west_names $name
-    } elseif {[matches_any $east_ports $name]} {
-        lappend east_names $name
-    } else {
-        lappend south_names $name
+} else {
+    set centre_x [expr {$die_x1 / 2}]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set x0 [expr {double([$box xMin]) / $dbu - $macro_halo}]
+        set x1 [expr {double([$box xMax]) / $dbu + $macro_halo}]
+        if {[on_south_edge $inst] && $centre_x > $x0 && $centre_x < $x1} {
+            set centre_x [expr {$centre_x - $x0 < $x1 - $centre_x ? $x0 : $x1}]
+        }
     }
-}
-set_io_pin_constraint -pin_names $west_names -region left:*
-set_io_pin_constraint -pin_names $east_names \
-    -region right:[expr {$south_y + $bank_height + $macro_halo}]-[expr {$north_y - $macro_halo}]
-set_io_pin_constraint -pin_names $south_names -region bottom:*
+    set track_pitch 0.048
+    set centre_x [expr {0.012 + $track_pitch * round(($centre_x - 0.012) / $track_pitch)}]
+    place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $centre_x 0] -force_to_die_boundary
 
-# no south pin under a macro
-set excluded {}
-foreach inst $macros {
-    if {![on_south_edge $inst]} continue
-    set box [$inst getBBox]
-    lappend excluded -exclude bottom:[expr {double([$box xMin]) / $dbu - $macro_halo}]-[expr {double([$box xMax]) / $dbu + $macro_halo}]
+    set west_names {}
+    set east_names {}
+    set south_names {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {$name eq "clk_core"} continue
+        if {[matches_any $west_ports $name]} {
+            lappend west_names $name
+        } elseif {[matches_any $east_ports $name]} {
+            lappend east_names $name
+        } else {
+            lappend south_names $name
+        }
+    }
+    set_io_pin_constraint -pin_names $west_names -region left:*
+    set_io_pin_constraint -pin_names $east_names \
+        -region right:[expr {$south_y + $bank_height + $macro_halo}]-[expr {$north_y - $macro_halo}]
+    set_io_pin_constraint -pin_names $south_names -region bottom:*
+
+    # no south pin under a macro
+    set excluded {}
+    foreach inst $macros {
+        if {![on_south_edge $inst]} continue
+        set box [$inst getBBox]
+        set x0 [expr {double([$box xMin]) / $dbu - $macro_halo}]
+        lappend excluded -exclude bottom:$x0-[expr {double([$box xMax]) / $dbu + $macro_halo}]
+    }
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks \
+        {*}$excluded
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks {*}$excluded
 
 # figures
 file mkdir $build_dir/floorplan

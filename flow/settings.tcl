@@ -26,6 +26,11 @@ set flow_sdc $root_dir/constraints/pucch_rx.sdc
 # its margin is 1.6:1 on the site and row grid and the core less macros holds 7,999.7 um2 of standard cells with
 # scan flops at 48.0%
 set frozen_core {190.080 117.180}
+# release 1.0's bank gap in um, which later netlists keep so that the banks, the M7 bands and the pins stay where
+# release 1.0 put them for the top level
+set frozen_gap 21.78
+set frozen_pins pins_1.0.tcl
+set frozen_bands {18.384 38.724 53.308 77.268 91.852 112.192}
 set target_utilization 0.48
 set aspect_ratio 1.6
 set core_margin 2.16

@@ -165,7 +165,7 @@ def main():
     parser.add_argument("--limits", default=os.path.join(os.path.dirname(__file__), "..", "signoff", "pucch_rx.limits.toml"))
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--chains", action="store_true", help="the layout is stitched, so chains are checked too")
-    parser.add_argument("--fault", choices=["orientation", "outline", "keepout", "pin_side", "band", "wire", "slice"],
+    parser.add_argument("--fault", choices=["orientation", "outline", "keepout", "pin_side", "pin_moved", "band", "wire", "slice"],
                         help="damage the layout as read, to see the check fail")
     args = parser.parse_args()
 
@@ -332,6 +332,34 @@ def main():
     check.expect(free >= need + int(settings["reserved_margin_tracks"]) * float(settings["reserved_pitch"]) - 1e-3,
                  "free %s width %.2f um is short of a third of the core and the margin" % (settings["reserved_layer"], free))
 
+    # release 1.0's bands and pins, which later releases keep for the top level
+    if settings.get("frozen_bands"):
+        frozen = [float(value) for value in settings["frozen_bands"].split()]
+        expected = list(zip(frozen[0::2], frozen[1::2]))
+        check.expect(len(merged) == len(expected) and all(abs(a - c) < 1e-3 and abs(b - d) < 1e-3
+                                                          for (a, b), (c, d) in zip(merged, expected)),
+                     "the bands %s are not release 1.0's %s" % (
+                         " ".join("%.3f-%.3f" % band for band in merged), " ".join("%.3f-%.3f" % band for band in expected)))
+    if settings.get("frozen_pins"):
+        path = os.path.join(os.path.dirname(args.settings), settings["frozen_pins"])
+        if not os.path.isfile(path):
+            raise CannotRun("no frozen pin file %s" % path)
+        frozen = {}
+        with open(path) as handle:
+            for line in handle:
+                if line.startswith("#") or not line.strip():
+                    continue
+                match = re.match(r"place_pin -pin_name \{(.+?)\} -layer (\S+) -location \{(\S+) (\S+)\}", line)
+                if not match:
+                    raise CannotRun("unread line in %s: %s" % (path, line.strip()))
+                frozen[match.group(1)] = (match.group(2), float(match.group(3)), float(match.group(4)))
+        moved = sorted(name for name, (layer, x, y) in frozen.items()
+                       if name not in pins or pins[name]["layer"] != layer
+                       or abs(pins[name]["x"] - x) > 1e-3 or abs(pins[name]["y"] - y) > 1e-3)
+        extra = sorted(set(pins) - set(frozen) - {"VDD", "VSS"})
+        print("pins of release 1.0: %d, moved or missing %d, new %d" % (len(frozen), len(moved), len(extra)))
+        check.expect(not moved and not extra, "pins differ from release 1.0: %s" % ", ".join((moved + extra)[:5]))
+
     # slice registers, fixed in front of the facing bank
     for lane in range(lanes):
         bank = banks.get((5 * lane + 2) % lanes)
@@ -447,6 +475,8 @@ def damage(design, fault, blocks):
         cell = next(name for name, c in components.items() if c["master"] not in blocks)
         bank = components[macros[0]]
         components[cell].update(x=bank["x"] + 1.0, y=bank["y"] + 1.0)
+    elif fault == "pin_moved":
+        design["pins"]["rpt_ready"]["y"] += 0.048
     elif fault == "pin_side":
         design["pins"]["rpt_valid"]["x"] = design["die"][0]
     elif fault == "band":
