@@ -256,14 +256,15 @@ mutations. A release run counts the main bench alone, so there both stay survivo
 back at SS and FF by ``make views`` (run r10), and ``make check-views-fault`` on the same views fails a constraint
 that names a missing port and one that sources the sign-off helper. Case 26 rests on a comparison made outside this repository.
 
-For release 1.1 (run r15, from a clean checkout), sign-off's electrical check finds no slew or capacitance over its
+For release 1.1 (run r18, from a clean checkout), sign-off's electrical check finds no slew or capacitance over its
 limit and its slack check passes in both modes at every corner, with the pin buffers of case 27 in place. The clock
-report of the finished layout gives each SRAM a lead of 46.6 to 57.8 ps at SS and at least 32.1 ps at FF, each pin
+report of the finished layout gives each SRAM a lead of 46.9 to 64.6 ps at SS and at least 33.1 ps at FF, each pin
 driven through its gate, and no hold buffer at an SRAM input. ``sram_clock_tb`` passes on the RTL and on the final
 netlist, and the power check gives each SRAM a figure that follows its traffic (0.16 to 1.07 mW), so no macro runs
-from the free tree (case 28). ``make clock-report-fault``, run on the finished layout of the trial r14, which r15
-equals, fails it with one SRAM pin moved onto the free tree and with a hold buffer named at an SRAM input. ``make
-check-sram-clock-fault``, run on the sources of r15, shows the bench failing on all three
+from the free tree (case 28). ``make clock-report-fault``, run on the finished layout of the trial r14, fails it with one SRAM pin moved onto the free tree and with a hold buffer named at an SRAM input. ``make
+check-sram-clock-fault``, run on the RTL of release 1.1, shows the bench failing on all three
 faults of case 29, and every run of the main bench failing on the early enable; sign-off's faults check plants that
 copy too and sees the main bench fail. Case 30's figures are the power check's for each instance (``make
-power-groups``): 1.067 mW for the worst grid bank and 0.467 mW for the estimate bank.
+power-groups``): 1.067 mW for the worst grid bank and 0.467 mW for the estimate bank. Case 31's check finds every pin and band of
+release 1.0 on the finished layout of r18 and fails r16's layout, which moved them, and ``make check-floorplan-fault``
+fails a layout with one pin moved (run on the trial r17).

@@ -5,10 +5,12 @@ Integration notes
 pucch_rx is delivered as a hard block for the chip's top level, which places it four times, once for each 20 MHz LBT
 subband of the 80 MHz carrier. The four instances are the same layout with the same views, and each has its own ports,
 clocks, resets and scan chains. This document gives what the top level needs to place, connect, power and time them,
-for release 1.0. The behaviour at the ports is given in the interface description, and the processing in the
-specification. Release 1.0 is the layout that run r12 built and signed off under the release bars from a clean
-checkout. Every figure below comes from run r10, the sign-off of the same layout, which r12 rebuilt to the same
-figures and views, unless another run is named.
+for release 1.1. The behaviour at the ports is given in the interface description, and the processing in the
+specification. Release 1.1 is the layout that run r19 built and signed off under the release bars from a clean
+checkout. Every figure below comes from run r18, the sign-off of the same layout, which r19 rebuilt to the same
+figures, unless another run is named. Release 1.1 differs from release 1.0 only inside the block: each SRAM clock is
+gated by the macro's enable, so the block draws half the power, and the ports, pins, outline, M7 bands and supply
+straps are those of release 1.0.
 
 Deliverables
 ============
@@ -92,17 +94,17 @@ to 119.349 um. ``VDD`` straps are centred at x = 9.36 + 21.6k um and ``VSS`` str
 6.16 + 21.6k um (``VSS``, k = 0 to 5), joined to M9 at every crossing and to the M7, M6 and M5 grid beneath. The top
 level connects its grid to the M9 straps.
 
-In the workload at TT the block draws 18.7 mW (run r15). The eight SRAMs take 6.6 mW of it, because each SRAM clock
+In the workload at TT the block draws 18.8 mW (run r18). The eight SRAMs take 6.6 mW of it, because each SRAM clock
 is gated by the macro's enable: a grid bank draws 0.93 to 1.07 mW, ``u_est_bank`` 0.47 mW and ``u_snd_bank`` 0.16 mW.
-Registers take 5.9 mW, logic 3.6 mW and the clock network 2.6 mW, and leakage is 1.1 mW of the total. Release 1.0
+Registers take 5.9 mW, logic 3.5 mW and the clock network 2.7 mW, and leakage is 1.1 mW of the total. Release 1.0
 drew 36.3 mW, 24.0 mW of it in the ungated SRAMs (run r10). The SRAM figures are estimates, because the memories have
 typical views only.
 
-The static drop inside the block, fed at its M9 pins, is 0.83% of the 0.7 V supply at TT on ``VDD`` and 0.79% on
+The static drop inside the block, fed at its M9 pins, is 0.81% of the 0.7 V supply at TT on ``VDD`` and 0.75% on
 ``VSS`` in the workload. At the specification's IR condition, computed in a run of its own with every SRAM charged
-1.2 mW more than its workload power, so that each draws at least the condition's figure, it is 1.02% (7.15 mV) on
-``VDD`` and 0.94% on ``VSS`` (run r15). The 3% limit is shared between the levels, so the top level's own drop to the
-block's M9 pins must stay within 1.98% at that condition.
+1.2 mW more than its workload power, so that each draws at least the condition's figure, it is 1.00% (6.99 mV) on
+``VDD`` and 0.93% on ``VSS`` (run r18). The 3% limit is shared between the levels, so the top level's own drop to the
+block's M9 pins must stay within 2.00% at that condition.
 
 Clocks
 ======
@@ -110,17 +112,17 @@ Clocks
 ==============  =======  ===============================================================================
 clock           period   mean insertion delay at the registers, from the pin
 ==============  =======  ===============================================================================
-``clk_core``    941 ps   244.4 ps at SS, 178.7 ps at TT, 142.0 ps at FF
-``clk_ring``    10 ns    137.3 ps at SS, 99.5 ps at TT, 78.8 ps at FF, asynchronous to ``clk_core``
+``clk_core``    941 ps   256.0 ps at SS, 187.3 ps at TT, 149.0 ps at FF
+``clk_ring``    10 ns    143.5 ps at SS, 105.7 ps at TT, 84.5 ps at FF, asynchronous to ``clk_core``
 ==============  =======  ===============================================================================
 
-The mean is taken over the port registers (sign-off's clock check, run r15). Each SRAM's clock runs through a
-branch of its own with the macro's clock gate, and its pin is clocked 186 to 195 ps after the ``clk_core`` pin at SS
-and 104 to 110 ps after it at FF, 46.6 to 57.8 ps ahead of its bank's address and data registers at SS and at least
-32.1 ps ahead at FF (clock report of the finished layout), which the SRAMs' input hold needs. It does not count in the
+The mean is taken over the port registers (sign-off's clock check, run r18). Each SRAM's clock runs through a
+branch of its own with the macro's clock gate, and its pin is clocked 190 to 212 ps after the ``clk_core`` pin at SS
+and 104 to 115 ps after it at FF, 46.9 to 64.6 ps ahead of its bank's address and data registers at SS and at least
+33.1 ps ahead at FF (clock report of the finished layout), which the SRAMs' input hold needs. It does not count in the
 mean, and it rises only in the cycles in which the macro is accessed, or in every cycle while ``scan_en`` is 1. The
-spread of all register arrivals, latest less earliest, is 10.8 ps at SS and 10.4 ps at FF on ``clk_core``, and 3.0 ps
-and 4.7 ps on ``clk_ring`` (clock report). The port registers lie within 4.2 ps of the mean at SS in the func mode,
+spread of all register arrivals, latest less earliest, is 11.1 ps at SS and 8.2 ps at FF on ``clk_core``, and 5.8 ps
+and 4.7 ps on ``clk_ring`` (clock report). The port registers lie within 3.2 ps of the mean at SS in the func mode,
 and within 4.3 ps in the shift mode, whose port registers include the chains' ends. The top level balances its own
 registers that talk to the block against the mean insertion delay of each corner. Port budgets count from that mean:
 
@@ -166,8 +168,9 @@ chain 14 on ``clk_core`` with 638 and chain 15 on ``clk_ring`` with 522. Every f
 synchronizers is on a chain. Each scan flop (``SDFH``) has only an inverting output, and some buffers between stages
 invert too, so the pattern generator counts the inversions of each chain from the final netlist. On the finished
 layout every chain has an even count (the table), so each passes its data to ``scan_out`` uninverted. ``scan_en`` = 1
-shifts and opens every clock gate. ``scan_mode`` = 1 bypasses both reset synchronizers, so that the reset ports drive
-the resets. Shift runs at 100 MHz on both clocks (the ``shift`` mode, with setup slack of 5.48 ns at SS). The top
+shifts and opens every clock gate, those of the SRAMs included, so the memories take whatever the chains hold at each
+edge and their contents are lost across a scan test. ``scan_mode`` = 1 bypasses both reset synchronizers, so that the reset ports drive
+the resets. Shift runs at 100 MHz on both clocks (the ``shift`` mode, with setup slack of 5.52 ns at SS). The top
 level holds ``scan_en`` and ``scan_mode`` at 0 in functional operation. The scan shift simulation of the finished
 netlist shifts a pattern through all 16 chains, with the lengths and inversions below, which the project's chain trace
 takes from the final netlist.
@@ -175,21 +178,21 @@ takes from the final netlist.
 =====  ============  =====  ==========
 chain  clock         flops  inversions
 =====  ============  =====  ==========
-0      ``clk_core``  640    654
-1      ``clk_core``  640    692
-2      ``clk_core``  640    650
+0      ``clk_core``  640    658
+1      ``clk_core``  640    686
+2      ``clk_core``  640    652
 3      ``clk_core``  640    646
-4      ``clk_core``  640    678
-5      ``clk_core``  640    642
-6      ``clk_core``  640    668
-7      ``clk_core``  640    672
-8      ``clk_core``  640    650
-9      ``clk_core``  640    676
-10     ``clk_core``  640    674
-11     ``clk_core``  640    646
-12     ``clk_core``  640    648
+4      ``clk_core``  640    686
+5      ``clk_core``  640    644
+6      ``clk_core``  640    682
+7      ``clk_core``  640    652
+8      ``clk_core``  640    658
+9      ``clk_core``  640    648
+10     ``clk_core``  640    666
+11     ``clk_core``  640    662
+12     ``clk_core``  640    640
 13     ``clk_core``  640    640
-14     ``clk_core``  638    642
+14     ``clk_core``  638    644
 15     ``clk_ring``  522    524
 =====  ============  =====  ==========
 
@@ -211,14 +214,15 @@ the port and leave the clock gates' test pins free. A top level that times shift
 ==========  ======  ===================  ===================  ===================  ===================
 mode        corner  setup, hand-off      setup, sign-off      hold, hand-off       hold, sign-off
 ==========  ======  ===================  ===================  ===================  ===================
-func        SS      +50.8 ps             +56.9 ps             +25.7 ps             +25.3 ps
-func        FF      +270.2 ps            +265.9 ps            +9.5 ps              +9.3 ps
-shift       SS      +5,478.3 ps          +5,478.9 ps          +25.7 ps             +25.3 ps
-shift       FF      +5,728.4 ps          +5,728.5 ps          +9.5 ps              +9.3 ps
+func        SS      +18.6 ps             +25.3 ps             +26.1 ps             +25.2 ps
+func        FF      +263.5 ps            +260.9 ps            +8.6 ps              +9.9 ps
+shift       SS      +5,500.0 ps          +5,498.7 ps          +26.1 ps             +25.2 ps
+shift       FF      +5,730.1 ps          +5,730.1 ps          +8.6 ps              +9.9 ps
 ==========  ======  ===================  ===================  ===================  ===================
 
-The scan flops' hold checks at their SI pins do not depend on ``scan_en``, so the worst hold path, a scan path inside
-a lane, is the same in both modes. The sessions read the flow's own extraction and no driving cells, while sign-off
+The hand-off columns come from the views of run r16 and the sign-off columns from run r15, on the same layout. The
+scan flops' hold checks at their SI pins do not depend on ``scan_en``, so the worst hold path, a scan path (in the
+sounding ingest at FF), is the same in both modes. The sessions read the flow's own extraction and no driving cells, while sign-off
 extracts the layout again and drives every input through a ``BUFx4_ASAP7_75t_R``, which accounts for the few
 picoseconds between the columns. The SRAM arcs take twice the derate in both, because their view is typical only.
 
@@ -233,7 +237,7 @@ mod 6``, in eight bit-ordered columns across the bank's width (each 16-bit cross
 it rounds to), one register every second row from the bank's keep-out, on free sites, and are fixed. It guarantees
 that each lane's 100 registers lie within its bank's column in bit order, which keeps every crossbar wire within two
 bank columns. After routing, ``make slice-moved`` compares every one of the 600 registers of the finished layout with
-the slice-placement layout and prints the number moved (0 in run r10), and the floorplan check finds each of them
+the slice-placement layout and prints the number moved (0 in run r18), and the floorplan check finds each of them
 fixed and inside its bank's column. The script belongs to the block's own flow: the top level receives it as a record
 of the placement and does not run it.
 

@@ -600,13 +600,13 @@ each estimate bank 0.5 mW, 8.2 mW for the eight.
 The SRAM's Liberty charges about 1.345 pJ at each edge of its clock pin, accessed or not, about 2.86 mW at
 1.0625 GHz, so the SRAM clocks are gated by access (`SRAM clocks`_). In the workload at TT a grid bank then draws
 0.93 to 1.07 mW, ``u_est_bank`` 0.47 mW and ``u_snd_bank`` 0.16 mW, 6.6 mW for the eight against 24.0 mW ungated, and
-the block 18.7 mW (run r15). These are the power check's figures for each instance, which count the clock pin,
+the block 18.8 mW (run r18). These are the power check's figures for each instance, which count the clock pin,
 every input pin's energy and leakage.
 
 The workload now draws less from the SRAMs than the IR condition, so its drop does not bound the drop there. The
 drop at the condition comes from a sign-off run of its own (``make ir-condition``) in which every SRAM is charged
-1.2 mW on top of its workload power, which gives each memory at least the condition's figure: 1.02% on ``VDD`` and
-0.94% on ``VSS`` (run r15), against 0.83% and 0.79% in the workload. No other macro power is added, and the SRAM
+1.2 mW on top of its workload power, which gives each memory at least the condition's figure: 1.00% on ``VDD`` and
+0.93% on ``VSS`` (run r18), against 0.81% and 0.75% in the workload. No other macro power is added, and the SRAM
 figures are estimates, because the memories have typical views only.
 
 SLVT cells are at most 32% of all cells, with LVT as the base.

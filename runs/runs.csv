@@ -17,3 +17,6 @@ r12,2026-12-23,6ab62c8,signoff,6,55178,8512,190.080x117.180,56.9,0,9.3,0,0,0,rel
 r13,2026-12-23,4595a01,signoff,6,55178,8512,190.080x117.180,56.9,0,9.3,0,0,0,release 1.0 rebuilt from a clean clone for the power baseline; SIGNOFF PASS with 29 checks; 36.33 mW with 23.98 mW in the eight SRAMs
 r14,2026-12-23,3cdda6b-wt,signoff,6,54941,8508,190.080x117.180,25.3,0,9.9,0,0,0,trial sign-off of the gated SRAM clocks from the working tree; SIGNOFF FAIL on record alone (power 18.74 against 36.33 mW); lead and legalizing fixed in the clock tree stage before it
 r15,2026-12-23,3cdda6b,signoff,6,54941,8508,190.080x117.180,25.3,0,9.9,0,0,0,make signoff with --record from a clean clone with the SRAM clocks gated; SIGNOFF PASS with 29 checks; 18.74 mW; IR 1.02% with every SRAM charged 1.2 mW more
+r16,2026-12-23,63a346e,signoff,6,54941,8508,190.080x117.180,25.3,0,9.9,0,0,0,make release from a clean clone; SIGNOFF PASS under the release bars; not taken because the bank gap and 236 of 257 pins moved from release 1.0
+r17,2026-12-23,1bc6417-wt,signoff,6,54963,8477,190.080x117.180,20.1,0,9.5,0,0,0,trial with release 1.0's bank gap and pins kept; every pin and band as in 1.0; SIGNOFF FAIL on record alone (wire length 2.4% over r15)
+r18,2026-12-23,1bc6417,signoff,6,54963,8477,190.080x117.180,20.1,0,9.5,0,0,0,make signoff with --record from a clean clone with the SRAM clocks gated and release 1.0's floorplan and pins; SIGNOFF PASS with 29 checks; 18.77 mW; IR 1.00% with every SRAM charged 1.2 mW more
