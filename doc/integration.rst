@@ -178,21 +178,21 @@ takes from the final netlist.
 =====  ============  =====  ==========
 chain  clock         flops  inversions
 =====  ============  =====  ==========
-0      ``clk_core``  640    658
-1      ``clk_core``  640    686
-2      ``clk_core``  640    652
-3      ``clk_core``  640    646
-4      ``clk_core``  640    686
-5      ``clk_core``  640    644
-6      ``clk_core``  640    682
-7      ``clk_core``  640    652
-8      ``clk_core``  640    658
+0      ``clk_core``  640    648
+1      ``clk_core``  640    666
+2      ``clk_core``  640    644
+3      ``clk_core``  640    640
+4      ``clk_core``  640    654
+5      ``clk_core``  640    642
+6      ``clk_core``  640    660
+7      ``clk_core``  640    642
+8      ``clk_core``  640    642
 9      ``clk_core``  640    648
-10     ``clk_core``  640    666
-11     ``clk_core``  640    662
+10     ``clk_core``  640    660
+11     ``clk_core``  640    650
 12     ``clk_core``  640    640
-13     ``clk_core``  640    640
-14     ``clk_core``  638    644
+13     ``clk_core``  640    644
+14     ``clk_core``  638    646
 15     ``clk_ring``  522    524
 =====  ============  =====  ==========
 
@@ -214,15 +214,15 @@ the port and leave the clock gates' test pins free. A top level that times shift
 ==========  ======  ===================  ===================  ===================  ===================
 mode        corner  setup, hand-off      setup, sign-off      hold, hand-off       hold, sign-off
 ==========  ======  ===================  ===================  ===================  ===================
-func        SS      +18.6 ps             +25.3 ps             +26.1 ps             +25.2 ps
-func        FF      +263.5 ps            +260.9 ps            +8.6 ps              +9.9 ps
-shift       SS      +5,500.0 ps          +5,498.7 ps          +26.1 ps             +25.2 ps
-shift       FF      +5,730.1 ps          +5,730.1 ps          +8.6 ps              +9.9 ps
+func        SS      +13.8 ps             +20.1 ps             +26.8 ps             +26.6 ps
+func        FF      +246.2 ps            +242.9 ps            +9.8 ps              +9.5 ps
+shift       SS      +5,517.3 ps          +5,517.8 ps          +26.8 ps             +26.6 ps
+shift       FF      +5,746.3 ps          +5,745.7 ps          +9.8 ps              +9.5 ps
 ==========  ======  ===================  ===================  ===================  ===================
 
-The hand-off columns come from the views of run r16 and the sign-off columns from run r15, on the same layout. The
-scan flops' hold checks at their SI pins do not depend on ``scan_en``, so the worst hold path, a scan path (in the
-sounding ingest at FF), is the same in both modes. The sessions read the flow's own extraction and no driving cells, while sign-off
+The hand-off columns come from the views of run r19 and the sign-off columns from run r18, on the same layout. The
+scan flops' hold checks at their SI pins do not depend on ``scan_en``, so the worst hold path, a scan path (inside
+lane 1 at FF), is the same in both modes. The sessions read the flow's own extraction and no driving cells, while sign-off
 extracts the layout again and drives every input through a ``BUFx4_ASAP7_75t_R``, which accounts for the few
 picoseconds between the columns. The SRAM arcs take twice the derate in both, because their view is typical only.
 

@@ -1,6 +1,6 @@
-======================================================
+=========================================================
 r15: sign-off with the SRAM clocks gated, for release 1.1
-======================================================
+=========================================================
 
 Commit ``3cdda6b`` was cloned into an empty folder with the locked files beside it, and ``make signoff
 SIGNOFF_ARGS=--record`` built it from synthesis to GDS, ran the project's checks on the finished layout and then the

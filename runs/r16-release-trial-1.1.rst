@@ -1,6 +1,6 @@
-==================================================
+=====================================================
 r16: first release build of 1.1, pins and bands moved
-==================================================
+=====================================================
 
 Commit ``63a346e`` was cloned into an empty folder with the locked files beside it, and ``make release`` gave SIGNOFF
 PASS under the release bars with 30 checks (the lock with the testbench, the record of r15 compared 16 of 16, the

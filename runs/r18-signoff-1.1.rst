@@ -1,6 +1,6 @@
-==================================================================
+====================================================================
 r18: sign-off of release 1.1's sources, with release 1.0's floorplan
-==================================================================
+====================================================================
 
 Commit ``1bc6417`` was cloned into an empty folder with the locked files beside it, and ``make signoff
 SIGNOFF_ARGS=--record`` built it from synthesis to GDS, ran the project's checks on the finished layout and then the

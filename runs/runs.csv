@@ -20,3 +20,4 @@ r15,2026-12-23,3cdda6b,signoff,6,54941,8508,190.080x117.180,25.3,0,9.9,0,0,0,mak
 r16,2026-12-23,63a346e,signoff,6,54941,8508,190.080x117.180,25.3,0,9.9,0,0,0,make release from a clean clone; SIGNOFF PASS under the release bars; not taken because the bank gap and 236 of 257 pins moved from release 1.0
 r17,2026-12-23,1bc6417-wt,signoff,6,54963,8477,190.080x117.180,20.1,0,9.5,0,0,0,trial with release 1.0's bank gap and pins kept; every pin and band as in 1.0; SIGNOFF FAIL on record alone (wire length 2.4% over r15)
 r18,2026-12-23,1bc6417,signoff,6,54963,8477,190.080x117.180,20.1,0,9.5,0,0,0,make signoff with --record from a clean clone with the SRAM clocks gated and release 1.0's floorplan and pins; SIGNOFF PASS with 29 checks; 18.77 mW; IR 1.00% with every SRAM charged 1.2 mW more
+r19,2026-12-23,fe97e22,signoff,6,54963,8477,190.080x117.180,20.1,0,9.5,0,0,0,release 1.1: make release from a clean clone; SIGNOFF PASS under the release bars with the lock and record compared; IR at the condition 1.00%; views read back with every pin of release 1.0
