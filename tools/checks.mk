@@ -77,7 +77,7 @@ check-scan: $(SCAN_NETLIST) $(CHECK_DIR)/cells.f
 
 # SRAM clocks edge by edge, on the RTL and on a netlist
 SRAM_CLOCK_DIR = $(CHECK_DIR)/sram_clock
-SRAM_CLOCK_NETLIST ?= $(BUILD_DIR)/finish/$(DESIGN).v
+SRAM_CLOCK_NETLIST ?= $(BUILD_DIR)/$(FINAL_STAGE)/$(DESIGN).v
 SRAM_CLOCK_TB = tb/pucch_rx_port_check.sv tb/pucch_rx_tb.sv tb/sram_clock_tb.sv
 SRAM_CLOCK_RUNS = directed full_list reset_core reset_both workload
 SRAM_CLOCK_FAULTS = sram_gate_open sram_gate_early sram_gate_bypass

@@ -10,6 +10,18 @@ stage_checks = $(strip $(if $(filter scan_swap slice_place pdn global_place,$(1)
 layout_run = STAGE=$(1) STAGE_CHECKS="$(call stage_checks,$(1))" laypnr --no-guess -threads 8 -no_splash \
     -log $(BUILD_DIR)/$(1)/$(1).log -exit tools/stage.tcl > /dev/null
 
+# the ECO's stages run as the layout stages do, with the same checks at their end
+eco_checks = $(strip clocked timed $(if $(filter eco_hold,$(1)),routed) $(if $(filter eco_finish,$(1)),placement routed))
+
+eco_run = STAGE=$(1) STAGE_CHECKS="$(call eco_checks,$(1))" laypnr --no-guess -threads 8 -no_splash \
+    -log $(BUILD_DIR)/$(1)/$(1).log -exit tools/eco_stage.tcl > /dev/null
+
+# a stage's parasitics and its timing in one mode and corner, as the ECO measures them
+eco_extract_run = TIMING_STAGE=$(1) laypnr -threads 8 -no_splash -log $(BUILD_DIR)/$(1)/extract.log -exit eco/extract.tcl > /dev/null
+
+eco_timing_run = TIMING_STAGE=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) laypnr -threads 8 -no_splash \
+    -log $(BUILD_DIR)/$(1)/timing_$(2)_$(3).log -exit eco/timing.tcl > /dev/null
+
 # the router's own overflow and congestion tables at global route, taken from the stage's log
 overflow_report_run = awk '/Routing resources analysis/,/Total wirelength/' $(BUILD_DIR)/route/route.log > $(1) \
     && grep -q 'Final congestion report' $(1)
