@@ -11,7 +11,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan scan_swap slice_place pdn global_place scan_stitch detail_place place cts route finish gds \
         check-floorplan check-floorplan-fault slice-moved check-vt-share clock-report clock-report-fault netlist \
         equivalence ci test picture congestion signoff release views check-views-fault slice-moved-fault pin-table \
-        power-groups ir-condition frozen-pins FORCE
+        power-groups ir-condition frozen-pins eco_setup eco_hold eco_finish eco eco-timing eco-compare FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -60,6 +60,55 @@ $(eval $(call layout_stage,finish,$(BUILD_DIR)/route/$(DESIGN).odb))
 
 place: detail_place
 
+# timing-margin ECO on release 1.1's routed layout, which the stages above rebuild exactly: Vt swaps for setup at
+# SS, delay cells for hold at FF with their routes, then fill. Each stage writes a folder of its own.
+ECO_INPUTS = flow/settings.tcl eco/settings.tcl constraints/func.sdc constraints/shift.sdc constraints/pucch_rx.sdc \
+    tools/eco_stage.tcl
+
+define eco_stage
+$(BUILD_DIR)/$(1)/inputs.sha: $(2) FORCE
+	$$(call stamp,$(ECO_INPUTS) eco/$(subst eco_,,$(1)).tcl $(2),$$(call eco_run,$(1)))
+
+$(BUILD_DIR)/$(1)/$(DESIGN).odb: $(BUILD_DIR)/$(1)/inputs.sha
+	$$(call eco_run,$(1))
+
+$(1): $(BUILD_DIR)/$(1)/$(DESIGN).odb
+endef
+
+$(eval $(call eco_stage,eco_setup,$(BUILD_DIR)/route/$(DESIGN).odb))
+$(eval $(call eco_stage,eco_hold,$(BUILD_DIR)/eco_setup/$(DESIGN).odb))
+$(eval $(call eco_stage,eco_finish,$(BUILD_DIR)/eco_hold/$(DESIGN).odb))
+
+eco: eco_finish
+
+# the layout that is streamed, checked, signed off and handed over
+FINAL_STAGE ?= eco_finish
+export FINAL_STAGE
+FINAL_DIR := $(BUILD_DIR)/$(FINAL_STAGE)
+
+# a stage's own timing as sign-off times it, one session for each mode and corner, and the endpoint slack beside a
+# sign-off run's timing folder (SIGNOFF_TIMING), such as build/pucch_rx/signoff/timing
+TIMING_STAGE ?= $(FINAL_STAGE)
+TIMING_DIR = $(BUILD_DIR)/$(TIMING_STAGE)/timing
+
+eco-timing: $(BUILD_DIR)/$(TIMING_STAGE)/$(DESIGN).odb
+	@rm -f $(BUILD_DIR)/$(TIMING_STAGE)/signoff.spef
+	$(call eco_extract_run,$(TIMING_STAGE))
+	@for mode in func shift; do for corner in slow fast; do \
+	    $(call eco_timing_run,$(TIMING_STAGE),$$mode,$$corner) || exit 1; \
+	    awk -F'\t' -v run=$${mode}_$$corner 'NR > 1 { if (!($$1 in worst) || $$2 < worst[$$1]) worst[$$1] = $$2 } \
+	        END { printf "%-11s setup %9.2f ps  hold %7.2f ps\n", run, worst["setup"], worst["hold"] }' \
+	        $(TIMING_DIR)/$${mode}_$$corner.tsv; \
+	done; done | tee $(TIMING_DIR)/summary.rpt
+
+eco-compare:
+	@test -d "$(SIGNOFF_TIMING)" || { echo "give SIGNOFF_TIMING=FOLDER of a sign-off run's timing"; exit 1; }
+	@for run in "setup func slow SS 50" "hold func fast FF 20" "hold shift fast FF 20" "hold func slow SS 30"; do \
+	    set -- $$run; \
+	    python3 scripts/eco_compare.py $(TIMING_DIR)/$$2_$$3.tsv $(SIGNOFF_TIMING)/$$2/$$4/sta.tsv --check $$1 --below $$5 \
+	        --title "$$1 slack, $$2 mode at $$4, own timing beside sign-off's" || exit 1; echo; \
+	done | tee $(TIMING_DIR)/compare.rpt
+
 $(BUILD_DIR)/route/overflow.rpt: $(BUILD_DIR)/route/$(DESIGN).odb
 	$(call overflow_report_run,$@)
 
@@ -73,30 +122,30 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 STREAM_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD_DIR)/finish/klayout.lyt: $(BUILD_DIR)/finish/$(DESIGN).odb
+$(FINAL_DIR)/klayout.lyt: $(FINAL_DIR)/$(DESIGN).odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
-	    --lef-files $(STREAM_LEFS) --reference-dir $(BUILD_DIR)/finish
+	    --lef-files $(STREAM_LEFS) --reference-dir $(FINAL_DIR)
 
-$(BUILD_DIR)/finish/$(DESIGN).gds: $(BUILD_DIR)/finish/$(DESIGN).odb $(BUILD_DIR)/finish/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/finish/$(DESIGN).def \
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DIR)/$(DESIGN).def \
 	    -rd in_files="$(STREAM_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
-	    -rd tech_file=$(BUILD_DIR)/finish/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/finish/stream.log 2>&1 \
-	    || { tail -20 $(BUILD_DIR)/finish/stream.log; exit 1; }
+	    -rd tech_file=$(FINAL_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/stream.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/stream.log; exit 1; }
 
-gds: $(BUILD_DIR)/finish/$(DESIGN).gds
+gds: $(FINAL_DIR)/$(DESIGN).gds
 
-# hand-off views, taken from the finished layout, which make builds first if it is missing or out of date
+# hand-off views, taken from the final layout, which make builds first if it is missing or out of date
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEWS_WORK := $(BUILD_DIR)/views_work
 VIEW_CORNERS := SS TT FF
-FINISH_FILES := $(addprefix $(BUILD_DIR)/finish/$(DESIGN),.odb .v .spef .gds)
+FINISH_FILES := $(addprefix $(FINAL_DIR)/$(DESIGN),.odb .v .spef .gds)
 SIGNOFF_SDC := constraints/func.sdc constraints/shift.sdc constraints/pucch_rx.sdc
 HANDOFF_MODES := func shift
 VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef $(VIEW_CORNERS:%=_%.lib) .v .spef .gds) \
     $(HANDOFF_MODES:%=$(VIEWS_DIR)/%.sdc)
 
-$(VIEWS_WORK)/inputs.sha: $(BUILD_DIR)/finish/$(DESIGN).odb FORCE
-	$(call stamp,$(FINISH_FILES) flow/settings.tcl flow/views.tcl $(SIGNOFF_SDC),$(call views_run,VIEW))
+$(VIEWS_WORK)/inputs.sha: $(FINAL_DIR)/$(DESIGN).odb FORCE
+	$(call stamp,$(FINISH_FILES) flow/settings.tcl flow/views.tcl $(SIGNOFF_SDC),$(call views_run,VIEW) $(FINAL_STAGE))
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_WORK)/inputs.sha
 	$(call views_run,abstract)
@@ -114,7 +163,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_WORK)/inputs.sha $(VIEWS_WORK)/sdc/func.sd
 
 $(addprefix $(VIEWS_DIR)/$(DESIGN),.v .spef .gds): $(VIEWS_DIR)/%: $(VIEWS_WORK)/inputs.sha
 	@mkdir -p $(@D)
-	cp $(BUILD_DIR)/finish/$* $@
+	cp $(FINAL_DIR)/$* $@
 
 # the hand-off constraints of each mode, which stand alone, with the port budgets against reference pins of the
 # finished layout
@@ -247,7 +296,7 @@ FINAL_CHECKS := check-floorplan slice-moved check-vt-share clock-report check-re
 signoff: gds
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \
-	    $(MAKE) --no-print-directory BUILD=$(BUILD) CHECK_STAGE=finish EQ_STAGE=finish CLOCK_STAGE=finish $$check \
+	    $(MAKE) --no-print-directory BUILD=$(BUILD) CHECK_STAGE=$(FINAL_STAGE) EQ_STAGE=$(FINAL_STAGE) CLOCK_STAGE=$(FINAL_STAGE) $$check \
 	        || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	signoff run signoff/pucch_rx.toml -D build=$(BUILD_DIR) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \

@@ -60,7 +60,7 @@ if {$::env(VIEW_CHECK) eq "abstract"} {
 
     # reserved bands of the finished layout, from the blockages of its DEF
     set bands {}
-    set channel [open [stage_def finish]]
+    set channel [open [stage_def $final_stage]]
     while {[gets $channel line] >= 0} {
         regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_dbu
         if {[regexp "^\\s*- LAYER $reserved_layer RECT \\( (-?\\d+) -?\\d+ \\) \\( (-?\\d+) -?\\d+ \\)" $line -> x0 x1]} {
@@ -69,7 +69,7 @@ if {$::env(VIEW_CHECK) eq "abstract"} {
         if {[string match "END BLOCKAGES*" $line]} break
     }
     close $channel
-    if {![llength $bands]} { error "[stage_def finish] has no $reserved_layer bands" }
+    if {![llength $bands]} { error "[stage_def $final_stage] has no $reserved_layer bands" }
 
     # nothing of the abstract on M7 over a band
     set blocked 0

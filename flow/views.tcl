@@ -6,7 +6,7 @@ set work_dir $build_dir/views_work
 file mkdir $views_dir $work_dir
 
 if {$view eq "abstract"} {
-    read_db [stage_db finish]
+    read_db [stage_db $final_stage]
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set dbu [$block getDbUnitsPerMicron]
@@ -64,10 +64,10 @@ if {$view eq "abstract"} {
     # and the fast corner loaded, the one nearest the mean arrival at both. Driving cells are left to the top level.
     set mode [string range $view 4 end]
     load_libraries {slow fast}
-    read_db [stage_db finish]
+    read_db [stage_db $final_stage]
     source $platform_dir/setRC.tcl
     set_layer_rc_top
-    read_spef $build_dir/finish/$design.spef
+    read_spef $build_dir/$final_stage/$design.spef
     set clock_tree_built 1
     read_sdc $root_dir/constraints/$mode.sdc
     set references [dict create]
@@ -115,10 +115,10 @@ if {$view eq "abstract"} {
     if {$view ni {SS TT FF}} { error "VIEW is abstract, SS, TT or FF, not $view" }
     dict set corner_tags $view $view
     load_libraries $view
-    read_db [stage_db finish]
+    read_db [stage_db $final_stage]
     source $platform_dir/setRC.tcl
     set_layer_rc_top
-    read_spef $build_dir/finish/$design.spef
+    read_spef $build_dir/$final_stage/$design.spef
 
     # the port budgets count from the mean clock arrival on the extracted trees
     set clock_tree_built 1

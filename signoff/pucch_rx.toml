@@ -5,10 +5,16 @@ design = "design.json"
 [vars]
 build = "build/pucch_rx"
 
+# the layout of the timing-margin ECO, which starts from release 1.1's routed layout
 [files]
 synth = "$build/synth/pucch_rx.v"
-def = "$build/finish/pucch_rx.def"
-gds = "$build/finish/pucch_rx.gds"
+def = "$build/eco_finish/pucch_rx.def"
+gds = "$build/eco_finish/pucch_rx.gds"
+
+[frozen]
+start = "$build/route/pucch_rx.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+reason = "the ECO swaps cells to a faster threshold voltage of the same footprint and adds delay cells on scan-in branches and ring inputs; the pins, outline, placed cells, clock trees and logic of release 1.1 stay"
 
 [[mode]]
 name = "func"
@@ -118,3 +124,28 @@ plusargs = ["+test=directed", "+test=full_list", "+test=reset_core", "+test=rese
 [[fault]]
 patch = "tests/faults/sram_gate_early.patch"
 fails = "bench"
+
+# the ECO's own targets (Timing and Power sections of the specification)
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.015
+
+[[goal]]
+figure = "power_mw"
+max = 19.3
