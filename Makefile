@@ -92,13 +92,11 @@ TIMING_STAGE ?= $(FINAL_STAGE)
 TIMING_DIR = $(BUILD_DIR)/$(TIMING_STAGE)/timing
 
 eco-timing: $(BUILD_DIR)/$(TIMING_STAGE)/$(DESIGN).odb
-	@rm -f $(BUILD_DIR)/$(TIMING_STAGE)/signoff.spef
+	@rm -f $(BUILD_DIR)/$(TIMING_STAGE)/signoff.spef && mkdir -p $(TIMING_DIR)
 	$(call eco_extract_run,$(TIMING_STAGE))
 	@for mode in func shift; do for corner in slow fast; do \
 	    $(call eco_timing_run,$(TIMING_STAGE),$$mode,$$corner) || exit 1; \
-	    awk -F'\t' -v run=$${mode}_$$corner 'NR > 1 { if (!($$1 in worst) || $$2 < worst[$$1]) worst[$$1] = $$2 } \
-	        END { printf "%-11s setup %9.2f ps  hold %7.2f ps\n", run, worst["setup"], worst["hold"] }' \
-	        $(TIMING_DIR)/$${mode}_$$corner.tsv; \
+	    cat $(TIMING_DIR)/$${mode}_$$corner.summary; \
 	done; done | tee $(TIMING_DIR)/summary.rpt
 
 eco-compare:

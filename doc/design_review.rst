@@ -7,7 +7,9 @@ recomputing its budgets. A second reading of the plan found cases 12 to 16, and 
 lanes found cases 17 to 21. A reading of the signed-off block (its pictures, constraints, floorplan, slice and views
 scripts, run records and tables, with no flow run) found cases 22 to 24, and a reading of the views for hand-off found
 cases 25 and 26. A reading of the SRAM clock gates of release 1.1 against the sources of release 1.0, with no flow
-run, found cases 27 to 30, and a reading of that release's first build (run r16) found case 31. Each row gives the failing case, its
+run, found cases 27 to 30, and a reading of that release's first build (run r16) found case 31. A reading of the plan for the timing-margin
+ECO of release 1.2 against the released sources and the reports of a rebuild, with no flow run, found cases 32 to
+38. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run or flow check that covers it. The Status section
 below says which of those have been run and what they gave.
 
@@ -235,6 +237,61 @@ below says which of those have been run and what they gave.
      - The floorplan keeps release 1.0's bank gap and sources release 1.0's pins (specification, Floorplan).
      - the floorplan check on every placed and finished layout, which compares each pin and band with release 1.0's,
        ``make check-floorplan-fault`` with one pin moved, and the pin table of the views
+   * - 32
+     - Every flop's ``QN`` is also a scan chain net, so a flop swapped to SLVT for setup drives the next scan-in pin
+       faster. ``SDFHx1`` gives 38.4 ps clock-to-``QN`` at FF in RVT and 26.1 ps in SLVT, so swapping
+       ``g_lane[2].u_lane.product[99]`` (+24.1 ps setup) would take ``product[98]/SI`` from +20.2 ps to about +8 ps, a
+       pin outside the list of endpoints under the hold target.
+     - serious
+     - The ECO swaps first, times hold again at FF on the swapped layout, then places delay cells on every scan-in pin
+       under the hold aim, and the routed result is timed again (specification, Timing closure).
+     - sign-off hold at FF in both modes, and the ECO log's count of scan-in endpoints under the target after each
+       step (runs r21, r22)
+   * - 33
+     - The flow's own timing is not sign-off's: on release 1.1 it read +12.4 ps setup at SS where sign-off read
+       +20.1 ps, so a stop rule at +40 ps in that timing would never end, and delay cells sized to +15.0 ps there
+       read about +14.7 ps in sign-off.
+     - serious
+     - The ECO's timing is measured against sign-off's first, endpoint by endpoint, and its aims are the targets plus
+       the largest difference near them (specification, Timing closure).
+     - the comparison tables of ``make eco-compare`` on release 1.1 (run r20) and on the ECO's layout (run r21)
+   * - 34
+     - The views, the final checks, the IR run at the condition and sign-off's files all read ``finish/``. Left so,
+       every figure would describe release 1.1, and an ECO written into ``finish/`` would overwrite the ``[frozen]``
+       start, which then compares the layout with itself. The settings' list of stages with clock trees would time
+       a new stage with ideal clocks.
+     - serious
+     - The ECO's stages write folders of their own and leave the start in place. The GDS, views, final checks and
+       sign-off read ``FINAL_STAGE`` (``eco_finish``), and the list of stages with trees names the ECO's stages.
+       Release 1.1's stages rebuild to r19's databases unchanged.
+     - sign-off's frozen check (cells resized above 0, cells moved 0), the SLVT share above release 1.1's on the
+       ECO's layout, and the views' read-back slack (runs r21, r22)
+   * - 35
+     - Locking cells around the legalization of the delay cells and setting them to placed afterwards would turn the
+       600 fixed slice registers into placed cells, and the slice count would then read 600 moved.
+     - minor
+     - The ECO saves each cell's placement status, locks the start's cells for the step and restores each status,
+       and stops if any start cell moved or changed its status.
+     - the slice-register count and the floorplan check on the ECO's layout (runs r21, r22)
+   * - 36
+     - The lock holds a configuration to the locked limits of its own name, so an ECO configuration under another
+       name (``pucch_rx_eco``) passes the lock check without its limits item.
+     - minor
+     - The ECO is signed off by ``signoff/pucch_rx.toml`` itself, whose first whole run used ``--record`` because
+       the setup figure moved by more than 2% of the period.
+     - the lock check's limits item and the record check (runs r21, r22)
+   * - 37
+     - The flow bars every ``*xp*`` cell, the kit's delay cells ``HB1xp67`` to ``HB4xp67`` among them.
+     - minor
+     - The ECO frees the four RVT delay cells for its own hold step, with the reason in ``eco/settings.tcl``.
+     - the ECO log's cell counts (runs r21, r22)
+   * - 38
+     - Routing the ECO again can move more than the touched nets, and an ECO route can stop on a pin without
+       access. ``u_bank[4]`` leads its G0 registers by only 33.1 ps at FF against the 30 ps floor.
+     - minor
+     - The touched nets lose their wires and are routed again, and timing and the clock report are read after
+       routing. The record gives the count of rerouted nets.
+     - the clock report and sign-off slack on the ECO's layout, sign-off's ``nets_rerouted`` (runs r21, r22)
 
 Status
 ======

@@ -5,18 +5,22 @@ Integration notes
 pucch_rx is delivered as a hard block for the chip's top level, which places it four times, once for each 20 MHz LBT
 subband of the 80 MHz carrier. The four instances are the same layout with the same views, and each has its own ports,
 clocks, resets and scan chains. This document gives what the top level needs to place, connect, power and time them,
-for release 1.1. The behaviour at the ports is given in the interface description, and the processing in the
-specification. Release 1.1 is the layout that run r19 built and signed off under the release bars from a clean
-checkout. Every figure below comes from run r18, the sign-off of the same layout, which r19 rebuilt to the same
-figures, unless another run is named. Release 1.1 differs from release 1.0 only inside the block: each SRAM clock is
-gated by the macro's enable, so the block draws half the power, and the ports, pins, outline, M7 bands and supply
-straps are those of release 1.0.
+for release 1.2. The behaviour at the ports is given in the interface description, and the processing in the
+specification. Release 1.2 is the layout that run r22 built and signed off under the release bars from a clean
+checkout, and every figure below comes from that run unless another is named. It is release 1.1's routed layout with a
+timing-margin ECO (specification, Timing closure): 250 cells swapped to a faster threshold voltage of the same
+footprint and 729 delay cells on scan-in branches, ring inputs and two functional inputs, with setup at SS raised from
++20.1 to +46.9 ps and hold at FF from +9.5 to +17.2 ps. No cell of release 1.1 moved, and the clock trees, ports,
+pins, outline, M7 bands and supply straps are those of releases 1.1 and 1.0. Release 1.1 gated each SRAM clock by the
+macro's enable, so the block draws half the power of release 1.0.
+
 
 Deliverables
 ============
 
 ``make release`` signs the layout off and then writes every view into ``build/pucch_rx/views``. ``make views``
-writes the views alone, from the finished layout, which make rebuilds from the repository first if it is missing.
+writes the views alone, from the ECO's finished layout (``eco_finish``), which make rebuilds from the repository
+first if it is missing.
 
 ================================  ============================  ===============================================
 view                              contents                      checked by
@@ -33,8 +37,9 @@ view                              contents                      checked by
                                   chains stitched               bench runs and the scan shift simulation
 ``pucch_rx.spef``                 parasitics of the final       read in the hand-off sessions below
                                   layout, one extraction with
-                                  the platform's RC, which
-                                  serves every corner
+                                  the platform's RC and via
+                                  resistances, which serves
+                                  every corner
 ``func.sdc``, ``shift.sdc``       constraints of each mode,     read back in OpenSTA with the netlist and SPEF
                                   standing alone                at SS and FF (`Constraints`_)
 ``flow/slice_place.tcl``          the slice-placement script,   `Slice placement`_
@@ -94,16 +99,17 @@ to 119.349 um. ``VDD`` straps are centred at x = 9.36 + 21.6k um and ``VSS`` str
 6.16 + 21.6k um (``VSS``, k = 0 to 5), joined to M9 at every crossing and to the M7, M6 and M5 grid beneath. The top
 level connects its grid to the M9 straps.
 
-In the workload at TT the block draws 18.8 mW (run r18). The eight SRAMs take 6.6 mW of it, because each SRAM clock
-is gated by the macro's enable: a grid bank draws 0.93 to 1.07 mW, ``u_est_bank`` 0.47 mW and ``u_snd_bank`` 0.16 mW.
-Registers take 5.9 mW, logic 3.5 mW and the clock network 2.7 mW, and leakage is 1.1 mW of the total. Release 1.0
+In the workload at TT the block draws 18.8 mW (18.80 mW, run r21). The eight SRAMs take 6.6 mW of it, because each
+SRAM clock is gated by the macro's enable: a grid bank draws 0.93 to 1.07 mW, ``u_est_bank`` 0.47 mW and
+``u_snd_bank`` 0.16 mW. Registers take 5.9 mW, logic 3.6 mW and the clock network 2.7 mW, and leakage is 1.1 mW of
+the total. The ECO of release 1.2 added 0.03 mW to release 1.1's 18.77 mW. Release 1.0
 drew 36.3 mW, 24.0 mW of it in the ungated SRAMs (run r10). The SRAM figures are estimates, because the memories have
 typical views only.
 
 The static drop inside the block, fed at its M9 pins, is 0.81% of the 0.7 V supply at TT on ``VDD`` and 0.75% on
 ``VSS`` in the workload. At the specification's IR condition, computed in a run of its own with every SRAM charged
-1.2 mW more than its workload power, so that each draws at least the condition's figure, it is 1.00% (6.99 mV) on
-``VDD`` and 0.93% on ``VSS`` (run r18). The 3% limit is shared between the levels, so the top level's own drop to the
+1.2 mW more than its workload power, so that each draws at least the condition's figure, it is 1.00% (7.00 mV) on
+``VDD`` and 0.93% on ``VSS`` (run r21). The 3% limit is shared between the levels, so the top level's own drop to the
 block's M9 pins must stay within 2.00% at that condition.
 
 Clocks
@@ -116,7 +122,8 @@ clock           period   mean insertion delay at the registers, from the pin
 ``clk_ring``    10 ns    143.5 ps at SS, 105.7 ps at TT, 84.5 ps at FF, asynchronous to ``clk_core``
 ==============  =======  ===============================================================================
 
-The mean is taken over the port registers (sign-off's clock check, run r18). Each SRAM's clock runs through a
+The mean is taken over the port registers (sign-off's clock check, run r21). The ECO left the trees as release 1.1
+built them, and every clock figure here equals run r18's. Each SRAM's clock runs through a
 branch of its own with the macro's clock gate, and its pin is clocked 190 to 212 ps after the ``clk_core`` pin at SS
 and 104 to 115 ps after it at FF, 46.9 to 64.6 ps ahead of its bank's address and data registers at SS and at least
 33.1 ps ahead at FF (clock report of the finished layout), which the SRAMs' input hold needs. It does not count in the
@@ -169,11 +176,11 @@ synchronizers is on a chain. Each scan flop (``SDFH``) has only an inverting out
 invert too, so the pattern generator counts the inversions of each chain from the final netlist. On the finished
 layout every chain has an even count (the table), so each passes its data to ``scan_out`` uninverted. ``scan_en`` = 1
 shifts and opens every clock gate, those of the SRAMs included, so the memories take whatever the chains hold at each
-edge and their contents are lost across a scan test. ``scan_mode`` = 1 bypasses both reset synchronizers, so that the reset ports drive
-the resets. Shift runs at 100 MHz on both clocks (the ``shift`` mode, with setup slack of 5.52 ns at SS). The top
-level holds ``scan_en`` and ``scan_mode`` at 0 in functional operation. The scan shift simulation of the finished
-netlist shifts a pattern through all 16 chains, with the lengths and inversions below, which the project's chain trace
-takes from the final netlist.
+edge and their contents are lost across a scan test. ``scan_mode`` = 1 bypasses both reset synchronizers, so that the
+reset ports drive the resets. Shift runs at 100 MHz on both clocks (the ``shift`` mode, with setup slack of 5.52 ns at
+SS). The top level holds ``scan_en`` and ``scan_mode`` at 0 in functional operation. The scan shift simulation of the
+finished netlist shifts a pattern through all 16 chains, with the lengths and inversions below, which the project's
+chain trace takes from the final netlist.
 
 =====  ============  =====  ==========
 chain  clock         flops  inversions
@@ -214,17 +221,24 @@ the port and leave the clock gates' test pins free. A top level that times shift
 ==========  ======  ===================  ===================  ===================  ===================
 mode        corner  setup, hand-off      setup, sign-off      hold, hand-off       hold, sign-off
 ==========  ======  ===================  ===================  ===================  ===================
-func        SS      +13.8 ps             +20.1 ps             +26.8 ps             +26.6 ps
-func        FF      +246.2 ps            +242.9 ps            +9.8 ps              +9.5 ps
-shift       SS      +5,517.3 ps          +5,517.8 ps          +26.8 ps             +26.6 ps
-shift       FF      +5,746.3 ps          +5,745.7 ps          +9.8 ps              +9.5 ps
+func        SS      +42.4 ps             +46.9 ps             +40.8 ps             +40.4 ps
+func        FF      +246.2 ps            +242.2 ps            +17.0 ps             +17.2 ps
+shift       SS      +5,517.4 ps          +5,517.9 ps          +40.8 ps             +40.4 ps
+shift       FF      +5,746.4 ps          +5,745.7 ps          +17.0 ps             +17.2 ps
 ==========  ======  ===================  ===================  ===================  ===================
 
-The hand-off columns come from the views of run r19 and the sign-off columns from run r18, on the same layout. The
-scan flops' hold checks at their SI pins do not depend on ``scan_en``, so the worst hold path, a scan path (inside
-lane 1 at FF), is the same in both modes. The sessions read the flow's own extraction and no driving cells, while sign-off
-extracts the layout again and drives every input through a ``BUFx4_ASAP7_75t_R``, which accounts for the few
-picoseconds between the columns. The SRAM arcs take twice the derate in both, because their view is typical only.
+Both columns come from run r21, on the same layout. The scan flops' hold checks at their SI pins do not depend on
+``scan_en``, so the worst hold path, a scan path (inside lane 5 at FF), is the same in both modes. The sessions read
+the hand-off SPEF, extracted with the via resistances as sign-off extracts, and no driving cells, while sign-off
+extracts the layout again in its own tool and drives every input through a ``BUFx4_ASAP7_75t_R``, which accounts for
+the few picoseconds between the columns. The SRAM arcs take twice the derate in both, because their view is typical
+only. In release 1.1 the same columns read +13.8 and +20.1 ps setup at SS and +9.8 and +9.5 ps hold at FF (runs r19
+and r18).
+
+Release 1.2 adds one RVT delay cell (``HB1xp67_ASAP7_75t_R``) between a flop's ``QN`` and the next flop's ``SI`` at
+724 scan-in pins, on the branches of ``ring_si``, ``ring_update`` and ``ring_capture`` to their first registers,
+and at two functional inputs of the sounding ingest and the gather, 729 in all.
+The chains keep their order and lengths, and the delay cells invert nothing, so the table under `Test`_ holds.
 
 Slice placement
 ===============
@@ -237,7 +251,7 @@ mod 6``, in eight bit-ordered columns across the bank's width (each 16-bit cross
 it rounds to), one register every second row from the bank's keep-out, on free sites, and are fixed. It guarantees
 that each lane's 100 registers lie within its bank's column in bit order, which keeps every crossbar wire within two
 bank columns. After routing, ``make slice-moved`` compares every one of the 600 registers of the finished layout with
-the slice-placement layout and prints the number moved (0 in run r18), and the floorplan check finds each of them
+the slice-placement layout and prints the number moved (0 in run r21), and the floorplan check finds each of them
 fixed and inside its bank's column. The script belongs to the block's own flow: the top level receives it as a record
 of the placement and does not run it.
 

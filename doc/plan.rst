@@ -538,7 +538,9 @@ between the macro rows is only about 33 um high, and the six lanes with the gath
 density, so the band runs the whole width of the core. Each lane's slice registers stand in front of its bank, and its
 multipliers and accumulators spread along the band. The region east of the bank columns holds the estimator, the
 detector, the report FIFO, the sequencer, the UE list and the ring, with ``u_est_bank`` and ``u_snd_bank`` flush with
-the core's east edge, one in each row. The longest crossbar wire spans two bank columns and the band.
+the core's east edge, one in each row. The longest crossbar wire spans two bank columns and the band. The placed
+layout is drawn in ``doc/pictures/placed.png``, by ``make picture PICTURE_STAGE=detail_place
+PICTURE_RESOLUTION=0.2`` from release 1.1's detailed placement, whose cells the ECO leaves in place.
 
 Each lane's crossbar output and lane input registers are placed by the project's slice-placement script in
 bit-ordered columns in front of its bank and fixed before global placement. The number of them that moved between
@@ -591,6 +593,51 @@ itself within the macro's 227 ps slew limit at SS, so the pin buffer is sized fo
 earlier by the gate's delay. The gate's enable comes from a G0 register, which is clocked after the gate, so the
 enable has most of a period to reach the gate's latch.
 
+Timing closure
+--------------
+
+Release 1.2 is release 1.1's routed layout with a timing-margin ECO, which raises the two figures that the top level
+inherits: setup at SS in functional mode to at least +40 ps and hold at SS and FF in both modes to at least +15 ps.
+Release 1.1's RTL and testbench are unchanged, and no command of its layout stages changed, so make rebuilds its
+database exactly. The ECO is a script of its own on that database, in ``eco/``. It changes no function and moves no
+cell of the start, and it leaves the clock trees and the SRAM clock branches as they are.
+
+===============  ==========================================================================================
+stage            what it does
+===============  ==========================================================================================
+``eco_setup``    times release 1.1's routed layout at SS in functional mode and swaps the cells of every path
+                 under the setup aim to the next faster threshold voltage of the same footprint and pins. The
+                 classes run in order, each in rounds timed again after every round: LVT logic to SLVT, RVT
+                 logic to LVT, then RVT capture flops to LVT. A path gets its slowest cells of the class until
+                 their estimated gain (15% of their delay) covers its deficit. Only cells on the data part of a
+                 path are taken, never a clock cell.
+``eco_hold``     times the swapped layout at FF, where the flops that now launch faster have taken hold margin
+                 from the scan-in pins that they drive. Every endpoint under the hold aim gets one RVT delay cell
+                 (``HB1xp67``, grown to ``HB2xp67`` to ``HB4xp67`` where one is not enough) on the branch of its
+                 own pin, placed on the free site nearest the pin. An endpoint whose setup slack at SS is under
+                 200 ps, a port or a macro input gets none. The delay cells are legalized with every start cell
+                 locked, after which each cell takes its own placement status back, and the nets whose pins
+                 changed are routed again.
+``eco_finish``   fills the rows, writes the netlist, and extracts the parasitics with the platform's via
+                 resistances, as sign-off extracts them.
+===============  ==========================================================================================
+
+The ECO times each step in one corner and one mode, with the constraints of sign-off's modes and those parasitics.
+On release 1.1's layout that timing read every endpoint near the setup target 4.5 to 19 ps below sign-off, and near
+the hold target up to 3.5 ps above it (run r20). The aims are therefore +42 ps for setup, the target and a guard for
+the rerouted nets, and +19 ps for hold, the target, that difference and a guard. The scan chains keep their order,
+because each delay cell stands between a flop's ``QN`` and the next flop's ``SI`` only.
+
+In run r21 the ECO swapped 250 cells (248 LVT logic cells to SLVT, one RVT logic cell and one RVT capture flop to
+LVT) and added 729 delay cells: 724 on scan-in pins, three on the ring inputs' first registers and two on functional
+inputs of the sounding ingest and the gather. Sign-off then read setup +46.9 ps at SS (+20.1 ps before), hold
++40.4 ps at SS and +17.2 ps at FF (+26.6 and +9.5 ps), 1,461 nets rerouted, no start cell moved, and 18.80 mW.
+
+The GDS, the views, the project's final checks and sign-off all read the ECO's layout (``eco_finish``), while
+``route`` and ``finish`` keep release 1.1's. ``make finish`` rebuilds release 1.1's finished layout alone, and
+``make FINAL_STAGE=finish gds views`` streams it and writes its views. Release 1.1's sign-off is that of its own
+commit (README).
+
 Power
 =====
 
@@ -609,7 +656,8 @@ drop at the condition comes from a sign-off run of its own (``make ir-condition`
 0.93% on ``VSS`` (run r18), against 0.81% and 0.75% in the workload. No other macro power is added, and the SRAM
 figures are estimates, because the memories have typical views only.
 
-SLVT cells are at most 32% of all cells, with LVT as the base.
+SLVT cells are at most 32% of all cells, with LVT as the base. The ECO of release 1.2 takes the share from 11.7% to
+12.0% and the workload power from 18.77 to 18.80 mW (run r21).
 
 Verification
 ============

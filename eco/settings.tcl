@@ -62,17 +62,30 @@ proc load_eco_stage {stage corner mode {spef ""}} {
     if {$spef ne ""} { read_spef $spef }
 }
 
-# the worst slack of every endpoint, setup and hold, in ps
-proc write_endpoint_slacks {file} {
+# the worst slack of every endpoint, setup and hold, in ps, and a line of counts under the targets
+proc write_endpoint_slacks {file {summary ""} {label ""}} {
     set out [open $file w]
     puts $out "check\tslack_ps\tendpoint"
+    set worst [dict create setup inf hold inf]
+    set under [dict create setup 0 hold 0 scan_in 0]
     foreach {delay check} {max setup min hold} {
         foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-            set end [get_property $path endpoint]
+            set end [get_full_name [get_property $path endpoint]]
             set slack [get_property $path slack]
             if {$slack eq "INF"} continue
-            puts $out [format "%s\t%.2f\t%s" $check $slack [get_full_name $end]]
+            puts $out [format "%s\t%.2f\t%s" $check $slack $end]
+            dict set worst $check [expr {min([dict get $worst $check], $slack)}]
+            if {$slack < [set ::${check}_target]} {
+                dict incr under $check
+                if {$check eq "hold" && [string match */SI $end]} { dict incr under scan_in }
+            }
         }
     }
+    close $out
+    if {$summary eq ""} return
+    set out [open $summary w]
+    puts $out [format "%-11s setup %9.2f ps  hold %7.2f ps  under %g ps setup %4d  under %g ps hold %4d (scan-in %4d)" \
+        $label [dict get $worst setup] [dict get $worst hold] $::setup_target [dict get $under setup] \
+        $::hold_target [dict get $under hold] [dict get $under scan_in]]
     close $out
 }

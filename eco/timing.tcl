@@ -12,6 +12,6 @@ set spef $build_dir/$stage/signoff.spef
 if {![file exists $spef]} { error "no $spef: extract the stage first" }
 load_eco_stage $stage $corner $mode $spef
 
-write_endpoint_slacks $out_dir/${mode}_$corner.tsv
+write_endpoint_slacks $out_dir/${mode}_$corner.tsv $out_dir/${mode}_$corner.summary ${mode}_$corner
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $out_dir/${mode}_${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack > $out_dir/${mode}_${corner}_hold.rpt
