@@ -325,3 +325,18 @@ copy too and sees the main bench fail. Case 30's figures are the power check's f
 power-groups``): 1.067 mW for the worst grid bank and 0.467 mW for the estimate bank. Case 31's check finds every pin and band of
 release 1.0 on the finished layout of r18 and fails r16's layout, which moved them, and ``make check-floorplan-fault``
 fails a layout with one pin moved (run on the trial r17).
+
+For release 1.2 (run r21 from a clean checkout, and the release run r22), the ECO's log counts 165 scan-in endpoints
+under +15 ps at FF after the swaps and none after the delay cells, and sign-off reads hold +17.2 ps at FF in both
+modes with no endpoint under +15 ps, so the flops that the swaps made faster took no scan-in pin under the target
+(case 32). ``make eco-compare`` gives the ECO's timing beside sign-off's on release 1.1 (run r20) and on the ECO's
+layout (run r21), and fails on a table with an unreadable line, with no endpoint or with endpoints that the other side
+lacks (tried on cut copies of r20's table), case 33. Sign-off's frozen check reads 250 cells resized, 729 added and 0
+moved against release 1.1's routed layout, the SLVT share is 12.0% against 11.7%, and the views read back +42.4 ps
+setup and +17.0 ps hold from the ECO's layout (case 34). The slice count reads 0 of 600 moved, and the floorplan check
+finds the slice registers fixed. A copy of the hold stage without the status restore stopped on its own check with
+54,371 start cells changed (case 35). The lock check's limits item passes on ``signoff/pucch_rx.toml``, and r21 wrote
+the record that r22 compares (case 36). The ECO's log counts 729 ``HB1xp67_ASAP7_75t_R`` (case 37). The clock report
+of the ECO's layout gives every SRAM the leads of release 1.1 (46.9 to 64.6 ps at SS, at least 33.1 ps at FF), with
+no hold buffer at an SRAM input, and sign-off counts 1,461 nets rerouted against the 1,458 that the ECO touched
+(case 38).

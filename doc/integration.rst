@@ -20,7 +20,8 @@ Deliverables
 
 ``make release`` signs the layout off and then writes every view into ``build/pucch_rx/views``. ``make views``
 writes the views alone, from the ECO's finished layout (``eco_finish``), which make rebuilds from the repository
-first if it is missing.
+first if it is missing. ``make finish`` rebuilds release 1.1's finished layout alone, and ``make FINAL_STAGE=finish
+views`` writes its views into the same folder.
 
 ================================  ============================  ===============================================
 view                              contents                      checked by

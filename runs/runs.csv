@@ -23,3 +23,4 @@ r18,2026-12-23,1bc6417,signoff,6,54963,8477,190.080x117.180,20.1,0,9.5,0,0,0,mak
 r19,2026-12-23,fe97e22,signoff,6,54963,8477,190.080x117.180,20.1,0,9.5,0,0,0,release 1.1: make release from a clean clone; SIGNOFF PASS under the release bars with the lock and record compared; IR at the condition 1.00%; views read back with every pin of release 1.0
 r20,2026-12-23,31f8609,finish,6,54963,8477,190.080x117.180,12.4,0,9.8,0,0,0,release 1.1's layout rebuilt (DEFs equal r19's) and timed as the ECO times it; own minus sign-off near the targets -19.0 to -4.5 ps setup and up to +3.5 ps hold; ECO aims 42 and 19 ps
 r21,2026-12-23,31f8609,signoff,6,55692,8520,190.080x117.180,46.9,0,17.2,0,0,0,make signoff with --record from a clean clone: timing-margin ECO on release 1.1's routed layout (250 Vt swaps; 729 delay cells; 1461 nets rerouted; 0 cells moved); SIGNOFF PASS with 30 checks; 18.80 mW; IR at the condition 1.00%; views read back +42.4/+17.0 ps
+r22,2026-12-23,48d073f,signoff,6,55692,8520,190.080x117.180,46.9,0,17.2,0,0,0,release 1.2: make release from a clean clone; SIGNOFF PASS under the release bars with 31 checks and the lock and record compared; IR at the condition 1.00%; views read back +42.4/+17.0 ps; ECO layout equal to r21's

@@ -57,6 +57,10 @@ def main():
     signoff_ends = {end for check, end in signoff if check == args.check}
     if not own_ends or not signoff_ends:
         sys.exit(f"no {args.check} endpoints in {'the own table' if not own_ends else 'sign-off'}")
+    # an endpoint that one side lacks means that the tables are of different layouts or modes
+    if own_ends != signoff_ends:
+        sys.exit(f"the tables differ in their {args.check} endpoints: {len(own_ends - signoff_ends)} own only, "
+                 f"{len(signoff_ends - own_ends)} sign-off only, e.g. {sorted(own_ends ^ signoff_ends)[0]}")
     both = sorted(own_ends & signoff_ends)
     differences = {end: own[(args.check, end)] - signoff[(args.check, end)] for end in both}
     near = [end for end in both if min(own[(args.check, end)], signoff[(args.check, end)]) < args.below]
