@@ -39,4 +39,7 @@ release counts the main bench alone.
 Before and after against r18, the worst paths by class and the ECO's own counts are in runs/r21-eco-signoff.rst.
 Sign-off's DRC ran on one more draw of its windows, clean.
 
+The landing checks of commit ``e08c7ff`` (``make test`` in a fresh clone with an empty ``HOME``, as CI calls it)
+passed 8 of 8 in 5.6 minutes, the flow through detailed placement, its proof and the early sign-off among them.
+
 Not run: a whole-die DRC, a mirrored placement and flat timing with a top level.
