@@ -10,10 +10,11 @@ stage_checks = $(strip $(if $(filter scan_swap slice_place pdn global_place,$(1)
 layout_run = STAGE=$(1) STAGE_CHECKS="$(call stage_checks,$(1))" laypnr --no-guess -threads 8 -no_splash \
     -log $(BUILD_DIR)/$(1)/$(1).log -exit tools/stage.tcl > /dev/null
 
-# the ECO's stages run as the layout stages do, with the same checks at their end
-eco_checks = $(strip clocked timed $(if $(filter eco_hold,$(1)),routed) $(if $(filter eco_finish,$(1)),placement routed))
+# the ECO's stages run as the layout stages do, with the same checks at their end; $(2) sets the script of eco/
+# and its input stage where the stage name does not give them
+eco_checks = $(strip clocked timed $(if $(filter eco_hold eco_spare,$(1)),routed) $(if $(filter eco_finish eco_spare_finish eco_rehearsal,$(1)),placement routed))
 
-eco_run = STAGE=$(1) STAGE_CHECKS="$(call eco_checks,$(1))" laypnr --no-guess -threads 8 -no_splash \
+eco_run = $(if $(2),$(2) )STAGE=$(1) STAGE_CHECKS="$(call eco_checks,$(1))" laypnr --no-guess -threads 8 -no_splash \
     -log $(BUILD_DIR)/$(1)/$(1).log -exit tools/eco_stage.tcl > /dev/null
 
 # a stage's parasitics and its timing in one mode and corner, as the ECO measures them
