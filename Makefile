@@ -11,7 +11,8 @@ include tools/tools.mk
 .PHONY: all synth floorplan scan_swap slice_place pdn global_place scan_stitch detail_place place cts route finish gds \
         check-floorplan check-floorplan-fault slice-moved check-vt-share clock-report clock-report-fault netlist \
         equivalence ci test picture congestion signoff release views check-views-fault slice-moved-fault pin-table \
-        power-groups ir-condition frozen-pins eco_setup eco_hold eco_finish eco eco-timing eco-compare FORCE
+        power-groups ir-condition frozen-pins eco_setup eco_hold eco_finish eco eco-timing eco-compare \
+        eco_spare eco_spare_finish spare spare-hold-list eco_rehearsal rehearsal FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -65,12 +66,13 @@ place: detail_place
 ECO_INPUTS = flow/settings.tcl eco/settings.tcl constraints/func.sdc constraints/shift.sdc constraints/pucch_rx.sdc \
     tools/eco_stage.tcl
 
+# $(1) stage, $(2) inputs, $(3) script of eco/ when it is not named after the stage, $(4) settings of the run
 define eco_stage
 $(BUILD_DIR)/$(1)/inputs.sha: $(2) FORCE
-	$$(call stamp,$(ECO_INPUTS) eco/$(subst eco_,,$(1)).tcl $(2),$$(call eco_run,$(1)))
+	$$(call stamp,$(ECO_INPUTS) eco/$(or $(3),$(subst eco_,,$(1))).tcl $(2),$$(call eco_run,$(1),$(if $(3),ECO_SCRIPT=$(3) )$(4)))
 
 $(BUILD_DIR)/$(1)/$(DESIGN).odb: $(BUILD_DIR)/$(1)/inputs.sha
-	$$(call eco_run,$(1))
+	$$(call eco_run,$(1),$(if $(3),ECO_SCRIPT=$(3) )$(4))
 
 $(1): $(BUILD_DIR)/$(1)/$(DESIGN).odb
 endef
@@ -81,8 +83,47 @@ $(eval $(call eco_stage,eco_finish,$(BUILD_DIR)/eco_hold/$(DESIGN).odb))
 
 eco: eco_finish
 
+# spare cells on release 1.2's layout before fill (release 1.3): the groups are planned on its free sites, then
+# placed, tied, clocked and routed, and the layout is finished in a stage of its own, so that eco_finish still
+# rebuilds release 1.2
+SPARE_INPUTS = eco/spare_settings.tcl eco/spare_hold.tsv scripts/spare_plan.py flow/clock_tree.tcl \
+    $(BUILD_DIR)/eco_hold/$(DESIGN).odb $(BUILD_DIR)/eco_hold/$(DESIGN).def $(BUILD_DIR)/route/$(DESIGN).def
+
+spare_plan_run = mkdir -p $(BUILD_DIR)/eco_spare && python3 scripts/spare_plan.py $(BUILD_DIR)/eco_hold/$(DESIGN).def \
+    --swapped-from $(BUILD_DIR)/route/$(DESIGN).def -o $(BUILD_DIR)/eco_spare/spares.tsv --log $(BUILD_DIR)/eco_spare/plan.rpt
+
+$(BUILD_DIR)/eco_spare/inputs.sha: $(SPARE_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS) eco/spare.tcl $(SPARE_INPUTS),$(spare_plan_run) && $(call eco_run,eco_spare))
+
+$(BUILD_DIR)/eco_spare/$(DESIGN).odb: $(BUILD_DIR)/eco_spare/inputs.sha
+	$(spare_plan_run)
+	$(call eco_run,eco_spare)
+
+eco_spare: $(BUILD_DIR)/eco_spare/$(DESIGN).odb
+
+$(eval $(call eco_stage,eco_spare_finish,$(BUILD_DIR)/eco_spare/$(DESIGN).odb,finish,FINISH_INPUT=eco_spare))
+
+spare: eco_spare_finish
+
+# a metal-only change: a patch of eco/patches on release 1.3's finished layout, in a stage of its own, then its GDS
+# and the sign-off items of a metal change (frozen base layers, equivalence and timing) in a run of their own
+$(eval $(call eco_stage,eco_rehearsal,$(BUILD_DIR)/eco_spare_finish/$(DESIGN).odb eco/patches/rehearsal.eco,metal,\
+    METAL_BASE=eco_spare_finish METAL_PATCH=eco/patches/rehearsal.eco))
+
+REHEARSAL_OUT ?= $(BUILD_DIR)/signoff_rehearsal
+
+rehearsal: eco_rehearsal
+	$(MAKE) --no-print-directory BUILD=$(BUILD) FINAL_STAGE=eco_rehearsal gds
+	signoff run signoff/pucch_rx_rehearsal.toml -D build=$(BUILD_DIR) --only frozen,equiv,timing -j 8 --out $(REHEARSAL_OUT)
+
+# the registers that release 1.2's sign-off holds under the spare clocks' floor at FF, from a sign-off run's timing
+# folder (SIGNOFF_TIMING) and its name (RUN)
+spare-hold-list:
+	python3 scripts/spare_hold_list.py $(or $(SIGNOFF_TIMING),$(error give SIGNOFF_TIMING=FOLDER of a sign-off run's timing)) \
+	    --run $(or $(RUN),$(error give RUN=NAME of the run)) -o eco/spare_hold.tsv
+
 # the layout that is streamed, checked, signed off and handed over
-FINAL_STAGE ?= eco_finish
+FINAL_STAGE ?= eco_spare_finish
 export FINAL_STAGE
 FINAL_DIR := $(BUILD_DIR)/$(FINAL_STAGE)
 

@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-set stage eco_finish
+# the stage and the one it finishes, release 1.2's by default
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "eco_finish"}]
+set input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "eco_hold"}]
 file mkdir $build_dir/$stage
-load_eco_stage eco_hold slow func
+load_eco_stage $input slow func
 
 # fill and supplies, as the flow's own finish places them
 filler_placement $fill_cells
