@@ -12,7 +12,8 @@ include tools/tools.mk
         check-floorplan check-floorplan-fault slice-moved check-vt-share clock-report clock-report-fault netlist \
         equivalence ci test picture congestion signoff release views check-views-fault slice-moved-fault pin-table \
         power-groups ir-condition frozen-pins eco_setup eco_hold eco_finish eco eco-timing eco-compare \
-        eco_spare eco_spare_finish spare spare-hold-list eco_rehearsal rehearsal FORCE
+        eco_spare eco_spare_finish spare spare-hold-list eco_rehearsal rehearsal check-spares check-spares-fault check-scan-fault \
+        spare-picture FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -180,7 +181,9 @@ VIEW_CORNERS := SS TT FF
 FINISH_FILES := $(addprefix $(FINAL_DIR)/$(DESIGN),.odb .v .spef .gds)
 SIGNOFF_SDC := constraints/func.sdc constraints/shift.sdc constraints/pucch_rx.sdc
 HANDOFF_MODES := func shift
-VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef $(VIEW_CORNERS:%=_%.lib) .v .spef .gds) \
+# layouts from release 1.3 on carry spare cells, whose list goes with the views
+SPARE_VIEW := $(if $(filter finish eco_finish,$(FINAL_STAGE)),,_spares.tsv)
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef $(VIEW_CORNERS:%=_%.lib) .v .spef .gds $(SPARE_VIEW)) \
     $(HANDOFF_MODES:%=$(VIEWS_DIR)/%.sdc)
 
 $(VIEWS_WORK)/inputs.sha: $(FINAL_DIR)/$(DESIGN).odb FORCE
@@ -204,6 +207,11 @@ $(addprefix $(VIEWS_DIR)/$(DESIGN),.v .spef .gds): $(VIEWS_DIR)/%: $(VIEWS_WORK)
 	@mkdir -p $(@D)
 	cp $(FINAL_DIR)/$* $@
 
+# the spare cells of the final layout, one line each, with the run that RUN names
+$(VIEWS_DIR)/$(DESIGN)_spares.tsv: $(VIEWS_WORK)/inputs.sha
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py write $(FINAL_DIR)/$(DESIGN).def -o $@ --run $(or $(RUN),unnamed)
+
 # the hand-off constraints of each mode, which stand alone, with the port budgets against reference pins of the
 # finished layout
 $(VIEWS_DIR)/%.sdc: $(VIEWS_WORK)/inputs.sha
@@ -224,6 +232,7 @@ check_handoff = for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS
 
 views: $(VIEWS)
 	$(call check_views,$(VIEWS_DIR))
+	$(if $(SPARE_VIEW),python3 scripts/spare_list.py check $(VIEWS_DIR)/$(DESIGN)_spares.tsv $(FINAL_DIR)/$(DESIGN).def)
 	@( $(call check_handoff,$(VIEWS_DIR),$(VIEWS_WORK)) ) > $(VIEWS_WORK)/handoff.rpt || { cat $(VIEWS_WORK)/handoff.rpt; exit 1; }
 	@cat $(VIEWS_WORK)/handoff.rpt
 
@@ -248,6 +257,11 @@ check-views-fault: views
 	    grep -q '^FAIL' $(VIEWS_WORK)/fault_$$fault.log || { echo "FAIL the view checks stop on the $$fault fault without naming it"; exit 1; }; \
 	    grep -h -m 1 '^FAIL' $(VIEWS_WORK)/fault_$$fault.log | sed "s/^FAIL/caught the $$fault fault:/"; \
 	done
+	@for fault in $(if $(SPARE_VIEW),line_removed spare_moved); do \
+	    python3 scripts/spare_list.py check $(VIEWS_DIR)/$(DESIGN)_spares.tsv $(FINAL_DIR)/$(DESIGN).def --fault $$fault \
+	        > $(VIEWS_WORK)/fault_$$fault.log; test $$? -eq 1 || { echo "FAIL the spare list check passes with $$fault"; exit 1; }; \
+	    grep -h -m 1 '^FAIL' $(VIEWS_WORK)/fault_$$fault.log | sed "s/^FAIL/caught the $$fault fault:/"; \
+	done
 	@for fault in sdc-name sdc-source; do \
 	    rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR) && cp $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/*.sdc $(FAULT_DIR); \
 	    case $$fault in \
@@ -267,12 +281,13 @@ CHECK_STAGE ?= detail_place
 check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def --chains
 
-# the check must fail on a floorplan with a mirrored bank, on the die of the outline first frozen, and on a pin
-# moved from where release 1.0 put it
+# the check must fail on a floorplan with a mirrored bank, on the die of the outline first frozen, on a pin
+# moved from where release 1.0 put it, and on a chain that bypasses one of its flops
 check-floorplan-fault: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
 	! python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def --fault orientation
 	! python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def --fault outline
 	! python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def --fault pin_moved
+	! python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def --chains --fault unlink
 
 slice-moved: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
 	tclsh flow/slice_moved.tcl $(BUILD_DIR)/slice_place/$(DESIGN).def $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def
@@ -285,6 +300,37 @@ slice-moved-fault: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
 
 check-vt-share: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
 	python3 scripts/check_vt_share.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def
+
+# spare cells of release 1.3's final layout, against the stage's plan and release 1.2's layout before fill; the
+# delay cells of the spare stage's hold step are the only other cells it may add
+SPARE_FINAL = $(BUILD_DIR)/eco_spare_finish/$(DESIGN).def
+spare_check = python3 scripts/spare_check.py $(SPARE_FINAL) --start $(BUILD_DIR)/eco_hold/$(DESIGN).def \
+    --plan $(BUILD_DIR)/eco_spare/spares.tsv --allow-added '^eco_spare_hold_'
+
+check-spares: $(BUILD_DIR)/eco_spare_finish/$(DESIGN).odb
+	$(spare_check)
+
+# and must fail with one group taken out; a crash is no catch, so the exit code and the reason are both read
+check-spares-fault: $(BUILD_DIR)/eco_spare_finish/$(DESIGN).odb
+	@mkdir -p $(BUILD_DIR)/checks/spares
+	@$(spare_check) --fault group_removed > $(BUILD_DIR)/checks/spares/group_removed.log; test $$? -eq 1 \
+	    && grep -m 1 'planned spares are not in the layout' $(BUILD_DIR)/checks/spares/group_removed.log \
+	    || { echo "FAIL the spare check does not fail with a group removed"; exit 1; }
+
+# the scan trace must fail on a chain that bypasses one of its flops, which the spare exception must not pass
+check-scan-fault: $(BUILD_DIR)/$(EQ_STAGE)/$(DESIGN).v
+	@mkdir -p $(BUILD_DIR)/checks/scan
+	@python3 scripts/scan_chains.py $(BUILD_DIR)/$(EQ_STAGE)/$(DESIGN).v $(BUILD_DIR)/checks/scan/unlink.memh --fault unlink \
+	    > $(BUILD_DIR)/checks/scan/unlink.log; test $$? -eq 1 \
+	    && grep -m 1 '^SCAN FAIL .* on no chain, among them' $(BUILD_DIR)/checks/scan/unlink.log \
+	    || { echo "FAIL the scan trace does not fail on an unlinked flop"; exit 1; }
+
+# the groups over the final layout, drawn by OpenROAD
+spare-picture: $(BUILD_DIR)/eco_spare_finish/$(DESIGN).odb flow/spare_picture.tcl
+	@rm -f $(BUILD_DIR)/eco_spare_finish/spares.png
+	PICTURE_STAGE=eco_spare_finish PICTURE_FILE=$(BUILD_DIR)/eco_spare_finish/spares.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 4 -exit flow/spare_picture.tcl > $(BUILD_DIR)/spare_picture.log 2>&1
+	@test -s $(BUILD_DIR)/eco_spare_finish/spares.png || { echo "no picture written"; exit 1; }
 
 # insertion delay, skew and SRAM leads of a stage with clock trees, and a report that must fail on a stage without
 CLOCK_STAGE ?= cts
@@ -330,7 +376,8 @@ test:
 # sign-off run in both modes at every corner. Every part runs, and the target fails if any part does.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 SIGNOFF_ARGS ?=
-FINAL_CHECKS := check-floorplan slice-moved check-vt-share clock-report check-reset-x check-scan check-sram-clock
+FINAL_CHECKS := check-floorplan slice-moved check-vt-share clock-report check-reset-x check-scan check-sram-clock \
+    check-spares check-spares-fault check-scan-fault
 
 signoff: gds
 	@status=0; \

@@ -165,7 +165,8 @@ def main():
     parser.add_argument("--limits", default=os.path.join(os.path.dirname(__file__), "..", "signoff", "pucch_rx.limits.toml"))
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--chains", action="store_true", help="the layout is stitched, so chains are checked too")
-    parser.add_argument("--fault", choices=["orientation", "outline", "keepout", "pin_side", "pin_moved", "band", "wire", "slice"],
+    parser.add_argument("--fault", choices=["orientation", "outline", "keepout", "pin_side", "pin_moved", "band", "wire", "slice",
+                                            "unlink"],
                         help="damage the layout as read, to see the check fail")
     args = parser.parse_args()
 
@@ -173,6 +174,8 @@ def main():
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
         args.lef = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
         args.lef.append(os.path.join(platform, "fakeram_256x64.lef"))
+    if args.fault == "unlink" and not args.chains:
+        raise CannotRun("the unlink fault damages a chain, so it needs --chains")
     for path in [args.def_file, args.settings, args.limits] + args.lef:
         if not os.path.isfile(path):
             raise CannotRun("%s is missing" % path)
@@ -377,7 +380,7 @@ def main():
                 check.expect(not outside, "lane %d: %d slice registers stand outside the column of its bank" % (lane, len(outside)))
 
     if args.chains:
-        check_chains(check, design, settings, directions)
+        check_chains(check, design, settings, directions, args.fault)
 
     for failure in check.failures:
         print("FAIL " + failure)
@@ -390,7 +393,7 @@ def layer_number(name):
     return int(match.group(1)) if match else 99
 
 
-def check_chains(check, design, settings, directions):
+def check_chains(check, design, settings, directions, fault=None):
     components, nets = design["components"], design["nets"]
     pin_net = {}
     for net, pins in nets.items():
@@ -438,6 +441,8 @@ def check_chains(check, design, settings, directions):
         return found
 
     scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    if fault == "unlink":
+        unlink(design, pin_net, reached, scan_flops)
     seen = set()
     count = int(settings["scan_chains"])
     for index in range(count):
@@ -462,7 +467,31 @@ def check_chains(check, design, settings, directions):
         expected = "clk_ring" if index == int(settings["ring_chain"]) else "clk_core"
         check.expect(domains == {expected}, "chain %d mixes or misses its domain: %s" % (index, sorted(map(str, domains))))
         print("chain %2d: %4d flops on %s" % (index, length, ",".join(sorted(map(str, domains)))))
-    check.expect(seen == scan_flops, "%d scan flops are on no chain" % len(scan_flops - seen))
+    # the specification's spare flops stay off the chains until a metal change stitches them in
+    spares = {name for name in scan_flops - seen if name.startswith("spare")}
+    print("spare scan flops on no chain, passed: %d" % len(spares))
+    loose = sorted(scan_flops - seen - spares)
+    check.expect(not loose, "%d scan flops are on no chain%s" % (len(loose), ", among them %s" % loose[0] if loose else ""))
+
+
+def unlink(design, pin_net, reached, scan_flops):
+    """Bypasses the middle flop of chain 0: the next flop takes its scan input net, and its own scan input is left open."""
+    nets = design["nets"]
+    flops, net = [], "scan_in[0]"
+    while net is not None:
+        loads = [inst for inst, pin in reached(net) if pin == "SI" and inst in scan_flops]
+        if len(loads) != 1 or loads[0] in flops:
+            break
+        flops.append(loads[0])
+        net = pin_net.get((loads[0], "QN"))
+    if len(flops) < 3:
+        raise CannotRun("chain 0 has %d flops to trace, too few to unlink one" % len(flops))
+    flop, following = flops[len(flops) // 2], flops[len(flops) // 2 + 1]
+    net, old = pin_net.pop((flop, "SI")), pin_net[(following, "SI")]
+    pin_net[(following, "SI")] = net
+    nets[net] = [(following, "SI") if load == (flop, "SI") else load for load in nets[net]]
+    nets[old] = [load for load in nets[old] if load != (following, "SI")]
+    print("fault unlink: %s bypassed on chain 0, %s takes its scan input net %s" % (flop, following, net))
 
 
 def damage(design, fault, blocks):

@@ -12,6 +12,7 @@ DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "su
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+SPARE = "spare"
 
 
 class TraceError(Exception):
@@ -175,11 +176,25 @@ def trace(netlist, chain):
             raise TraceError("scan flop %s has no output net" % instance)
 
 
+def unlink(netlist, chain):
+    """Bypasses the middle flop of a chain: the next flop takes its scan input net, and its own scan input is left open."""
+    flops, _ = trace(netlist, chain)
+    if len(flops) < 3:
+        raise TraceError("chain %d is too short to unlink a flop" % chain)
+    flop, following = flops[len(flops) // 2], flops[len(flops) // 2 + 1]
+    net, old = netlist.pins[flop].pop("SI"), netlist.pins[following]["SI"]
+    netlist.pins[following]["SI"] = net
+    netlist.loads[net] = [(following, "SI") if load == (flop, "SI") else load for load in netlist.loads[net]]
+    netlist.loads[old] = [load for load in netlist.loads[old] if load != (following, "SI")]
+    print("fault unlink: %s bypassed on chain %d, %s takes its scan input net %s" % (flop, chain, following, net))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("description", help="chain file written for $readmemh")
     parser.add_argument("--top", default="pucch_rx")
+    parser.add_argument("--fault", choices=["unlink"], help="damage the netlist as read, to see the check fail")
     args = parser.parse_args()
 
     # a stale description must never pass the check
@@ -198,6 +213,12 @@ def main():
     if not chains or netlist.widths.get("scan_out") != chains:
         print("SCAN FAIL %s has no scan_in and scan_out buses of equal width" % args.netlist)
         return 1
+    if args.fault == "unlink":
+        try:
+            unlink(netlist, 0)
+        except TraceError as error:
+            print("SCAN FAIL cannot unlink: %s" % error)
+            return 1
 
     rows = []
     failed = False
@@ -214,9 +235,12 @@ def main():
     scan_flops = sorted(instance for instance, cell in netlist.cells.items() if SCAN_FLOP.match(cell))
     stitched = set(flop for _, flops, _ in rows for flop in flops)
     print("scan flops %d, on the traced chains %d" % (len(scan_flops), len(stitched)))
+    # the specification's spare flops stay off the chains until a metal change stitches them in
+    spares = [instance for instance in scan_flops if instance not in stitched and instance.startswith(SPARE)]
+    print("spare scan flops on no chain, passed: %d" % len(spares))
     if failed:
         return 1
-    loose = [instance for instance in scan_flops if instance not in stitched]
+    loose = [instance for instance in scan_flops if instance not in stitched and not instance.startswith(SPARE)]
     if loose:
         print("SCAN FAIL %d scan flops are on no chain, among them %s" % (len(loose), loose[0]))
         return 1
