@@ -38,9 +38,13 @@ foreach line [split $read_text \n] {
 
 # OpenSTA passes no rising edge through a clock gate whose test pin a case analysis holds at 1, which would leave
 # every gated register untimed in shift mode, so the session holds the scan flops' enables at 1 instead and leaves
-# the gates' test pins free
+# the gates' test pins free. The spare flops' enables are tied low and stay so.
 if {$mode eq "shift"} {
-    set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "direction == input && name == SE"]
+    set chained {}
+    foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+        if {![string match spare* [get_full_name $cell]]} { lappend chained $cell }
+    }
+    set scan_enables [get_pins -of_objects $chained -filter "direction == input && name == SE"]
     if {[llength $scan_enables] == 0} { lappend failures "no scan flop enable found" }
     unset_case_analysis [get_ports scan_en]
     set_case_analysis 1 $scan_enables
