@@ -9,7 +9,9 @@ scripts, run records and tables, with no flow run) found cases 22 to 24, and a r
 cases 25 and 26. A reading of the SRAM clock gates of release 1.1 against the sources of release 1.0, with no flow
 run, found cases 27 to 30, and a reading of that release's first build (run r16) found case 31. A reading of the plan for the timing-margin
 ECO of release 1.2 against the released sources and the reports of a rebuild, with no flow run, found cases 32 to
-38. Each row gives the failing case, its
+38. A reading of the plan for the spare cells of release 1.3 against the released sources of release 1.2 and a
+rebuild's reports, with no flow run, found cases 39 to 46, and the first spare stage found case 47. Each row gives
+the failing case, its
 severity, the fix now in the specification, and the testbench run or flow check that covers it. The Status section
 below says which of those have been run and what they gave.
 
@@ -293,6 +295,66 @@ below says which of those have been run and what they gave.
        routing. The record gives the count of rerouted nets.
      - the clock report and sign-off slack on the ECO's layout, sign-off's ``nets_rerouted`` (runs r21, r22)
 
+   * - 39
+     - Clocking spare flops changes clock leaves and puts hold at risk. A leaf that gains a spare clock pin is not a
+       new net, so routed as "only new nets" its pin stays open, and the new load and wires can delay its sinks'
+       clock. ``u_gather.g_lane[0].xbar_q[11]/SI`` held +18.2 ps at FF.
+     - serious
+     - Spare flops only on leaves whose sinks all hold at least a floor at FF in both modes in release 1.2's sign-off
+       and that carry no G0 or slice register (case 47). Each such leaf is routed again whole, the stage is timed,
+       and endpoints that fall under the hold aim get delay cells.
+     - sign-off hold and setup on release 1.3's layout, the clock report, the stage's own timing
+   * - 40
+     - An allowance for the spares' constant outputs in the structure check matches nothing, since that item judges
+       top-level output ports only, and an allowance that matches nothing fails.
+     - serious
+     - No such entry. Only the ``[frozen]`` exception names the spares.
+     - sign-off's frozen and structure checks on a trial layout (run r24)
+   * - 41
+     - A spare mix of LVT gates without a full adder or a delay cell could not fix a late cone or a hold path. An LVT
+       ``NAND2x1`` is about 18% slower than SLVT at SS.
+     - serious
+     - Each group has an ``FAx1`` and an ``HB1xp67``, and its logic is SLVT within 20 um of a cell that release 1.2
+       swapped to SLVT.
+     - the spare check's counts by cell and threshold voltage, the SLVT share
+   * - 42
+     - Groups in one row cannot meet the 20 um spread: a group needs about 7.6 um of free row, which one row offers in
+       225 places only, leaving 35% of the logic cells farther than 20 um.
+     - serious
+     - A group spans two or three adjacent rows within 8 um.
+     - the spare check's spread measure
+   * - 43
+     - The finish stage contradicts the frozen release. Left reading ``eco_hold``, it drops the spares from the GDS, the
+       views and sign-off; pointed at the spares, release 1.2 no longer rebuilds.
+     - serious
+     - A finishing stage of its own, ``eco_spare_finish``, runs the finish script with its input stage as a setting.
+     - sign-off's frozen figures, and the rebuilt DEFs of release 1.2's stages against release 1.2's
+   * - 44
+     - A metal-only change that ties every input of a removed flop leaves a register without a clock, which fails the
+       constraints check, and unlinking it breaks its chain.
+     - minor
+     - A disconnected flop keeps its clock and its chain links. Only its data input is tied.
+     - the rehearsal's sign-off run
+   * - 45
+     - The scan checks count every scan flop outside a chain as a fault, so they fail on the spare flops.
+     - minor
+     - Both checks, and the specification's scan rule, pass flops named ``spare*`` off the chains and count them.
+     - the scan checks on release 1.3's layout, and their ``unlink`` faults
+   * - 46
+     - The plan named one scan flop type, but the layout also holds ``SDFHx2`` (``u_ingest.square[20]``).
+     - minor
+     - The spares use ``SDFHx1``.
+     - none needed
+   * - 47
+     - The leaf rule of case 39 at 25 ps leaves 5 of the 320 ``clk_core`` leaves, because release 1.2's hold step
+       aimed every endpoint at +19 ps and most scan-in pins hold 19 to 25 ps. The first spare stage put the 96 spare
+       flops on those 5 leaves, 46 on one and up to 169 um from their sinks, and 10 endpoints fell under the aim.
+     - serious
+     - The floor steps down to 22 and then 20 ps where no leaf meets the higher floor within 15 um, with at most four
+       spare flops a leaf: 43 leaves, at most 27.4 um from a sink. The floor of 20 ps still leaves the leaf's sinks
+       5 ps above the target.
+     - the spare stage's log, sign-off hold on release 1.3's layout
+
 Status
 ======
 
@@ -340,3 +402,17 @@ the record that r22 compares (case 36). The ECO's log counts 729 ``HB1xp67_ASAP7
 of the ECO's layout gives every SRAM the leads of release 1.1 (46.9 to 64.6 ps at SS, at least 33.1 ps at FF), with
 no hold buffer at an SRAM input, and sign-off counts 1,461 nets rerouted against the 1,458 that the ECO touched
 (case 38).
+
+For release 1.3 (run r26 from a clean checkout), the spare check of the finished layout passes with every group
+whole, 768 spares and every logic cell within 18.6 um of a group (cases 41 and 42), and fails a copy with group 24
+removed. Sign-off reads hold +17.2 ps at FF in both modes, as release 1.2, with no endpoint under +15 ps, and
+``u_gather.g_lane[0].xbar_q[11]/SI`` at +18.17 ps. The clock report gives every SRAM the leads of release 1.2, and
+the stage's own timing read +41.17 ps setup at SS and +18.40 ps hold at FF against +41.81 and +18.00 ps on release
+1.2, with ten delay cells added where endpoints fell under the hold aim (cases 39 and 47). The frozen and structure
+checks passed on a trial layout with no entry for the spares but the ``[frozen]`` exception (run r24, case 40).
+Sign-off's frozen figures are 778 cells added, the 768 spares and the ten delay cells, and release 1.2's stages
+rebuilt from this commit give DEFs equal to those of release 1.2's own build (case 43). The rehearsal's sign-off run
+passed its frozen, equivalence and timing checks with the old gate disconnected and tied (run r27, case 44). Both scan
+checks pass 96 spare flops off the chains on release 1.3's layout and fail on a chain that bypasses one flop (case
+45). The spare list counts 96 ``SDFHx1`` (case 46).
+

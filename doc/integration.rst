@@ -5,23 +5,22 @@ Integration notes
 pucch_rx is delivered as a hard block for the chip's top level, which places it four times, once for each 20 MHz LBT
 subband of the 80 MHz carrier. The four instances are the same layout with the same views, and each has its own ports,
 clocks, resets and scan chains. This document gives what the top level needs to place, connect, power and time them,
-for release 1.2. The behaviour at the ports is given in the interface description, and the processing in the
-specification. Release 1.2 is the layout that run r22 built and signed off under the release bars from a clean
-checkout, and every figure below comes from that run unless another is named. It is release 1.1's routed layout with a
-timing-margin ECO (specification, Timing closure): 250 cells swapped to a faster threshold voltage of the same
-footprint and 729 delay cells on scan-in branches, ring inputs and two functional inputs, with setup at SS raised from
-+20.1 to +46.9 ps and hold at FF from +9.5 to +17.2 ps. No cell of release 1.1 moved, and the clock trees, ports,
-pins, outline, M7 bands and supply straps are those of releases 1.1 and 1.0. Release 1.1 gated each SRAM clock by the
-macro's enable, so the block draws half the power of release 1.0.
-
+for release 1.3. The behaviour at the ports is given in the interface description, and the processing in the
+specification. Release 1.3 is the layout that run r26 built and signed off from a clean checkout, and every figure
+below comes from that run unless another is named. It is release 1.2's layout with 48 groups of spare cells in its
+base layers, for fixes after tape-out that change metal only (`Spare cells`_). No cell of release 1.2 moved, and the
+ports, pins, outline, M7 bands, supply straps, clock trees and timing figures are those of release 1.2: setup +46.9 ps
+at SS and hold +17.2 ps at FF. Release 1.2 was release 1.1's routed layout with a timing-margin ECO (specification,
+Timing closure), and release 1.1 gated each SRAM clock by the macro's enable, so the block draws half the power of
+release 1.0.
 
 Deliverables
 ============
 
 ``make release`` signs the layout off and then writes every view into ``build/pucch_rx/views``. ``make views``
-writes the views alone, from the ECO's finished layout (``eco_finish``), which make rebuilds from the repository
-first if it is missing. ``make finish`` rebuilds release 1.1's finished layout alone, and ``make FINAL_STAGE=finish
-views`` writes its views into the same folder.
+writes the views alone, from release 1.3's finished layout (``eco_spare_finish``), which make rebuilds from the
+repository first if it is missing. ``make eco_finish`` and ``make finish`` rebuild the finished layouts of releases
+1.2 and 1.1 alone, and ``make FINAL_STAGE=eco_finish views`` writes release 1.2's views into the same folder.
 
 ================================  ============================  ===============================================
 view                              contents                      checked by
@@ -43,6 +42,10 @@ view                              contents                      checked by
                                   every corner
 ``func.sdc``, ``shift.sdc``       constraints of each mode,     read back in OpenSTA with the netlist and SPEF
                                   standing alone                at SS and FF (`Constraints`_)
+``pucch_rx_spares.tsv``           every spare cell: name, cell, read back against the final layout: the
+                                  threshold voltage, place,     same cells, cells, places and groups, 16 cells
+                                  orientation, group and the    a group (`Spare cells`_)
+                                  net on each input
 ``flow/slice_place.tcl``          the slice-placement script,   `Slice placement`_
                                   from the repository with
                                   ``flow/settings.tcl``
@@ -53,8 +56,8 @@ its LEF outline. The top level's GDS merge must supply the memories' layout, whi
 
 ``make check-views-fault`` shows each read-back failing on a damaged view: the abstract with M7 blocked over the bands
 or without a pin, a model without a pin, with the slow times under the fast name or with a slow minimum period alone,
-and constraints with a port name that matches nothing or a line that sources the port-budget script of the
-sign-off command's installation.
+constraints with a port name that matches nothing or a line that sources the port-budget script of the sign-off
+command's installation, and a spare list with a line missing or a spare moved.
 
 Outline and placement
 =====================
@@ -100,17 +103,17 @@ to 119.349 um. ``VDD`` straps are centred at x = 9.36 + 21.6k um and ``VSS`` str
 6.16 + 21.6k um (``VSS``, k = 0 to 5), joined to M9 at every crossing and to the M7, M6 and M5 grid beneath. The top
 level connects its grid to the M9 straps.
 
-In the workload at TT the block draws 18.8 mW (18.80 mW, run r21). The eight SRAMs take 6.6 mW of it, because each
+In the workload at TT the block draws 18.9 mW (18.89 mW, run r26). The eight SRAMs take 6.6 mW of it, because each
 SRAM clock is gated by the macro's enable: a grid bank draws 0.93 to 1.07 mW, ``u_est_bank`` 0.47 mW and
 ``u_snd_bank`` 0.16 mW. Registers take 5.9 mW, logic 3.6 mW and the clock network 2.7 mW, and leakage is 1.1 mW of
-the total. The ECO of release 1.2 added 0.03 mW to release 1.1's 18.77 mW. Release 1.0
+the total. The ECO of release 1.2 added 0.03 mW to release 1.1's 18.77 mW, and the spares of release 1.3 0.09 mW. Release 1.0
 drew 36.3 mW, 24.0 mW of it in the ungated SRAMs (run r10). The SRAM figures are estimates, because the memories have
 typical views only.
 
 The static drop inside the block, fed at its M9 pins, is 0.81% of the 0.7 V supply at TT on ``VDD`` and 0.75% on
 ``VSS`` in the workload. At the specification's IR condition, computed in a run of its own with every SRAM charged
 1.2 mW more than its workload power, so that each draws at least the condition's figure, it is 1.00% (7.00 mV) on
-``VDD`` and 0.93% on ``VSS`` (run r21). The 3% limit is shared between the levels, so the top level's own drop to the
+``VDD`` and 0.93% on ``VSS`` (run r26). The 3% limit is shared between the levels, so the top level's own drop to the
 block's M9 pins must stay within 2.00% at that condition.
 
 Clocks
@@ -119,19 +122,20 @@ Clocks
 ==============  =======  ===============================================================================
 clock           period   mean insertion delay at the registers, from the pin
 ==============  =======  ===============================================================================
-``clk_core``    941 ps   256.0 ps at SS, 187.3 ps at TT, 149.0 ps at FF
+``clk_core``    941 ps   256.1 ps at SS, 187.4 ps at TT, 149.1 ps at FF
 ``clk_ring``    10 ns    143.5 ps at SS, 105.7 ps at TT, 84.5 ps at FF, asynchronous to ``clk_core``
 ==============  =======  ===============================================================================
 
-The mean is taken over the port registers (sign-off's clock check, run r21). The ECO left the trees as release 1.1
-built them, and every clock figure here equals run r18's. Each SRAM's clock runs through a
+The mean is taken over the port registers (sign-off's clock check, run r26). The ECO of release 1.2 left the trees
+as release 1.1 built them. Release 1.3 hangs its 96 spare flops on 43 ``clk_core`` leaves, which moved the mean by
+0.1 ps and gave the worst clock-pin slew, 30.6 ps at TT at ``spare_g23_ff1/CLK`` against the 60 ps limit. Each SRAM's clock runs through a
 branch of its own with the macro's clock gate, and its pin is clocked 190 to 212 ps after the ``clk_core`` pin at SS
 and 104 to 115 ps after it at FF, 46.9 to 64.6 ps ahead of its bank's address and data registers at SS and at least
 33.1 ps ahead at FF (clock report of the finished layout), which the SRAMs' input hold needs. It does not count in the
 mean, and it rises only in the cycles in which the macro is accessed, or in every cycle while ``scan_en`` is 1. The
-spread of all register arrivals, latest less earliest, is 11.1 ps at SS and 8.2 ps at FF on ``clk_core``, and 5.8 ps
-and 4.7 ps on ``clk_ring`` (clock report). The port registers lie within 3.2 ps of the mean at SS in the func mode,
-and within 4.3 ps in the shift mode, whose port registers include the chains' ends. The top level balances its own
+spread of all register arrivals, latest less earliest, is 12.9 ps at SS and 9.2 ps at FF on ``clk_core``, and 5.8 ps
+and 4.7 ps on ``clk_ring`` (clock report). The port registers lie within 3.8 ps of the mean at SS in the func mode,
+and within 5.8 ps in the shift mode, whose port registers include the chains' ends. The top level balances its own
 registers that talk to the block against the mean insertion delay of each corner. Port budgets count from that mean:
 
 ==================================  =============  ===================================================
@@ -173,7 +177,7 @@ Test
 
 The block has 16 scan chains, ``scan_in[c]`` to ``scan_out[c]``: chains 0 to 13 on ``clk_core`` with 640 flops each,
 chain 14 on ``clk_core`` with 638 and chain 15 on ``clk_ring`` with 522. Every flop but those of the two reset
-synchronizers is on a chain. Each scan flop (``SDFH``) has only an inverting output, and some buffers between stages
+synchronizers and the 96 spare flops is on a chain. Each scan flop (``SDFH``) has only an inverting output, and some buffers between stages
 invert too, so the pattern generator counts the inversions of each chain from the final netlist. On the finished
 layout every chain has an even count (the table), so each passes its data to ``scan_out`` uninverted. ``scan_en`` = 1
 shifts and opens every clock gate, those of the SRAMs included, so the memories take whatever the chains hold at each
@@ -217,28 +221,31 @@ reference pin that is not exactly one pin.
 
 OpenSTA passes no rising edge through a clock gate whose test pin a case analysis holds at 1, which would leave the
 gated registers untimed in shift mode. The shift sessions therefore hold the scan flops' ``SE`` pins at 1 in place of
-the port and leave the clock gates' test pins free. A top level that times shift mode in OpenSTA needs the same.
+the port and leave the clock gates' test pins free. The spare flops' enables are tied low and are left out. A top
+level that times shift mode in OpenSTA needs the same.
 
 ==========  ======  ===================  ===================  ===================  ===================
 mode        corner  setup, hand-off      setup, sign-off      hold, hand-off       hold, sign-off
 ==========  ======  ===================  ===================  ===================  ===================
-func        SS      +42.4 ps             +46.9 ps             +40.8 ps             +40.4 ps
-func        FF      +246.2 ps            +242.2 ps            +17.0 ps             +17.2 ps
-shift       SS      +5,517.4 ps          +5,517.9 ps          +40.8 ps             +40.4 ps
-shift       FF      +5,746.4 ps          +5,745.7 ps          +17.0 ps             +17.2 ps
+func        SS      +41.8 ps             +46.9 ps             +40.8 ps             +40.4 ps
+func        FF      +246.1 ps            +242.7 ps            +17.0 ps             +17.2 ps
+shift       SS      +5,516.1 ps          +5,516.8 ps          +40.8 ps             +40.4 ps
+shift       FF      +5,745.7 ps          +5,745.2 ps          +17.0 ps             +17.2 ps
 ==========  ======  ===================  ===================  ===================  ===================
 
-Both columns come from run r21, on the same layout. The scan flops' hold checks at their SI pins do not depend on
+Both columns come from run r26, on the same layout. The scan flops' hold checks at their SI pins do not depend on
 ``scan_en``, so the worst hold path, a scan path (inside lane 5 at FF), is the same in both modes. The sessions read
 the hand-off SPEF, extracted with the via resistances as sign-off extracts, and no driving cells, while sign-off
 extracts the layout again in its own tool and drives every input through a ``BUFx4_ASAP7_75t_R``, which accounts for
 the few picoseconds between the columns. The SRAM arcs take twice the derate in both, because their view is typical
-only. In release 1.1 the same columns read +13.8 and +20.1 ps setup at SS and +9.8 and +9.5 ps hold at FF (runs r19
-and r18).
+only. In release 1.2 the same columns read +42.4 and +46.9 ps setup at SS and +17.0 and +17.2 ps hold at FF (runs r22
+and r21), and in release 1.1 +13.8 and +20.1 ps and +9.8 and +9.5 ps (runs r19 and r18).
 
 Release 1.2 adds one RVT delay cell (``HB1xp67_ASAP7_75t_R``) between a flop's ``QN`` and the next flop's ``SI`` at
 724 scan-in pins, on the branches of ``ring_si``, ``ring_update`` and ``ring_capture`` to their first registers,
-and at two functional inputs of the sounding ingest and the gather, 729 in all.
+and at two functional inputs of the sounding ingest and the gather, 729 in all. Release 1.3 adds ten more
+(``eco_spare_hold_N``) at nine scan-in pins and one input of the sounding ingest, where the leaves that took spare
+flops were routed again.
 The chains keep their order and lengths, and the delay cells invert nothing, so the table under `Test`_ holds.
 
 Slice placement
@@ -252,7 +259,7 @@ mod 6``, in eight bit-ordered columns across the bank's width (each 16-bit cross
 it rounds to), one register every second row from the bank's keep-out, on free sites, and are fixed. It guarantees
 that each lane's 100 registers lie within its bank's column in bit order, which keeps every crossbar wire within two
 bank columns. After routing, ``make slice-moved`` compares every one of the 600 registers of the finished layout with
-the slice-placement layout and prints the number moved (0 in run r21), and the floorplan check finds each of them
+the slice-placement layout and prints the number moved (0 in run r26), and the floorplan check finds each of them
 fixed and inside its bank's column. The script belongs to the block's own flow: the top level receives it as a record
 of the placement and does not run it.
 
@@ -264,3 +271,45 @@ The SRAMs have a typical timing view only, so the block's figures that rest on t
 sign-off. The timing models are written from constraints without the ports' driving cells, so that the top level's own
 drivers are not counted twice. Each corner's model was written in a session with that corner alone, because with the
 slow corner loaded as well the fast model takes the slow clock-to-output and would hide hold misses at the top.
+
+Spare cells
+===========
+
+The rows hold 48 groups of spare cells, 768 cells in all, for fixes after tape-out that change only metal and vias.
+A group stands on two or three adjacent rows within 8 um, and every logic cell of the block lies within 18.6 um of
+a group's centre. ``doc/pictures/spares.png`` marks the groups over the layout, and ``pucch_rx_spares.tsv`` in the
+views lists every spare with its cell, threshold voltage, place, group and input nets.
+
+==============  =====  ======  ==================================================================================
+cell            LVT    SLVT    use
+==============  =====  ======  ==================================================================================
+``INVx2``       28     68      two a group
+``BUFx8``       14     34      a strong buffer
+``NAND2x1``     14     34
+``NOR2x1``      14     34
+``AND2x2``      14     34
+``OR2x2``       14     34
+``XOR2x2``      14     34
+``AOI22x1``     14     34
+``OAI22x1``     14     34
+``FAx1``        14     34      a full adder for a late arithmetic cone
+``HB1xp67``     48     0       a delay cell for a hold fix
+``SDFHx1``      96     0       two a group, the chains' scan flop
+``TIELOx1``     96     0       two a group, the tie cells
+==============  =====  ======  ==================================================================================
+
+The logic of a group within 20 um of a cell on release 1.2's late cones is SLVT (34 groups), elsewhere LVT. Every
+spare input is tied low, through ``spare_gNN_lo0`` (logic inputs) or ``spare_gNN_lo1`` (the delay cell and the flops'
+``D``, ``SI`` and ``SE``), and every output is open. Each spare flop's clock pin is on a ``clk_core`` leaf of the
+tree (43 leaves, at most four spare flops on one), so it toggles with the clock and costs part of the 0.09 mW that
+release 1.3 adds. The spare flops are on no scan chain. Cell, tie and net names begin with ``spare_gNN`` after the
+group.
+
+A fix is written as a patch of ``disconnect`` and ``gate`` lines and applied by ``eco/metal.tcl`` as a stage of its
+own on the finished layout (specification, Metal-only changes). The stage gives each new gate the nearest free spare
+of its type, ties the inputs of each disconnected gate to the nearest group's tie net, routes every net that gained or
+lost a pin again, and stops if any cell differs from the base, so that only metal and via masks change. Sign-off then
+judges the change with a ``[frozen]`` table that keeps the base layers of the released layout
+(``signoff/pucch_rx_rehearsal.toml`` shows one), the equivalence of the new netlist with the resynthesized RTL, and
+timing. The rehearsal of run r27 re-implemented one gate of the sequencer so and passed those three checks.
+

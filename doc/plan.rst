@@ -361,7 +361,9 @@ signals may rise at the first edge after it. A sender may hold ``valid`` from th
 Test
 ====
 
-Every flip-flop is a scan flop except those of the reset synchronizers. The core domain has 15 chains and the ring
+Every flip-flop is a scan flop except those of the reset synchronizers, and every scan flop is on a chain except the
+spare flops (`Spare cells`_), whose data, scan-in and scan-enable pins are tied low. They are scan flops of the chains'
+type, so that a later metal change can stitch one into a chain. The core domain has 15 chains and the ring
 domain one (``scan_in[15]`` to ``scan_out[15]``). ``scan_en`` selects shift in every scan flop and enables every clock
 gate. ``scan_mode`` bypasses both reset synchronizers, so that the reset ports drive the resets directly. Because
 ASAP7's scan flop has only an inverting output, every stage of a chain inverts the data, as do some buffers between
@@ -561,6 +563,39 @@ short of a third at ``LANES`` = 6. Nothing of the block, power vias included, is
 grid is M1 and M2 rails, an M5 and M6 mesh, and M8 and M9 straps, stacked down to M6 only outside the bands. The
 block's supply pins are its M9 straps.
 
+Spare cells
+-----------
+
+From release 1.3 on, the rows carry spare cells, so that a functional fix after tape-out needs new masks for the metal
+and via layers only. They were added to release 1.2's layout before fill, on free sites, and no cell of release 1.2
+moved. A group holds 16 cells on two or three adjacent rows within 8 um:
+
+============  =========================================================================================
+kind          cells
+============  =========================================================================================
+logic         two ``INVx2``, ``BUFx8``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x2``,
+              ``AOI22x1``, ``OAI22x1`` and ``FAx1``, LVT, or SLVT in a group within 20 um of a cell that
+              release 1.2 swapped to SLVT, so that a fix on a late cone keeps its speed
+delay         one ``HB1xp67``, LVT, for a hold fix, freed from the list of cells not to use for the same
+              reason as the ECO's delay cells (`Timing closure`_)
+registers     two ``SDFHx1``, LVT, the scan flop of the chains
+ties          two ``TIELOx1``, LVT
+============  =========================================================================================
+
+Groups stand on a checkerboard lattice with a pitch of 17 um over the rows, each at the free window nearest its
+lattice point, with groups added where a cell was still farther than 19 um and taken out where the others covered
+their cells. Every logic cell then lies within 18.6 um (Manhattan, from its centre to a group's centre) of a whole
+group, against a limit of 20 um. Release 1.3 has 48 groups, 768 spare cells (1.4% of the placed cells), 34 groups
+in SLVT and 14 in LVT. A spare covers no via of release 1.2's routing.
+
+Every spare input is tied low through a tie cell of its group: ``spare_gNN_lo0`` holds the logic inputs and
+``spare_gNN_lo1`` the delay cell and the flops' data, scan-in and scan-enable pins. Outputs are left open. A spare flop
+is clocked, because a register clock pin without a clock fails the constraints, so its clock pin is on a ``clk_core``
+leaf (`Timing closure`_). Every spare cell and net is named ``spare_gNN_KIND`` or ``spare_gNN_loN`` after its group
+``NN``, so that checks and a later change can find them. The hand-off's spare list gives each one's name, cell,
+threshold voltage, place, group and input nets (``doc/integration.rst``), and ``doc/pictures/spares.png`` shows
+the groups over the layout.
+
 Timing
 ======
 
@@ -633,10 +668,74 @@ LVT) and added 729 delay cells: 724 on scan-in pins, three on the ring inputs' f
 inputs of the sounding ingest and the gather. Sign-off then read setup +46.9 ps at SS (+20.1 ps before), hold
 +40.4 ps at SS and +17.2 ps at FF (+26.6 and +9.5 ps), 1,461 nets rerouted, no start cell moved, and 18.80 mW.
 
-The GDS, the views, the project's final checks and sign-off all read the ECO's layout (``eco_finish``), while
-``route`` and ``finish`` keep release 1.1's. ``make finish`` rebuilds release 1.1's finished layout alone, and
-``make FINAL_STAGE=finish gds views`` streams it and writes its views. Release 1.1's sign-off is that of its own
-commit (README).
+The GDS, the views, the project's final checks and sign-off all read release 1.3's layout (``eco_spare_finish``),
+while ``eco_finish`` keeps release 1.2's and ``route`` and ``finish`` release 1.1's. ``make eco_finish`` rebuilds
+release 1.2's finished layout alone and ``make finish`` release 1.1's, and ``make FINAL_STAGE=eco_finish gds views``
+streams release 1.2's layout and writes its views. The sign-off of each earlier release is that of its own commit
+(README).
+
+Release 1.3 adds the spare cells (`Spare cells`_) to release 1.2's layout before fill, in two stages of their own,
+with release 1.2's targets kept. ``eco_finish`` still finishes ``eco_hold``, so release 1.2 rebuilds unchanged.
+
+====================  ======================================================================================
+stage                 what it does
+====================  ======================================================================================
+``eco_spare``         places the groups that ``scripts/spare_plan.py`` planned on the free sites of
+                      ``eco_hold``, ties them, clocks the spare flops and routes the tie nets and every leaf that
+                      gained a pin, each whole. It then times the layout at FF in functional mode and gives a
+                      delay cell, as ``eco_hold`` does, to each endpoint that fell under the hold aim, where its
+                      setup slack at SS is at least 200 ps.
+``eco_spare_finish``  the finish script of ``eco_finish`` with ``eco_spare`` as its input: fill, netlist and
+                      parasitics of release 1.3
+====================  ======================================================================================
+
+A spare flop's clock pin adds load to its leaf, and the leaf is routed again whole, so its sinks' clock can arrive a
+little later and their hold shrink. A spare flop therefore takes the nearest ``clk_core`` leaf whose sinks all hold at
+least 25 ps at FF in both modes in release 1.2's sign-off and which carries no G0 register of an SRAM and no slice
+register. Release 1.2's hold step left most registers with a scan-in branch between 19 and 25 ps, so only 5 of the
+320 leaves meet 25 ps. A flop with none of them within 15 um takes the nearest leaf at 22 ps, then at 20 ps (32 and
+132 leaves), and no leaf takes more than four spare flops. The list of registers under 25 ps comes from run r23
+(``eco/spare_hold.tsv``, written by ``make spare-hold-list``).
+
+In run r25 the 96 spare flops went on 43 leaves (12 at the 25 ps floor, 44 at 22 ps, 40 at 20 ps), at most 27.4 um
+from a sink of their leaf. Twelve endpoints fell under the hold aim of +19 ps in the stage's own timing, and ten got
+a delay cell (``eco_spare_hold_N``, ``HB1xp67_ASAP7_75t_R``); two inputs of the sounding ingest have too little setup
+slack for one. Sign-off read setup +46.9 ps at SS, hold +40.4 ps at SS and +17.2 ps at FF in both modes, 778 cells
+added (768 spares and the 10 delay cells), none moved or removed, 254 nets rerouted and 18.89 mW.
+
+Metal-only changes
+------------------
+
+A metal-only change rewires a finished layout through its spare cells, so that every cell, fill included, keeps its
+master and place. ``eco/metal.tcl`` runs as a stage of its own on the stage that ``METAL_BASE`` names, with the patch
+that ``METAL_PATCH`` names, and writes the database, DEF, netlist without fill, parasitics and a log ``eco.rpt`` into
+its own folder. A patch is plain text with one change a line, and ``#`` starts a comment:
+
+=========================  ==================================================================================
+line                       effect
+=========================  ==================================================================================
+``disconnect INSTANCE``    the gate's data inputs move to the tie net ``spare_gNN_lo0`` of the nearest group and
+                           its outputs are left open. A flop keeps its clock, ``SI`` and ``SE``, and its ``QN``
+                           where that reaches a scan-in or a scan output, so it stays clocked and on its chain.
+``gate CELL PIN=NET ...``  the nearest free spare of the cell's type takes the named nets, and its other inputs stay
+                           tied. A net that does not exist yet must begin with ``spare`` and is created.
+=========================  ==================================================================================
+
+A cell's type is its name without the threshold voltage. A cell named with one takes a spare of that voltage where
+one is free, and any other where none is. A spare is free while its output is open and no earlier line took it, and
+the nearest is the one with the least sum of Manhattan distances from its named pins to the nearest pin of each net.
+Every net that gains or loses a pin loses its wires and is routed again. The stage stops, writing no database, on a
+line it cannot read, an unknown instance, cell, pin or net, a type with no free spare left, a changed net with no
+driver or two, a router violation, a rerouted net left without wires, or any instance that differs from the base in
+number, master, place or orientation. The log lists each line with the spare or tie net it used, the nets created and
+rerouted, and the spares used and left by type.
+
+The rehearsal (``make rehearsal``, ``eco/patches/rehearsal.eco``) re-implements ``u_sequencer._1999_``, an
+``AND2x2`` that drives the ``D`` pin of ``u_sequencer.us_start``, as ``spare_g20_nand2`` and ``spare_g20_inv0`` of
+the group it stands inside, and leaves the old gate in place with its inputs tied and its output open. The gate was
+chosen for at least 100 ps of setup slack at SS and 30 ps of hold at FF through its pins (380 and 140 ps). Sign-off
+judges the result with ``signoff/pucch_rx_rehearsal.toml``: its ``[frozen]`` table keeps the base layers of
+release 1.3's finished layout, and only the frozen, equivalence and timing checks run.
 
 Power
 =====
@@ -734,7 +833,8 @@ prover sets it aside in some runs and runs out of time in others, when it stays 
 Assertions in the RTL check that bank address to lane input register is at most five cycles and that each
 accumulator clears on the first subcarrier of a PRB with no bubble. The project's own scripts check the scan shift
 through every chain, control outputs known after reset in a four-state simulation, the floorplan and scan targets,
-the SLVT share, the free M7 width and the slice registers.
+the SLVT share, the free M7 width and the slice registers, and, from release 1.3 on, the spare groups against the
+spare stage's plan and release 1.2's layout (``scripts/spare_check.py``).
 
 Appendix
 ========

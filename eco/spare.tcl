@@ -187,8 +187,9 @@ dict for {group cells} $groups {
                 dict lappend leaf_use $leaf [$inst getName]
                 set far [expr {max($far, double($best) / $dbu)}]
                 dict incr floor_use $floor
-                puts $log [format "%-16s clock %-32s %6.2f um to its nearest sink, worst sink hold %5.1f ps (floor %g ps)" \
-                    [$inst getName] [plain_name $leaf] [expr {double($best) / $dbu}] $worst $floor]
+                set held [expr {$worst < 1e9 ? [format %.1f $worst] : "[lindex $spare_clock_floors 0] or more"}]
+                puts $log [format "%-16s clock %-32s %6.2f um to its nearest sink, worst sink hold %s ps (floor %g ps)" \
+                    [$inst getName] [plain_name $leaf] [expr {double($best) / $dbu}] $held $floor]
             } else {
                 $iterm connect $tie_net($suffix)
             }

@@ -24,3 +24,8 @@ r19,2026-12-23,fe97e22,signoff,6,54963,8477,190.080x117.180,20.1,0,9.5,0,0,0,rel
 r20,2026-12-23,31f8609,finish,6,54963,8477,190.080x117.180,12.4,0,9.8,0,0,0,release 1.1's layout rebuilt (DEFs equal r19's) and timed as the ECO times it; own minus sign-off near the targets -19.0 to -4.5 ps setup and up to +3.5 ps hold; ECO aims 42 and 19 ps
 r21,2026-12-23,31f8609,signoff,6,55692,8520,190.080x117.180,46.9,0,17.2,0,0,0,make signoff with --record from a clean clone: timing-margin ECO on release 1.1's routed layout (250 Vt swaps; 729 delay cells; 1461 nets rerouted; 0 cells moved); SIGNOFF PASS with 30 checks; 18.80 mW; IR at the condition 1.00%; views read back +42.4/+17.0 ps
 r22,2026-12-23,48d073f,signoff,6,55692,8520,190.080x117.180,46.9,0,17.2,0,0,0,release 1.2: make release from a clean clone; SIGNOFF PASS under the release bars with 31 checks and the lock and record compared; IR at the condition 1.00%; views read back +42.4/+17.0 ps; ECO layout equal to r21's
+r23,2026-12-23,3b4720c,signoff,6,55692,8520,190.080x117.180,46.9,0,17.2,0,0,0,release 1.2 rebuilt from an empty build folder and signed off (make signoff); SIGNOFF PASS with 31 checks and r21's record compared; every figure equal to r21's; its timing gave eco/spare_hold.tsv (3760 of 10148 registers under 25 ps at FF)
+r24,2026-12-23,15f747d,eco_spare_finish,6,56470,8624,190.080x117.180,,,,0,,0,trial of sign-off's frozen and structure checks on the first layout with spares: both pass with only the frozen exception spare*; 778 cells added (768 spares and 10 delay cells); 254 nets rerouted
+r25,2026-12-23,15f747d,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,first whole sign-off of release 1.3's spares in a working build; SIGNOFF PASS with 31 checks and r21's record compared; 48 groups; 96 spare flops on 43 leaves; 18.89 mW; the first spare stage with a 25 ps floor alone was read and dropped
+r26,2026-12-24,3799be1,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,make signoff with --record from a clean clone: spare cells on release 1.2's layout (48 groups; 768 cells; 0 start cells moved; 254 nets rerouted); SIGNOFF PASS with 30 checks; 18.89 mW; IR at the condition 1.00%; views read back +41.8/+17.0 ps with the spare list
+r27,2026-12-24,e417ffd,eco_rehearsal,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,rehearsal of a metal-only change on release 1.3's finished layout: an AND2 re-implemented as spare NAND2 and INV; sign-off's frozen (base layers; 0 cells changed; 5 nets rerouted); equivalence and timing pass

@@ -1,15 +1,15 @@
 name,figure,value
 pucch_rx,bench_ue_symbol_cycles,24
-pucch_rx,cell_area_um2,8519.58
+pucch_rx,cell_area_um2,8624.43
 pucch_rx,core_area_um2,22273.6
 pucch_rx,die_area_um2,23619.6
 pucch_rx,excepted_endpoints,4367
 pucch_rx,exceptions,12
-pucch_rx,hold_slack_ns,0.017181
+pucch_rx,hold_slack_ns,0.017186
 pucch_rx,max_delays_ns,10.941
 pucch_rx,period_ns,0.941
-pucch_rx,power_mw,18.7992
-pucch_rx,setup_slack_ns,0.046909
+pucch_rx,power_mw,18.888
+pucch_rx,setup_slack_ns,0.046894
 pucch_rx,synth_cells,50438
 pucch_rx,timed_endpoints,41864
-pucch_rx,wire_length_um,334009
+pucch_rx,wire_length_um,335165
