@@ -104,4 +104,10 @@ Hold at FF by class: the worst scan-in pin is still ``g_lane[5].u_lane.lane_y_da
 worst other endpoint is now ``u_snd_ingest.buffer_data[9]/D`` at +20.0 ps (``buffer_entry[0]/D`` at +19.5 ps
 before).
 
+The stage's own timing of the finished layout (``make eco-timing``) set beside sign-off's (``make eco-compare``,
+against r25's timing folder, the same layout) read setup 3.9 to 19.3 ps below sign-off at the 82 endpoints under
++50 ps in either, and hold 9.0 ps below to 1.9 ps above at the 353 endpoints under +20 ps at FF in either, inside the
+differences of release 1.2 on which the ECO's aims rest. Both count 20,933 setup and 20,927 hold endpoints, as on
+release 1.2: the spare flops' inputs are tied, so they add none.
+
 Sign-off's DRC ran one draw of its windows, clean. Not run here: the release bars, which the release run applies.
