@@ -29,3 +29,4 @@ r24,2026-12-23,15f747d,eco_spare_finish,6,56470,8624,190.080x117.180,,,,0,,0,tri
 r25,2026-12-23,15f747d,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,first whole sign-off of release 1.3's spares in a working build; SIGNOFF PASS with 31 checks and r21's record compared; 48 groups; 96 spare flops on 43 leaves; 18.89 mW; the first spare stage with a 25 ps floor alone was read and dropped
 r26,2026-12-24,3799be1,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,make signoff with --record from a clean clone: spare cells on release 1.2's layout (48 groups; 768 cells; 0 start cells moved; 254 nets rerouted); SIGNOFF PASS with 30 checks; 18.89 mW; IR at the condition 1.00%; views read back +41.8/+17.0 ps with the spare list
 r27,2026-12-24,e417ffd,eco_rehearsal,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,rehearsal of a metal-only change on release 1.3's finished layout: an AND2 re-implemented as spare NAND2 and INV; sign-off's frozen (base layers; 0 cells changed; 5 nets rerouted); equivalence and timing pass
+r28,2026-12-24,00f5524,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,release 1.3: make release from a clean clone; SIGNOFF PASS under the release bars with 31 checks and the lock and r26's record compared; IR at the condition 1.00%; views with the spare list read back +41.8/+17.0 ps; layout equal to r26's; release 1.2's stages rebuilt equal to r23's
