@@ -4,6 +4,13 @@ checks_default_goal := $(.DEFAULT_GOAL)
 CHECK_DIR = $(BUILD_DIR)/checks
 CHECK_SEED ?= 1
 SYNTH_NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
+
+# the simulations read the frozen sources, or those of a patched copy when BENCH_SOURCES names its folder (with a
+# trailing /), which BENCH_PREREQ then builds
+BENCH_SOURCES ?=
+BENCH_PREREQ ?=
+BENCH_RTL = $(addprefix $(BENCH_SOURCES),$(RTL))
+BENCH_TB = $(BENCH_SOURCES)tb
 SCAN_NETLIST ?= $(BUILD_DIR)/$(EQ_STAGE)/$(DESIGN).v
 
 .PHONY: check-reset-x check-scan check-bench-sim
@@ -38,12 +45,12 @@ define poppy_check
 endef
 
 # the top-level testbench in the simulator, every run of design.json, as sign-off runs it in Verilator
-BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(BENCH_SOURCES)design.json'))['bench']['plusargs']))")
 
-check-bench-sim: $(CHECK_DIR)/cells.f
+check-bench-sim: $(CHECK_DIR)/cells.f $(BENCH_PREREQ)
 	@mkdir -p $(CHECK_DIR)/bench
-	@printf '%s\n' $(RTL) tb/fakeram_256x64.sv -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	    -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v tb/pucch_rx_port_check.sv tb/pucch_rx_tb.sv > $(CHECK_DIR)/bench/bench.f
+	@printf '%s\n' $(BENCH_RTL) $(BENCH_TB)/fakeram_256x64.sv -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(BENCH_TB)/pucch_rx_port_check.sv $(BENCH_TB)/pucch_rx_tb.sv > $(CHECK_DIR)/bench/bench.f
 	@status=0; for run in $(BENCH_RUNS); do \
 	    name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
 	    poppy sim -f $(CHECK_DIR)/bench/bench.f --top pucch_rx_tb --seed $(CHECK_SEED) --threads 2 --build-threads 2 \
@@ -53,14 +60,14 @@ check-bench-sim: $(CHECK_DIR)/cells.f
 	done; exit $$status
 
 # outputs known after each reset, on the RTL and on the synthesized netlist when there is one
-check-reset-x: $(CHECK_DIR)/cells.f $(wildcard $(SYNTH_NETLIST))
+check-reset-x: $(CHECK_DIR)/cells.f $(BENCH_PREREQ) $(wildcard $(SYNTH_NETLIST))
 	@mkdir -p $(CHECK_DIR)/reset_x
-	@printf '%s\n' $(RTL) tb/fakeram_256x64.sv -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	    -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v tb/reset_x_tb.sv \
+	@printf '%s\n' $(BENCH_RTL) $(BENCH_TB)/fakeram_256x64.sv -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(BENCH_TB)/reset_x_tb.sv \
 	    > $(CHECK_DIR)/reset_x/rtl.f
 	$(call poppy_check,$(CHECK_DIR)/reset_x/rtl.f,reset_x_tb,XCHECK PASS)
 ifneq ($(wildcard $(SYNTH_NETLIST)),)
-	@{ cat $(CHECK_DIR)/cells.f; printf '%s\n' tb/fakeram_256x64.sv $(SYNTH_NETLIST) tb/reset_x_tb.sv; } \
+	@{ cat $(CHECK_DIR)/cells.f; printf '%s\n' $(BENCH_TB)/fakeram_256x64.sv $(SYNTH_NETLIST) $(BENCH_TB)/reset_x_tb.sv; } \
 	    > $(CHECK_DIR)/reset_x/netlist.f
 	$(call poppy_check,$(CHECK_DIR)/reset_x/netlist.f,reset_x_tb,XCHECK PASS)
 else
@@ -68,17 +75,17 @@ else
 endif
 
 # every chain of the stitched netlist shifts its pattern through
-check-scan: $(SCAN_NETLIST) $(CHECK_DIR)/cells.f
+check-scan: $(SCAN_NETLIST) $(CHECK_DIR)/cells.f $(BENCH_PREREQ)
 	@mkdir -p $(CHECK_DIR)/scan
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(CHECK_DIR)/scan/chains.memh
-	@{ cat $(CHECK_DIR)/cells.f; printf '%s\n' tb/fakeram_256x64.sv $(SCAN_NETLIST) tb/scan_shift_tb.sv; } \
+	@{ cat $(CHECK_DIR)/cells.f; printf '%s\n' $(BENCH_TB)/fakeram_256x64.sv $(SCAN_NETLIST) $(BENCH_TB)/scan_shift_tb.sv; } \
 	    > $(CHECK_DIR)/scan/netlist.f
 	$(call poppy_check,$(CHECK_DIR)/scan/netlist.f,scan_shift_tb,SCAN PASS,+chains=$(CHECK_DIR)/scan/chains.memh)
 
 # SRAM clocks edge by edge, on the RTL and on a netlist
 SRAM_CLOCK_DIR = $(CHECK_DIR)/sram_clock
 SRAM_CLOCK_NETLIST ?= $(BUILD_DIR)/$(FINAL_STAGE)/$(DESIGN).v
-SRAM_CLOCK_TB = tb/pucch_rx_port_check.sv tb/pucch_rx_tb.sv tb/sram_clock_tb.sv
+SRAM_CLOCK_TB = $(BENCH_TB)/pucch_rx_port_check.sv $(BENCH_TB)/pucch_rx_tb.sv $(BENCH_TB)/sram_clock_tb.sv
 SRAM_CLOCK_RUNS = directed full_list reset_core reset_both workload
 SRAM_CLOCK_FAULTS = sram_gate_open sram_gate_early sram_gate_bypass
 
@@ -96,12 +103,12 @@ sram_clock_passed = [ $$rc -eq 0 ] && $(call sram_clock_lines,$(1)) && [ "$$(gre
 sram_clock_caught = $(call sram_clock_lines,$(1)) && grep -q '^BENCH FAIL sram clocks, ' $(1) \
     && tail -n 1 $(1) | grep -q '^BENCH FAIL [0-9]* sram clock violations'
 
-sram_clock_rtl_list = printf '%s\n' $(addprefix $(2),$(RTL)) tb/fakeram_256x64.sv \
+sram_clock_rtl_list = printf '%s\n' $(addprefix $(2),$(RTL)) $(BENCH_TB)/fakeram_256x64.sv \
     -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(3) > $(1)
 
-check-sram-clock: $(CHECK_DIR)/cells.f
+check-sram-clock: $(CHECK_DIR)/cells.f $(BENCH_PREREQ)
 	@mkdir -p $(SRAM_CLOCK_DIR)
-	@$(call sram_clock_rtl_list,$(SRAM_CLOCK_DIR)/rtl.f,,$(SRAM_CLOCK_TB))
+	@$(call sram_clock_rtl_list,$(SRAM_CLOCK_DIR)/rtl.f,$(BENCH_SOURCES),$(SRAM_CLOCK_TB))
 	@status=0; for test in $(SRAM_CLOCK_RUNS); do \
 	    log=$(SRAM_CLOCK_DIR)/rtl_$$test.log; \
 	    $(call sram_clock_sim,$(SRAM_CLOCK_DIR)/rtl.f,$$log,$$test); rc=$$?; \
@@ -109,7 +116,7 @@ check-sram-clock: $(CHECK_DIR)/cells.f
 	    else echo "FAIL rtl $$test (see $$log)"; status=1; fi; \
 	done; \
 	if [ ! -s $(SRAM_CLOCK_NETLIST) ]; then echo "FAIL no netlist at $(SRAM_CLOCK_NETLIST)"; exit 1; fi; \
-	{ cat $(CHECK_DIR)/cells.f; printf '%s\n' tb/fakeram_256x64.sv $(SRAM_CLOCK_NETLIST) $(SRAM_CLOCK_TB); } \
+	{ cat $(CHECK_DIR)/cells.f; printf '%s\n' $(BENCH_TB)/fakeram_256x64.sv $(SRAM_CLOCK_NETLIST) $(SRAM_CLOCK_TB); } \
 	    > $(SRAM_CLOCK_DIR)/netlist.f; \
 	for test in $(SRAM_CLOCK_RUNS); do \
 	    log=$(SRAM_CLOCK_DIR)/netlist_$$test.log; \
@@ -121,11 +128,11 @@ check-sram-clock: $(CHECK_DIR)/cells.f
 # the bench must fail on each planted fault, with a violation of its own and its verdict last. The early gate
 # loses the access in the last cycle of each run of accesses, so every run of the main bench must fail on that
 # copy as well.
-check-sram-clock-fault:
+check-sram-clock-fault: $(BENCH_PREREQ)
 	@mkdir -p $(SRAM_CLOCK_DIR)
 	@status=0; for fault in $(SRAM_CLOCK_FAULTS); do \
 	    copy=$(SRAM_CLOCK_DIR)/$$fault; log=$$copy/sram_clock.log; \
-	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r $(BENCH_SOURCES)rtl $$copy/ \
 	        && patch -p1 --quiet -d $$copy < tests/faults/$$fault.patch \
 	        || { echo "FAIL $$fault does not apply"; status=1; continue; }; \
 	    $(call sram_clock_rtl_list,$$copy/bench.f,$$copy/,$(SRAM_CLOCK_TB)); \
@@ -135,7 +142,7 @@ check-sram-clock-fault:
 	    else echo "FAIL $$fault not caught (see $$log)"; status=1; fi; \
 	done; \
 	copy=$(SRAM_CLOCK_DIR)/sram_gate_early; \
-	$(call sram_clock_rtl_list,$$copy/main.f,$$copy/,tb/pucch_rx_port_check.sv tb/pucch_rx_tb.sv); \
+	$(call sram_clock_rtl_list,$$copy/main.f,$$copy/,$(BENCH_TB)/pucch_rx_port_check.sv $(BENCH_TB)/pucch_rx_tb.sv); \
 	for run in $(BENCH_RUNS); do \
 	    log=$$copy/main_$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
 	    poppy sim -f $$copy/main.f --top pucch_rx_tb --seed $(CHECK_SEED) --threads 2 --build-threads 2 \

@@ -1,6 +1,9 @@
 # gatesyn 0.19.0 synthesizes, laypnr 0.25.0 places, eqcheck 0.14.0 proves the netlists
 
-synth_run = gatesyn tools/synth.tcl $(BUILD_DIR)/synth constraints/pucch_rx.sdc $(RTL) > $(BUILD_DIR)/synth/synth.log 2>&1
+# $(1) output folder, $(2) RTL files
+synth_command = gatesyn tools/synth.tcl $(1) constraints/pucch_rx.sdc $(2) > $(1)/synth.log 2>&1
+
+synth_run = $(call synth_command,$(BUILD_DIR)/synth,$(RTL))
 
 # a layout stage stops at a constraint that matches nothing or a value that is guessed, and ends on its checks:
 # registers clocked everywhere, and every endpoint timed except while the scan inputs wait for their chains
