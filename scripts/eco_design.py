@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+"""Write the design file of the patched copy: the frozen design file with its RTL, bench, cases and model taken
+from the copy's folder, and everything else as it stands."""
+import argparse
+import json
+import sys
+from pathlib import Path
+
+COPIED = ("rtl/", "tb/", "tests/cases", "model/")
+
+
+def moved(path, copy):
+    if any(path == prefix.rstrip("/") or path.startswith(prefix) for prefix in COPIED):
+        return f"{copy}/{path}"
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design", type=Path)
+    parser.add_argument("copy", help="the copy's folder, relative to the project's root")
+    parser.add_argument("-o", "--output", type=Path, required=True)
+    arguments = parser.parse_args()
+
+    design = json.loads(arguments.design.read_text())
+    copy = arguments.copy.rstrip("/")
+    if Path(copy).is_absolute():
+        sys.exit(f"{copy}: the copy's folder must be relative, so that a copy of the project reads its own")
+
+    design["files"] = [moved(path, copy) for path in design["files"]]
+    bench = design["bench"]
+    bench["files"] = [moved(path, copy) for path in bench["files"]]
+    bench["data"] = [moved(path, copy) for path in bench["data"]]
+    design["model"] = moved(design["model"], copy)
+
+    missing = [path for path in design["files"] + bench["files"] + bench["data"] + [design["model"]]
+               if not Path(path).exists()]
+    if missing:
+        sys.exit("missing in the copy: " + ", ".join(missing))
+    if not any(path.startswith(copy) for path in design["files"]):
+        sys.exit("no RTL file of the design lies in the copy")
+
+    arguments.output.write_text(json.dumps(design, indent=2) + "\n")
+
+
+if __name__ == "__main__":
+    main()
