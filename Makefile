@@ -13,7 +13,7 @@ include tools/tools.mk
         equivalence ci test picture congestion signoff release views check-views-fault slice-moved-fault pin-table \
         power-groups ir-condition frozen-pins eco_setup eco_hold eco_finish eco eco-timing eco-compare \
         eco_spare eco_spare_finish spare spare-hold-list eco_rehearsal rehearsal check-spares check-spares-fault check-scan-fault \
-        spare-picture FORCE
+        spare-picture eco-copy eco-synth eco-match check-cases check-cases-fault FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -106,16 +106,95 @@ $(eval $(call eco_stage,eco_spare_finish,$(BUILD_DIR)/eco_spare/$(DESIGN).odb,fi
 
 spare: eco_spare_finish
 
-# a metal-only change: a patch of eco/patches on release 1.3's finished layout, in a stage of its own, then its GDS
-# and the sign-off items of a metal change (frozen base layers, equivalence and timing) in a run of their own
-$(eval $(call eco_stage,eco_rehearsal,$(BUILD_DIR)/eco_spare_finish/$(DESIGN).odb eco/patches/rehearsal.eco,metal,\
-    METAL_BASE=eco_spare_finish METAL_PATCH=eco/patches/rehearsal.eco))
+# a metal-only change: a patch of eco/patches on release 1.3's finished layout, in a stage of its own that routes
+# only the nets whose pins change and holds every other net's wiring, M6 to M9 and the vias above M5, then a stage
+# that finishes it for sign-off and the views, its GDS, and the sign-off items of a metal change (frozen base
+# layers, equivalence and timing) in a run of their own
+METAL_BASE_FILES := $(addprefix $(BUILD_DIR)/eco_spare_finish/$(DESIGN),.odb .def)
+METAL_SCRIPTS := eco/metal_settings.tcl eco/metal_patch.tcl eco/metal_route.tcl scripts/metal_def.py scripts/metal_diff.py
+
+# $(1) stage, $(2) patch
+define metal_stages
+$(call eco_stage,$(1),$(METAL_BASE_FILES) $(METAL_SCRIPTS) $(2),metal,METAL_BASE=eco_spare_finish METAL_PATCH=$(2))
+$(call eco_stage,$(1)_finish,$(BUILD_DIR)/$(1)/$(DESIGN).odb,metal_finish,FINISH_INPUT=$(1))
+endef
+
+$(eval $(call metal_stages,eco_rehearsal,eco/patches/rehearsal.eco))
+
+# release 1.4's change of report word 0 bit 7, in metal only
+$(eval $(call metal_stages,eco_n_floor,eco/patches/n_floor.eco))
 
 REHEARSAL_OUT ?= $(BUILD_DIR)/signoff_rehearsal
 
-rehearsal: eco_rehearsal
-	$(MAKE) --no-print-directory BUILD=$(BUILD) FINAL_STAGE=eco_rehearsal gds
+rehearsal: eco_rehearsal_finish
+	$(MAKE) --no-print-directory BUILD=$(BUILD) FINAL_STAGE=eco_rehearsal_finish gds
 	signoff run signoff/pucch_rx_rehearsal.toml -D build=$(BUILD_DIR) --only frozen,equiv,timing -j 8 --out $(REHEARSAL_OUT)
+
+.PHONY: eco_rehearsal_finish metal-diff-fault eco_n_floor eco_n_floor_finish
+
+# release 1.4 sets report word 0 bit 7 in metal only. The frozen RTL, bench, model and cases stay as they are, so
+# that release 1.3 still rebuilds; the patches of eco/ go onto a copy, whose cases the patched model generates again
+# and whose design file release 1.4's sign-off reads. The patched bench names the copy's cases from the project's
+# root, so the copy always stands in the default build folder, whatever BUILD is.
+ECO_COPY := build/$(DESIGN)/eco_copy
+ECO_SOURCE_PATCHES := eco/rtl.patch eco/model.patch eco/cases.patch eco/tb.patch
+ECO_RTL := $(addprefix $(ECO_COPY)/,$(RTL))
+
+$(ECO_COPY)/inputs.sha: FORCE
+	$(call stamp,$(RTL) $(sort $(wildcard tb/*.sv model/*.py)) design.json scripts/eco_design.py $(ECO_SOURCE_PATCHES),copy)
+
+$(ECO_COPY)/design.json: $(ECO_COPY)/inputs.sha
+	rm -rf $(addprefix $(ECO_COPY)/,rtl tb model tests)
+	mkdir -p $(ECO_COPY)/tests
+	cp -r rtl tb model $(ECO_COPY)/
+	for patch in $(ECO_SOURCE_PATCHES); do \
+	    patch -p1 --quiet --fuzz=0 --no-backup-if-mismatch -d $(ECO_COPY) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	python3 $(ECO_COPY)/model/gen_cases.py --out $(ECO_COPY)/tests/cases
+	python3 scripts/eco_design.py design.json $(ECO_COPY) -o $@
+
+eco-copy: $(ECO_COPY)/design.json
+
+# the copy's cases against the locked ones: the locked stimulus a prefix of the copy's, the locked reports the same
+# but for report word 0 bit 7, and bit 7 both 1 and 0 in every run
+CASES_CHECK = $(BUILD_DIR)/checks/cases
+compare_cases = python3 scripts/compare_cases.py --locked tests/cases --copy $(ECO_COPY)/tests/cases
+
+check-cases: $(ECO_COPY)/design.json
+	@mkdir -p $(CASES_CHECK)
+	@$(compare_cases) > $(CASES_CHECK)/compare.log; status=$$?; cat $(CASES_CHECK)/compare.log; exit $$status
+
+# and must fail on a copied word with another bit changed, and on a run whose bit 7 is always 0; a crash is no
+# catch, so the exit code and the reason are both read
+check-cases-fault: $(ECO_COPY)/design.json
+	@mkdir -p $(CASES_CHECK)
+	@$(compare_cases) --fault other_bit > $(CASES_CHECK)/other_bit.log; test $$? -eq 1 \
+	    && grep -m 1 '^FAIL decisions: report 0 word 0 differs in bit 6 as well' $(CASES_CHECK)/other_bit.log \
+	    || { echo "FAIL the case comparison does not fail on a copied word with bit 6 changed"; exit 1; }
+	@$(compare_cases) --fault no_floor > $(CASES_CHECK)/no_floor.log; test $$? -eq 1 \
+	    && grep -m 1 '^FAIL workload: bit 7 is 0 in all of its' $(CASES_CHECK)/no_floor.log \
+	    || { echo "FAIL the case comparison does not fail on a run whose bit 7 is always 0"; exit 1; }
+
+# the copy synthesized as the frozen design is, by the same script with the same settings
+$(BUILD_DIR)/eco_synth/inputs.sha: $(ECO_COPY)/design.json FORCE
+	$(call stamp,$(ECO_RTL) tools/synth.tcl constraints/pucch_rx.sdc,$(call synth_command,$(BUILD_DIR)/eco_synth,$(ECO_RTL)))
+
+$(BUILD_DIR)/eco_synth/$(DESIGN).v: $(BUILD_DIR)/eco_synth/inputs.sha
+	$(call synth_command,$(BUILD_DIR)/eco_synth,$(ECO_RTL))
+
+eco-synth: $(BUILD_DIR)/eco_synth/$(DESIGN).v
+
+# the netlist patch's own check ahead of sign-off's proof: release 1.3's final netlist with the patch applied,
+# against the copy's synthesis, register input by register input on the same random register values, with Nocc's
+# upper bits held at 0 in half of them so that the floor compare goes both ways. Without the patch it must fail.
+ECO_PATCH := eco/patches/n_floor.eco
+eco_match = python3 scripts/netlist_match.py $(BUILD_DIR)/eco_spare_finish/$(DESIGN).v $(BUILD_DIR)/eco_synth/$(DESIGN).v \
+    --zero u_detector.nocc:32:8-31
+
+eco-match: $(BUILD_DIR)/eco_synth/$(DESIGN).v $(BUILD_DIR)/eco_spare_finish/$(DESIGN).odb
+	$(eco_match) --patch $(ECO_PATCH)
+	@if $(eco_match) > $(BUILD_DIR)/eco_synth/match_unpatched.log; then echo "FAIL the match passes without the patch"; exit 1; fi
+	@grep -m 1 '^FAIL' $(BUILD_DIR)/eco_synth/match_unpatched.log | sed 's/^FAIL/without the patch: FAIL/'
 
 # the registers that release 1.2's sign-off holds under the spare clocks' floor at FF, from a sign-off run's timing
 # folder (SIGNOFF_TIMING) and its name (RUN)
@@ -124,9 +203,30 @@ spare-hold-list:
 	    --run $(or $(RUN),$(error give RUN=NAME of the run)) -o eco/spare_hold.tsv
 
 # the layout that is streamed, checked, signed off and handed over
-FINAL_STAGE ?= eco_spare_finish
+FINAL_STAGE ?= eco_n_floor_finish
 export FINAL_STAGE
 FINAL_DIR := $(BUILD_DIR)/$(FINAL_STAGE)
+
+# release 1.4's layout is simulated and signed off with the patched copy: its RTL, bench and cases, and its
+# synthesized netlist
+ECO_FINAL := $(filter eco_n_floor%,$(FINAL_STAGE))
+BENCH_SOURCES := $(if $(ECO_FINAL),$(ECO_COPY)/)
+BENCH_PREREQ := $(if $(ECO_FINAL),$(ECO_COPY)/design.json)
+SYNTH_NETLIST ?= $(if $(ECO_FINAL),$(BUILD_DIR)/eco_synth/$(DESIGN).v,$(BUILD_DIR)/synth/$(DESIGN).v)
+SIGNOFF_SOURCES := $(if $(ECO_FINAL),eco-copy eco-synth)
+
+# the comparison with the base must fail on a metal stage's layout with one segment of a held net moved
+METAL_STAGE ?= $(if $(ECO_FINAL),eco_n_floor,eco_rehearsal)
+METAL_HELD = $(or $(shell sed -n 's/^set held_layers {\(.*\)}$$/\1/p' eco/metal_settings.tcl),$(error no held_layers in eco/metal_settings.tcl))
+
+metal-diff-fault: $(BUILD_DIR)/$(METAL_STAGE)/$(DESIGN).odb
+	@mkdir -p $(BUILD_DIR)/checks/metal
+	@python3 scripts/metal_diff.py $(BUILD_DIR)/eco_spare_finish/$(DESIGN).def $(BUILD_DIR)/$(METAL_STAGE)/$(DESIGN).def \
+	    $(BUILD_DIR)/$(METAL_STAGE)/touched.txt --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --hold "$(METAL_HELD)" \
+	    --fault segment_moved > $(BUILD_DIR)/checks/metal/segment_moved.log; test $$? -eq 1 \
+	    && grep -q '^FAIL held nets with other wiring' $(BUILD_DIR)/checks/metal/segment_moved.log \
+	    || { echo "FAIL the comparison with the base passes with a held net's segment moved"; exit 1; }
+	@grep -h -m 1 '^FAIL held nets with other wiring' $(BUILD_DIR)/checks/metal/segment_moved.log | sed 's/^FAIL/caught the moved segment:/'
 
 # a stage's own timing as sign-off times it, one session for each mode and corner, and the endpoint slack beside a
 # sign-off run's timing folder (SIGNOFF_TIMING), such as build/pucch_rx/signoff/timing
@@ -257,7 +357,7 @@ check-views-fault: views
 	    grep -q '^FAIL' $(VIEWS_WORK)/fault_$$fault.log || { echo "FAIL the view checks stop on the $$fault fault without naming it"; exit 1; }; \
 	    grep -h -m 1 '^FAIL' $(VIEWS_WORK)/fault_$$fault.log | sed "s/^FAIL/caught the $$fault fault:/"; \
 	done
-	@for fault in $(if $(SPARE_VIEW),line_removed spare_moved); do \
+	@for fault in $(if $(SPARE_VIEW),line_removed spare_moved state_changed); do \
 	    python3 scripts/spare_list.py check $(VIEWS_DIR)/$(DESIGN)_spares.tsv $(FINAL_DIR)/$(DESIGN).def --fault $$fault \
 	        > $(VIEWS_WORK)/fault_$$fault.log; test $$? -eq 1 || { echo "FAIL the spare list check passes with $$fault"; exit 1; }; \
 	    grep -h -m 1 '^FAIL' $(VIEWS_WORK)/fault_$$fault.log | sed "s/^FAIL/caught the $$fault fault:/"; \
@@ -377,9 +477,9 @@ test:
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 SIGNOFF_ARGS ?=
 FINAL_CHECKS := check-floorplan slice-moved check-vt-share clock-report check-reset-x check-scan check-sram-clock \
-    check-spares check-spares-fault check-scan-fault
+    check-spares check-spares-fault check-scan-fault $(if $(ECO_FINAL),eco-match check-cases check-cases-fault metal-diff-fault)
 
-signoff: gds
+signoff: gds $(SIGNOFF_SOURCES)
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \
 	    $(MAKE) --no-print-directory BUILD=$(BUILD) CHECK_STAGE=$(FINAL_STAGE) EQ_STAGE=$(FINAL_STAGE) CLOCK_STAGE=$(FINAL_STAGE) $$check \
@@ -392,7 +492,7 @@ signoff: gds
 # more than its workload power
 IR_OUT ?= $(BUILD_DIR)/signoff_ir
 
-ir-condition: gds
+ir-condition: gds $(SIGNOFF_SOURCES)
 	signoff run signoff/pucch_rx_ir.toml -D build=$(BUILD_DIR) --only power,ir -j 8 --out $(IR_OUT)
 
 # the release: the whole sign-off with the release bars, under which nothing may stay open, then the drop at the IR

@@ -23,21 +23,36 @@ check() {
     fi
 }
 
-# the bench with coverage and mutants runs beside the flow, on 4 of the cores
-signoff run signoff/pucch_rx.toml --only lock,design,bench,coverage,mutants -j 4 \
-    --out "$build/signoff-function" > "$build/ci-function.log" 2>&1 &
-function_pid=$!
+# the sign-off configuration names the patched copy of release 1.4 as its design, so the copy comes first: the
+# patches of eco/ on the frozen sources, and the copy's cases from its model
+copy=build/pucch_rx/eco_copy
+check copy make BUILD="$build" eco-copy
+
+# the bench with coverage and mutants runs on the copy beside the flow, on 4 of the cores, with the lock on the
+# frozen files
+if [ -s "$copy/design.json" ]; then
+    signoff run signoff/pucch_rx.toml --only lock,design,bench,coverage,mutants -j 4 \
+        --out "$build/signoff-function" > "$build/ci-function.log" 2>&1 &
+    function_pid=$!
+else
+    echo "no copy, so the function checks cannot run" > "$build/ci-function.log"
+    function_pid=
+fi
 
 check model python3 -m pytest -q model/test_model.py
 check cases python3 model/pucch_model.py tests/cases
+check copy-model python3 -m pytest -q "$copy/model/test_model.py"
+check copy-cases python3 "$copy/model/pucch_model.py" "$copy/tests/cases"
+check case-compare make BUILD="$build" check-cases check-cases-fault
 check flow make BUILD="$build" ci
 check scan make BUILD="$build" check-scan
-check reset-x make BUILD="$build" check-reset-x
+# the copy's RTL, and the netlist that the flow above synthesized from the frozen RTL
+check reset-x make BUILD="$build" SYNTH_NETLIST="$build/synth/pucch_rx.v" check-reset-x
 check bench-sim make BUILD="$build" check-bench-sim
 check early signoff run signoff/pucch_rx.toml --early "$build/detail_place/pucch_rx.def" --out "$build/signoff-early"
 
 echo "== function: signoff run --only lock,design,bench,coverage,mutants"
-if wait "$function_pid"; then
+if [ -n "$function_pid" ] && wait "$function_pid"; then
     echo "PASS function"
     passed=$((passed + 1))
 else

@@ -1,32 +1,51 @@
 include = "signoff/pucch_rx_design.toml"
 
-# release 1.3: release 1.2's layout with spare cells in its base layers
+# release 1.4: report word 0 bit 7 set in metal only on release 1.3's layout. The design is the patched copy that
+# make eco-copy writes, whose bench reads the copy's cases, and the netlist of the equivalence proof is the copy
+# synthesized as the frozen design is.
+design = "build/pucch_rx/eco_copy/design.json"
+
 [files]
-synth = "$build/synth/pucch_rx.v"
-def = "$build/eco_spare_finish/pucch_rx.def"
-gds = "$build/eco_spare_finish/pucch_rx.gds"
+synth = "$build/eco_synth/pucch_rx.v"
+def = "$build/eco_n_floor_finish/pucch_rx.def"
+gds = "$build/eco_n_floor_finish/pucch_rx.gds"
 
 [frozen]
-start = "$build/eco_hold/pucch_rx.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["spare*"]
-reason = "the spare groups stand on free sites of release 1.2's layout before fill, their inputs tied low and the spare flops clocked from clk_core leaves, for later metal-only changes; release 1.2's pins, outline, placed cells, clock trees and logic stay"
+start = "$build/eco_spare_finish/pucch_rx.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
+reason = "a metal-only change: the new gates are spare cells of release 1.3 and the gate that no longer serves stays in place, disconnected and tied, so every cell, fill included, keeps its place; only the changed nets are routed again, below M6, and M6 to M9 with every via above M5 keep release 1.3's shapes"
+
+# the power window ends where the locked workload run ended (19,520.1 ns), so that the figure covers the workload
+# of the earlier releases: the copy's workload run appends a floor case after the locked run's last capture
+# (19,143.2 ns), and in the window's last 377 ns it shifts that case's list into the ring where the locked run waits
+[power]
+to_ns = 19520.104
 
 # watches the lane clock gates, which no port shows, through their gate cells
 [[extra_bench]]
 top = "lane_clock_tb"
-files = ["tb/pucch_rx_port_check.sv", "tb/pucch_rx_tb.sv", "tb/lane_clock_tb.sv"]
+files = ["build/pucch_rx/eco_copy/tb/pucch_rx_port_check.sv", "build/pucch_rx/eco_copy/tb/pucch_rx_tb.sv", "build/pucch_rx/eco_copy/tb/lane_clock_tb.sv"]
 plusargs = ["+test=directed", "+test=full_list", "+test=decisions", "+test=shared_shift", "+test=reset_core", "+test=workload"]
 
 # watches the SRAM clock gates edge by edge against each macro's enable
 [[extra_bench]]
 top = "sram_clock_tb"
-files = ["tb/pucch_rx_port_check.sv", "tb/pucch_rx_tb.sv", "tb/sram_clock_tb.sv"]
+files = ["build/pucch_rx/eco_copy/tb/pucch_rx_port_check.sv", "build/pucch_rx/eco_copy/tb/pucch_rx_tb.sv", "build/pucch_rx/eco_copy/tb/sram_clock_tb.sv"]
 plusargs = ["+test=directed", "+test=full_list", "+test=reset_core", "+test=reset_both", "+test=workload"]
 
-# a grid bank's gate enabled one cycle early loses the last access of each run, which the main bench must see
+# a grid bank's gate enabled one cycle early loses the last access of each run, which the main bench must see. The
+# fault patches the frozen RTL, from which make eco-copy remakes the copy that the bench runs.
 [[fault]]
 patch = "tests/faults/sram_gate_early.patch"
+build = "make eco-copy"
+fails = "bench"
+
+# the floor compare taken at equality as well sets bit 7 where Nocc equals the floor, which only the floor-edge cases
+# of the decisions run hold
+[[fault]]
+patch = "tests/faults/n_floor_equal.patch"
+build = "make eco-copy"
 fails = "bench"
 
 # the ECO's own targets (Timing and Power sections of the specification)

@@ -1,5 +1,4 @@
 include = "signoff/pucch_rx.limits.toml"
-design = "design.json"
 
 # the build folder of make's BUILD, set with -D build=FOLDER for another one
 [vars]
