@@ -10,7 +10,11 @@ cases 25 and 26. A reading of the SRAM clock gates of release 1.1 against the so
 run, found cases 27 to 30, and a reading of that release's first build (run r16) found case 31. A reading of the plan for the timing-margin
 ECO of release 1.2 against the released sources and the reports of a rebuild, with no flow run, found cases 32 to
 38. A reading of the plan for the spare cells of release 1.3 against the released sources of release 1.2 and a
-rebuild's reports, with no flow run, found cases 39 to 46, and the first spare stage found case 47. Each row gives
+rebuild's reports, with no flow run, found cases 39 to 46, and the first spare stage found case 47. A reading of
+the plan for the metal-only change of release 1.4 against the sources of release 1.3 and the sign-off command's
+description, with no flow run, found cases 48 to 55, and named two risks without a failing case: holding M6 to M9
+depends on the router, which moves neighbouring wiring unless the held nets are made special in a session of their
+own, and the proof between two separate syntheses may leave the lanes' products undecided. Each row gives
 the failing case, its
 severity, the fix now in the specification, and the testbench run or flow check that covers it. The Status section
 below says which of those have been run and what they gave.
@@ -354,6 +358,58 @@ below says which of those have been run and what they gave.
        spare flops a leaf: 43 leaves, at most 27.4 um from a sink. The floor of 20 ps still leaves the leaf's sinks
        5 ps above the target.
      - the spare stage's log, sign-off hold on release 1.3's layout
+   * - 48
+     - The patched copy's bench would read the locked expected reports. The bench builds every case path as
+       ``tests/cases/TEST/FILE``, and many locked reports take the floor: in ``decisions`` the all-zero slot gives
+       ``Nocc`` = 0 against a floor of 80, so a locked word ending ``310`` comes out ``390``, and in ``full_list``
+       entries 3, 4 and 7 have status 3 with ``Nocc`` = 0.
+     - serious
+     - A testbench patch in ``eco/`` makes the copy's bench read the copy's cases and changes nothing else. A script
+       compares the copy's cases with the locked ones and passes only a difference in bit 7 of report word 0.
+     - the copy's bench in sign-off and CI, ``make check-cases`` and its fault
+   * - 49
+     - The planted SRAM-gate fault patches ``rtl/gather.sv``, which the copy in the build folder does not take up, so
+       the bench would run clean RTL and the faults check would fail.
+     - serious
+     - The fault's build step remakes the copy from the faulted sources (``make eco-copy``).
+     - sign-off's faults check in the release run
+   * - 50
+     - Sign-off draws its own mutants, so none need fall on the new compare.
+     - minor
+     - A planted fault turns the compare's ``<`` into ``<=``, which only the floor-equality cases catch.
+     - sign-off's faults check
+   * - 51
+     - The configuration cannot point at the copy: it includes the shared part, which sets ``design``, and an
+       included key cannot be overridden.
+     - minor
+     - ``design`` moves into each configuration that includes the shared part.
+     - ``signoff validate`` and the first trial run
+   * - 52
+     - A thirteenth bench run for the floor-edge cases exceeds the bench's limit of twelve.
+     - minor
+     - The floor-edge cases join the ``decisions`` run, with every run together within 40 s.
+     - the copy's design check
+   * - 53
+     - CI would lose coverage and mutants and start before the copy exists, because it starts sign-off's function
+       checks before any make step.
+     - minor
+     - CI makes the copy first (patches and cases, no synthesis) and then runs lock, design, bench, coverage and
+       mutants on it.
+     - CI on every landing
+   * - 54
+     - A spare flop used by the change would sit on its nearest ``clk_core`` leaf, possibly another unit's gated
+       clock, and would pass the scan check only by its spare name.
+     - minor
+     - None is expected. A flop that is needed after all gets its clock pin on a leaf of the detector's clock and a
+       place on a chain, with a ``[frozen]`` exception and its reason.
+     - the scan checks without the spare exemption for that flop
+   * - 55
+     - The spare check expects every spare tied with its output open, and the metal-only stage ties a disconnected
+       gate to a group's tie net, so it cannot follow the new stage.
+     - minor
+     - The spare check stays on release 1.3's layout, the stage's log gives the spares used and left by type, and the
+       views' spare list marks the used ones.
+     - the spare check in the release run, the views' read-back
 
 Status
 ======

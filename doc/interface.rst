@@ -102,7 +102,7 @@ word    bits       field
 0       4:3        status: 0 detected, 1 DTX, 2 LBT failure, 3 no probe
 0       5          data occupied
 0       6          prior used (``prior_valid`` during the occasion)
-0       7          0
+0       7          ``n_floor``: 1 when ``Nocc < 4 * Lc * NPm``, so that ``N`` is the floor (release 1.4 on, 0 before)
 0       11:8       symbol ``s`` at which the occasion ended
 0       15:12      0
 0       39:16      ``usat(floor(E / 256), 24)``

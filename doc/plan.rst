@@ -296,7 +296,9 @@ adds the symbol's ``T``, ``Nocc`` adds the probe energy ``Pr`` of the entry's in
 For each entry whose occasion ends at ``s`` the detector then decides, in entry order, with ``NPm = NP(m)``:
 
 1. ``N = max(Nocc, 4 * Lc * NPm)``. The floor stands for noise of one unit of ``e`` in every PRB-antenna sum, so an
-   all-zero or fully muted band is never measured as noiseless.
+   all-zero or fully muted band is never measured as noiseless. From release 1.4 on, the report flags a decision
+   that rests on the floor: ``n_floor`` is 1 when ``Nocc < 4 * Lc * NPm`` and 0 otherwise, equality included, where
+   ``N`` is the same either way.
 2. If ``no_probe``: status 3 (no probe measured on the interlace).
 3. Else if ``32 * E > thr_det * N``: status 0 (detected).
 4. Else if ``B < thr_lbt * max(2 * E, N)``, where ``B = floor(Tocc * NPm * 79 / 256)`` is sixteen times the
@@ -317,6 +319,11 @@ A report is two words on ``rpt_``, the second with ``rpt_last`` = 1. A word is t
 ``rpt_ready`` are both 1. The report FIFO holds 16 words. When it cannot take the reports of a symbol's end, the
 sequencer waits, which in turn stops the ingest through ``smp_ready``. No report is dropped. The words are laid out as
 the interface description's Report words section gives.
+
+The noise field carries ``usat(floor(N / 256), 24)``, which reads 0 for every ``N`` under 256, and the floor is 80
+to 176. Report word 0 bit 7 therefore carries ``n_floor`` from release 1.4 on, for every status as the noise field
+is, so that the decoder can tell a decision on a muted band or an empty probe from one on measured noise. Releases
+1.0 to 1.3 give 0 there. Bits 15:12 stay 0.
 
 Configuration ring
 ==================
@@ -724,18 +731,57 @@ line                       effect
 A cell's type is its name without the threshold voltage. A cell named with one takes a spare of that voltage where
 one is free, and any other where none is. A spare is free while its output is open and no earlier line took it, and
 the nearest is the one with the least sum of Manhattan distances from its named pins to the nearest pin of each net.
-Every net that gains or loses a pin loses its wires and is routed again. The stage stops, writing no database, on a
-line it cannot read, an unknown instance, cell, pin or net, a type with no free spare left, a changed net with no
-driver or two, a router violation, a rerouted net left without wires, or any instance that differs from the base in
-number, master, place or orientation. The log lists each line with the spare or tie net it used, the nets created and
-rerouted, and the spares used and left by type.
+A metal-only change must leave the masks that it does not need as they were, and M6 to M9 with every via above M5
+are held. The router moves neighbouring wiring when it routes on a full database, so the patch is applied in one
+session (``eco/metal_patch.tcl``) and routed in another from DEF. Each net that gains or loses a pin keeps the
+wiring that still serves its pins and loses the branches to pins it lost. ``scripts/metal_def.py`` then writes a
+scratch layout in which every other net, the clocks and supplies included, is special with its shapes as special
+wires, which the router leaves as they are. A changed net is split where held wiring joins it, each held via on M5
+becomes a port of its part, and the parts are routed on M2 to M5 alone (``eco/metal_route.tcl``). Their wiring is
+spliced into the patched layout, which the stage reads back. ``scripts/metal_diff.py`` compares the result with the
+base net by net and lists, for each changed net, the layers on which its wiring differs, which are the masks the
+change needs.
+
+The stage stops, writing no database, on a line it cannot read, an unknown instance, cell, pin or net, a type with
+no free spare left, a changed net with no driver or two, a router violation in the scratch or the spliced layout, a
+rerouted net left without wires, any instance that differs from the base in number, master, place or orientation,
+and any untouched net or held layer whose wiring differs from the base. The log lists each line with the spare or
+tie net it used, the nets created and rerouted, the spares used and left by type, and the layers changed. A stage
+of its own (``eco/metal_finish.tcl``) extracts the parasitics as sign-off does and writes the files of the views,
+and the layout is then streamed.
 
 The rehearsal (``make rehearsal``, ``eco/patches/rehearsal.eco``) re-implements ``u_sequencer._1999_``, an
 ``AND2x2`` that drives the ``D`` pin of ``u_sequencer.us_start``, as ``spare_g20_nand2`` and ``spare_g20_inv0`` of
 the group it stands inside, and leaves the old gate in place with its inputs tied and its output open. The gate was
 chosen for at least 100 ps of setup slack at SS and 30 ps of hold at FF through its pins (380 and 140 ps). Sign-off
 judges the result with ``signoff/pucch_rx_rehearsal.toml``: its ``[frozen]`` table keeps the base layers of
-release 1.3's finished layout, and only the frozen, equivalence and timing checks run.
+release 1.3's finished layout and holds M6 to M9 and V5 to V9, and only the frozen, equivalence and timing checks
+run.
+
+Release 1.4's change
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 sets report word 0 bit 7 (``n_floor``, `Detector`_) in metal only on release 1.3's finished layout. The
+RTL change is a patch (``eco/rtl.patch``) on a copy of the sources (`Verification`_), and the copy is synthesized by
+the frozen script and settings. The cone of ``u_detector.det_push_data[7]`` was read in that netlist against
+release 1.3's final netlist (``scripts/netlist_cone.py``). In release 1.3 the register's ``D`` comes from an
+``AO32x1`` (``u_detector._13356_``) that takes the hold term and word 1's ``z_re[7]``. The resynthesized cone is an
+``AO332x1`` with a third term, the ROOM state decode and the floor compare. Both already exist in release 1.3's
+netlist, as ``u_detector._05052_`` and ``u_detector._08075_`` (the select of ``entry_n``'s low bits), which
+``scripts/netlist_match.py`` found by evaluating both netlists on the same random register values.
+
+``eco/patches/n_floor.eco`` disconnects and ties the ``AO32`` and builds the new ``D`` input from three spares of
+group 24, an LVT group 11 um from the old gate: ``spare_g24_aoi22`` gives the inverted old terms,
+``spare_g24_nand2`` the inverted new term, and ``spare_g24_oai22``, with its input pairs joined, combines the two,
+since the group holds one ``NAND2``. No register, clock or port changes. ``make eco-match`` shows that the patched
+netlist agrees with the resynthesized one at every register input on 1,024 random samples and fails without the
+patch, and sign-off's equivalence check proves it.
+
+The stage (``eco_n_floor``) routes 10 nets again, 8 of them existing nets that gain or lose a pin and the 2 new
+ones, in 11 parts. Their wiring changes on M1 to M5 and V1 to V4, and on no other layer: the branches that led to
+the old gate's inputs, which are removed, lie on M1 to M5 themselves, so these nine masks change whatever the new
+wiring uses. The M1 changes are via landings inside the cells' pins. The stage's log gives the spares used and left
+by type (``AOI22x1``, ``NAND2x1`` and ``OAI22x1`` one each, 47 of each left).
 
 Power
 =====
@@ -835,6 +881,36 @@ accumulator clears on the first subcarrier of a PRB with no bubble. The project'
 through every chain, control outputs known after reset in a four-state simulation, the floorplan and scan targets,
 the SLVT share, the free M7 width and the slice registers, and, from release 1.3 on, the spare groups against the
 spare stage's plan and release 1.2's layout (``scripts/spare_check.py``).
+
+Release 1.4's sources
+---------------------
+
+Release 1.4 is a metal-only change of a frozen design, so the RTL, testbench, model and cases of release 1.3 stay
+as they are and release 1.3 still rebuilds. The change is four patches in ``eco/``, which ``make eco-copy`` applies,
+with no fuzz, to a copy in ``build/pucch_rx/eco_copy``:
+
+===================  ==========================================================================================
+patch                change
+===================  ==========================================================================================
+``rtl.patch``        the detector loads ``n_floor`` into report word 0 bit 7
+``model.patch``      the model sets the bit, and its tests cover both floors' edges, every status and bits 15:12
+``cases.patch``      the decisions run ends with eight floor-edge decisions (``Nocc`` equal to the floor and one
+                     under it, for both cover lengths and both interlace widths), and each run whose decisions never
+                     took the floor ends with a muted occasion that takes it
+``tb.patch``         the bench reads the copy's cases in place of ``tests/cases``
+===================  ==========================================================================================
+
+The copy's cases are then generated from the patched model, and ``scripts/eco_design.py`` writes the copy's design
+file, which sign-off reads. The patched bench names its cases from the project's root, so the copy always stands in
+the default build folder. The added cases come after each run's locked part. ``make check-cases``
+(``scripts/compare_cases.py``) shows that the locked stimulus is a prefix of the copy's and that the locked reports
+come out the same but for bit 7 of report word 0, that the bit equals the floor compare, and that every run has
+reports with the bit both 1 and 0. It fails on a copied word with another bit changed and on a run whose bit is
+never set. The bench, the gate-level runs, coverage, mutants, both extra benches and the project's simulation
+checks run on the copy, and sign-off's power window ends where the locked workload run ended (19,520.1 ns), so that
+the power figure covers the workload of the earlier releases. Two planted faults remake the copy: the SRAM gate
+enabled one cycle early (``tests/faults/sram_gate_early.patch`` on the frozen RTL) and the floor compare taken at
+equality (``tests/faults/n_floor_equal.patch`` on ``eco/rtl.patch``), which only the floor-edge cases catch.
 
 Appendix
 ========
