@@ -5,22 +5,39 @@ Integration notes
 pucch_rx is delivered as a hard block for the chip's top level, which places it four times, once for each 20 MHz LBT
 subband of the 80 MHz carrier. The four instances are the same layout with the same views, and each has its own ports,
 clocks, resets and scan chains. This document gives what the top level needs to place, connect, power and time them,
-for release 1.3. The behaviour at the ports is given in the interface description, and the processing in the
-specification. Release 1.3 is the layout that run r26 built and signed off from a clean checkout, and every figure
-below comes from that run unless another is named. It is release 1.2's layout with 48 groups of spare cells in its
-base layers, for fixes after tape-out that change metal only (`Spare cells`_). No cell of release 1.2 moved, and the
-ports, pins, outline, M7 bands, supply straps, clock trees and timing figures are those of release 1.2: setup +46.9 ps
-at SS and hold +17.2 ps at FF. Release 1.2 was release 1.1's routed layout with a timing-margin ECO (specification,
-Timing closure), and release 1.1 gated each SRAM clock by the macro's enable, so the block draws half the power of
-release 1.0.
+for release 1.4. The behaviour at the ports is given in the interface description, and the processing in the
+specification. Release 1.4 is the layout that run r31 built and signed off from a clean checkout, and every figure
+below comes from that run unless another is named. It is release 1.3's finished layout with one functional change
+made in metal only (`Changes in release 1.4`_): report word 0 bit 7 now flags a decision that rests on the noise
+floor. Every cell, fill included, keeps its master and place, and the ports, pins, outline, M7 bands, supply straps,
+clock trees and timing figures are those of release 1.3: setup +46.9 ps at SS and hold +17.2 ps at FF. Release 1.3
+was release 1.2's layout with 48 groups of spare cells in its base layers (`Spare cells`_), release 1.2 was release
+1.1's routed layout with a timing-margin ECO (specification, Timing closure), and release 1.1 gated each SRAM clock
+by the macro's enable, so the block draws half the power of release 1.0.
+
+Changes in release 1.4
+======================
+
+Report word 0 bit 7 (``n_floor``), reserved and 0 until release 1.3, is 1 when the detector's noise ``N`` is its
+floor ``4 * Lc * NPm`` rather than the measured ``Nocc`` (interface description, Report words). The noise field reads
+0 for every ``N`` under 256, so only this bit tells the UCI decoder that a decision rests on a muted band or a probe
+that measured nothing. It is given for every status. No other bit of any report, no port, timing arc, pin or power
+figure changes beyond the run-to-run differences of the table in runs/r31.
+
+The change re-implements one gate of the detector with three spare cells of group 24 and leaves the old gate in
+place, disconnected and tied. Ten nets are routed again. Their wiring differs from release 1.3's on M1 to M5 and
+V1 to V4 (the M1 changes are via landings inside cell pins), and M6 to M9 with V5 to V9 are unchanged, so a tape-out
+of release 1.4 over release 1.3's base needs new masks for M1 to M5 and V1 to V4 only. The top level takes the new
+GDS, final netlist, SPEF and timing models, and the spare list, which now marks the three used spares.
 
 Deliverables
 ============
 
 ``make release`` signs the layout off and then writes every view into ``build/pucch_rx/views``. ``make views``
-writes the views alone, from release 1.3's finished layout (``eco_spare_finish``), which make rebuilds from the
-repository first if it is missing. ``make eco_finish`` and ``make finish`` rebuild the finished layouts of releases
-1.2 and 1.1 alone, and ``make FINAL_STAGE=eco_finish views`` writes release 1.2's views into the same folder.
+writes the views alone, from release 1.4's finished layout (``eco_n_floor_finish``), which make rebuilds from the
+repository first if it is missing. ``make eco_spare_finish``, ``make eco_finish`` and ``make finish`` rebuild the
+finished layouts of releases 1.3, 1.2 and 1.1 alone, and ``make FINAL_STAGE=eco_spare_finish views`` writes release
+1.3's views into the same folder.
 
 ================================  ============================  ===============================================
 view                              contents                      checked by
@@ -42,10 +59,12 @@ view                              contents                      checked by
                                   every corner
 ``func.sdc``, ``shift.sdc``       constraints of each mode,     read back in OpenSTA with the netlist and SPEF
                                   standing alone                at SS and FF (`Constraints`_)
-``pucch_rx_spares.tsv``           every spare cell: name, cell, read back against the final layout: the
-                                  threshold voltage, place,     same cells, cells, places and groups, 16 cells
-                                  orientation, group and the    a group (`Spare cells`_)
-                                  net on each input
+``pucch_rx_spares.tsv``           every spare cell: its name,   read back against the final layout: the
+                                  cell, threshold voltage,      same cells, cells, places, groups and states,
+                                  place, orientation, group,    16 cells a group (`Spare cells`_)
+                                  state (free, tie, or used
+                                  with the nets it drives) and
+                                  the net on each input
 ``flow/slice_place.tcl``          the slice-placement script,   `Slice placement`_
                                   from the repository with
                                   ``flow/settings.tcl``
@@ -57,7 +76,7 @@ its LEF outline. The top level's GDS merge must supply the memories' layout, whi
 ``make check-views-fault`` shows each read-back failing on a damaged view: the abstract with M7 blocked over the bands
 or without a pin, a model without a pin, with the slow times under the fast name or with a slow minimum period alone,
 constraints with a port name that matches nothing or a line that sources the port-budget script of the sign-off
-command's installation, and a spare list with a line missing or a spare moved.
+command's installation, and a spare list with a line missing, a spare moved or a spare in the wrong state.
 
 Outline and placement
 =====================
@@ -307,9 +326,12 @@ group.
 
 A fix is written as a patch of ``disconnect`` and ``gate`` lines and applied by ``eco/metal.tcl`` as a stage of its
 own on the finished layout (specification, Metal-only changes). The stage gives each new gate the nearest free spare
-of its type, ties the inputs of each disconnected gate to the nearest group's tie net, routes every net that gained or
-lost a pin again, and stops if any cell differs from the base, so that only metal and via masks change. Sign-off then
-judges the change with a ``[frozen]`` table that keeps the base layers of the released layout
-(``signoff/pucch_rx_rehearsal.toml`` shows one), the equivalence of the new netlist with the resynthesized RTL, and
-timing. The rehearsal of run r27 re-implemented one gate of the sequencer so and passed those three checks.
+of its type, ties the inputs of each disconnected gate to the nearest group's tie net, routes only the nets that
+gained or lost a pin, on M2 to M5 with every other net's wiring and M6 to M9 held, and stops if any cell or any other
+net differs from the base, so that only metal and via masks change. Sign-off then judges the change with a
+``[frozen]`` table that keeps the base layers of the released layout and the held layers, the equivalence of the new
+netlist with the resynthesized RTL, and every other check. The rehearsal of run r27 re-implemented one gate of the
+sequencer so, and release 1.4 uses three spares of group 24 (``spare_g24_aoi22``, ``spare_g24_nand2`` and
+``spare_g24_oai22``), which the spare list marks as used. 765 spares remain, and of ``AOI22x1``, ``NAND2x1`` and
+``OAI22x1`` 47 each, none of them in group 24.
 

@@ -30,3 +30,6 @@ r25,2026-12-23,15f747d,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,fi
 r26,2026-12-24,3799be1,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,make signoff with --record from a clean clone: spare cells on release 1.2's layout (48 groups; 768 cells; 0 start cells moved; 254 nets rerouted); SIGNOFF PASS with 30 checks; 18.89 mW; IR at the condition 1.00%; views read back +41.8/+17.0 ps with the spare list
 r27,2026-12-24,e417ffd,eco_rehearsal,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,rehearsal of a metal-only change on release 1.3's finished layout: an AND2 re-implemented as spare NAND2 and INV; sign-off's frozen (base layers; 0 cells changed; 5 nets rerouted); equivalence and timing pass
 r28,2026-12-24,00f5524,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,release 1.3: make release from a clean clone; SIGNOFF PASS under the release bars with 31 checks and the lock and r26's record compared; IR at the condition 1.00%; views with the spare list read back +41.8/+17.0 ps; layout equal to r26's; release 1.2's stages rebuilt equal to r23's
+r29,2026-12-24,d57c960,eco_n_floor,6,56470,8624,190.080x117.180,,,,0,,0,trials for release 1.4: the copy's resynthesis proved against release 1.3's netlist but for det_push_data[7] with no undecided point; the cone read and three spares of group 24 chosen; a trial layout proved equal; the power window set at the end of the locked workload run
+r30,2026-12-24,ba506bf,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,first whole sign-off of release 1.4 in the working build: SIGNOFF PASS with 31 checks and release 1.3's record compared; frozen 0 cells changed with M6 to M9 and V5 to V9 held; 10 nets rerouted; both faults caught; 18.89 mW; release 1.3's stages rebuilt equal to r28's
+r31,2026-12-24,88d1758,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,make signoff with --record from a clean clone: release 1.4's layout equal to r30's; SIGNOFF PASS with 30 checks; masks changed M1 to M5 and V1 to V4; IR at the condition 1.00%; CI emulation of 88d1758 passed 12 of 12 in 6.5 min

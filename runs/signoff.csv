@@ -8,8 +8,8 @@ pucch_rx,exceptions,12
 pucch_rx,hold_slack_ns,0.017186
 pucch_rx,max_delays_ns,10.941
 pucch_rx,period_ns,0.941
-pucch_rx,power_mw,18.888
-pucch_rx,setup_slack_ns,0.046894
-pucch_rx,synth_cells,50438
+pucch_rx,power_mw,18.8904
+pucch_rx,setup_slack_ns,0.04689
+pucch_rx,synth_cells,50450
 pucch_rx,timed_endpoints,41864
-pucch_rx,wire_length_um,335165
+pucch_rx,wire_length_um,335248
