@@ -472,3 +472,19 @@ passed its frozen, equivalence and timing checks with the old gate disconnected 
 checks pass 96 spare flops off the chains on release 1.3's layout and fail on a chain that bypasses one flop (case
 45). The spare list counts 96 ``SDFHx1`` (case 46).
 
+
+For release 1.4 (run r31 from a clean checkout), the copy's bench reads the copy's cases, and ``make check-cases``
+passes with 218 locked reports equal but for bit 7 of report word 0 and 26 reports appended, and fails on a copied
+word with bit 6 changed and on the locked workload cases, whose bit is never set (case 48). Sign-off's faults check
+caught the SRAM gate enabled one cycle early, remade into the copy by ``make eco-copy``, in the directed run (case
+49), and the floor compare taken at equality in the decisions run at its first floor-equality report (case 50).
+``signoff validate`` passed on every configuration once ``design`` moved out of the shared part, and the first
+trial read the copy's design file (case 51). The floor-edge cases sit in the decisions run, twelve runs in all, with
+the whole bench in 3.2 s (case 52). CI makes the copy first and then runs lock, design, bench, coverage and mutants on
+it, 12 checks passing in 6.5 minutes on a fresh clone (case 53). No register was needed, so no spare flop was used
+and the scan checks pass with the 96 spare flops off the chains as in release 1.3 (case 54). The spare check passes
+on release 1.3's layout, the stage's log gives the spares used and left by type, and the spare list marks the three
+used spares and fails on a spare listed in the wrong state (case 55). Of the two risks, sign-off's frozen check
+found M6 to M9 and V5 to V9 unchanged with 10 nets rerouted, and its equivalence check proved every register of the
+final netlist equal to the copy's separate synthesis with no point undecided (run r29 first, on the unpatched
+layout, which differed only at ``u_detector.det_push_data[7]``).

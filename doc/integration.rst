@@ -122,17 +122,18 @@ to 119.349 um. ``VDD`` straps are centred at x = 9.36 + 21.6k um and ``VSS`` str
 6.16 + 21.6k um (``VSS``, k = 0 to 5), joined to M9 at every crossing and to the M7, M6 and M5 grid beneath. The top
 level connects its grid to the M9 straps.
 
-In the workload at TT the block draws 18.9 mW (18.89 mW, run r26). The eight SRAMs take 6.6 mW of it, because each
+In the workload at TT the block draws 18.9 mW (18.89 mW, run r31). The eight SRAMs take 6.6 mW of it, because each
 SRAM clock is gated by the macro's enable: a grid bank draws 0.93 to 1.07 mW, ``u_est_bank`` 0.47 mW and
 ``u_snd_bank`` 0.16 mW. Registers take 5.9 mW, logic 3.6 mW and the clock network 2.7 mW, and leakage is 1.1 mW of
-the total. The ECO of release 1.2 added 0.03 mW to release 1.1's 18.77 mW, and the spares of release 1.3 0.09 mW. Release 1.0
+the total. The ECO of release 1.2 added 0.03 mW to release 1.1's 18.77 mW, the spares of release 1.3 0.09 mW and the
+change of release 1.4 0.002 mW. Release 1.0
 drew 36.3 mW, 24.0 mW of it in the ungated SRAMs (run r10). The SRAM figures are estimates, because the memories have
 typical views only.
 
 The static drop inside the block, fed at its M9 pins, is 0.81% of the 0.7 V supply at TT on ``VDD`` and 0.75% on
 ``VSS`` in the workload. At the specification's IR condition, computed in a run of its own with every SRAM charged
 1.2 mW more than its workload power, so that each draws at least the condition's figure, it is 1.00% (7.00 mV) on
-``VDD`` and 0.93% on ``VSS`` (run r26). The 3% limit is shared between the levels, so the top level's own drop to the
+``VDD`` and 0.93% on ``VSS`` (run r31). The 3% limit is shared between the levels, so the top level's own drop to the
 block's M9 pins must stay within 2.00% at that condition.
 
 Clocks
@@ -141,11 +142,11 @@ Clocks
 ==============  =======  ===============================================================================
 clock           period   mean insertion delay at the registers, from the pin
 ==============  =======  ===============================================================================
-``clk_core``    941 ps   256.1 ps at SS, 187.4 ps at TT, 149.1 ps at FF
+``clk_core``    941 ps   256.1 ps at SS, 187.5 ps at TT, 149.1 ps at FF
 ``clk_ring``    10 ns    143.5 ps at SS, 105.7 ps at TT, 84.5 ps at FF, asynchronous to ``clk_core``
 ==============  =======  ===============================================================================
 
-The mean is taken over the port registers (sign-off's clock check, run r26). The ECO of release 1.2 left the trees
+The mean is taken over the port registers (sign-off's clock check, run r31). The ECO of release 1.2 left the trees
 as release 1.1 built them. Release 1.3 hangs its 96 spare flops on 43 ``clk_core`` leaves, which moved the mean by
 0.1 ps and gave the worst clock-pin slew, 30.6 ps at TT at ``spare_g23_ff1/CLK`` against the 60 ps limit. Each SRAM's clock runs through a
 branch of its own with the macro's clock gate, and its pin is clocked 190 to 212 ps after the ``clk_core`` pin at SS
@@ -278,7 +279,7 @@ mod 6``, in eight bit-ordered columns across the bank's width (each 16-bit cross
 it rounds to), one register every second row from the bank's keep-out, on free sites, and are fixed. It guarantees
 that each lane's 100 registers lie within its bank's column in bit order, which keeps every crossbar wire within two
 bank columns. After routing, ``make slice-moved`` compares every one of the 600 registers of the finished layout with
-the slice-placement layout and prints the number moved (0 in run r26), and the floorplan check finds each of them
+the slice-placement layout and prints the number moved (0 in run r31), and the floorplan check finds each of them
 fixed and inside its bank's column. The script belongs to the block's own flow: the top level receives it as a record
 of the placement and does not run it.
 
