@@ -13,7 +13,7 @@ include tools/tools.mk
         equivalence ci test picture congestion signoff release views check-views-fault slice-moved-fault pin-table \
         power-groups ir-condition frozen-pins eco_setup eco_hold eco_finish eco eco-timing eco-compare \
         eco_spare eco_spare_finish spare spare-hold-list eco_rehearsal rehearsal check-spares check-spares-fault check-scan-fault \
-        spare-picture eco-copy eco-synth eco-match check-cases check-cases-fault FORCE
+        spare-picture eco-copy eco-synth eco-match check-cases check-cases-fault change-picture FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -431,6 +431,16 @@ spare-picture: $(BUILD_DIR)/eco_spare_finish/$(DESIGN).odb flow/spare_picture.tc
 	PICTURE_STAGE=eco_spare_finish PICTURE_FILE=$(BUILD_DIR)/eco_spare_finish/spares.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 4 -exit flow/spare_picture.tcl > $(BUILD_DIR)/spare_picture.log 2>&1
 	@test -s $(BUILD_DIR)/eco_spare_finish/spares.png || { echo "no picture written"; exit 1; }
+
+# release 1.4's changed nets, used spares and tied gate over the cells around them, drawn by OpenROAD
+change-picture: $(BUILD_DIR)/eco_n_floor_finish/$(DESIGN).odb flow/change_picture.tcl scripts/change_shapes.py
+	@rm -f $(BUILD_DIR)/eco_n_floor_finish/change.png
+	python3 scripts/change_shapes.py $(BUILD_DIR)/eco_n_floor_finish/$(DESIGN).def $(BUILD_DIR)/eco_n_floor/touched.txt \
+	    $(BUILD_DIR)/eco_n_floor/eco.rpt --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef -o $(BUILD_DIR)/eco_n_floor_finish/change.tcl
+	PICTURE_STAGE=eco_n_floor_finish PICTURE_SHAPES=$(BUILD_DIR)/eco_n_floor_finish/change.tcl \
+	    PICTURE_FILE=$(BUILD_DIR)/eco_n_floor_finish/change.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -threads 4 -exit flow/change_picture.tcl > $(BUILD_DIR)/change_picture.log 2>&1
+	@test -s $(BUILD_DIR)/eco_n_floor_finish/change.png || { echo "no picture written"; exit 1; }
 
 # insertion delay, skew and SRAM leads of a stage with clock trees, and a report that must fail on a stage without
 CLOCK_STAGE ?= cts
