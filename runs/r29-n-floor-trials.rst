@@ -74,3 +74,20 @@ The locked run idles for its last 377 ns, and the appended muted symbols toggle 
 average. Release 1.4's configuration ends the window at 19,520.1 ns, the length of the workload run of releases 1.0
 to 1.3, so that its figure stays comparable. In the window's last 377 ns the copy shifts the appended list into the
 ring where the locked run waits, which the 0.002 mW between the first and third rows bounds.
+
+Holding M6 to M9
+================
+
+Sign-off's frozen check with ``layers`` set to M6 to M9 and V5 to V9 was run on the rehearsal's layout of r27, made
+by the earlier stage that routed the touched nets whole on the full database: it failed, with 2 changes on M6, 1 on
+M7, 2 on V5 and 1 on V6, because ``net1312`` had wiring on M6 and M7 in release 1.3 and the router took it away. A
+trial with ``layers = ["M5"]`` on the new stage's rehearsal, which does change M5, failed with "layer/M5: 3
+changes", so the entry names the layers that must stay unchanged. The new stage (``eco/metal.tcl``: the patch in a
+session of its own, every other net special in a scratch layout, the changed nets split where held wiring joins
+them and routed on M2 to M5, their wiring spliced back) then ran the rehearsal in 26 s, and
+``signoff/pucch_rx_rehearsal.toml --only frozen,equiv,timing`` passed its 10 checks: frozen 13 of 13 with 0 cells
+changed, 5 nets rerouted and every held layer with 0 changes, all 10,132 registers proved, setup +46.9 ps at SS and
+hold +17.2 ps at FF. A scratch patch of 7 gates (23 nets, 4 of them with M6 and M7 wiring) passed the stage in 20 s
+with the held layers unchanged. ``make metal-diff-fault`` shows the stage's own comparison failing on a held net's
+segment moved, and scratch copies of the stage stopped on a planted short, a deleted wire, a removed via, a moved
+fill cell and a changed net missing from the touched list.

@@ -95,4 +95,9 @@ The changed path itself runs from ``u_ue_list.ue_word[24]`` through the floor co
 +183.9 ps of setup at SS. The stage's own timing (``make eco-timing`` on ``eco_n_floor_finish``) read +162.6 ps
 there, and its worst figures, setup +41.17 ps at SS and hold +18.40 ps at FF in both modes, equal release 1.3's own.
 
+Set beside sign-off's timing endpoint by endpoint (``make eco-compare``), the stage's own timing read setup 3.9 to
+19.3 ps below sign-off at the 82 endpoints under +50 ps at SS in either, and hold 8.2 ps below to 2.9 ps above at
+the 358 endpoints under +20 ps at FF in either, as on release 1.3 (r26). Both count 20,933 setup and 20,927 hold
+endpoints, as release 1.3 does, since the new gates drive only the register's existing ``D`` net.
+
 Not run here: the release bars, the IR run at the condition and the views, which the release run gives.
