@@ -248,12 +248,13 @@ level that times shift mode in OpenSTA needs the same.
 mode        corner  setup, hand-off      setup, sign-off      hold, hand-off       hold, sign-off
 ==========  ======  ===================  ===================  ===================  ===================
 func        SS      +41.8 ps             +46.9 ps             +40.8 ps             +40.4 ps
-func        FF      +246.1 ps            +242.7 ps            +17.0 ps             +17.2 ps
+func        FF      +246.1 ps            +241.9 ps            +17.0 ps             +17.2 ps
 shift       SS      +5,516.1 ps          +5,516.8 ps          +40.8 ps             +40.4 ps
 shift       FF      +5,745.7 ps          +5,745.2 ps          +17.0 ps             +17.2 ps
 ==========  ======  ===================  ===================  ===================  ===================
 
-Both columns come from run r26, on the same layout. The scan flops' hold checks at their SI pins do not depend on
+Both columns come from run r32, on the same layout, and release 1.3's (run r26) differ only in sign-off's setup at
+FF (+242.7 ps). The scan flops' hold checks at their SI pins do not depend on
 ``scan_en``, so the worst hold path, a scan path (inside lane 5 at FF), is the same in both modes. The sessions read
 the hand-off SPEF, extracted with the via resistances as sign-off extracts, and no driving cells, while sign-off
 extracts the layout again in its own tool and drives every input through a ``BUFx4_ASAP7_75t_R``, which accounts for

@@ -33,3 +33,4 @@ r28,2026-12-24,00f5524,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,re
 r29,2026-12-24,d57c960,eco_n_floor,6,56470,8624,190.080x117.180,,,,0,,0,trials for release 1.4: the copy's resynthesis proved against release 1.3's netlist but for det_push_data[7] with no undecided point; the cone read and three spares of group 24 chosen; a trial layout proved equal; the power window set at the end of the locked workload run
 r30,2026-12-24,ba506bf,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,first whole sign-off of release 1.4 in the working build: SIGNOFF PASS with 31 checks and release 1.3's record compared; frozen 0 cells changed with M6 to M9 and V5 to V9 held; 10 nets rerouted; both faults caught; 18.89 mW; release 1.3's stages rebuilt equal to r28's
 r31,2026-12-24,88d1758,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,make signoff with --record from a clean clone: release 1.4's layout equal to r30's; SIGNOFF PASS with 30 checks; masks changed M1 to M5 and V1 to V4; IR at the condition 1.00%; CI emulation of 88d1758 passed 12 of 12 in 6.5 min
+r32,2026-12-24,cfaa66c,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,release 1.4: make release from a clean clone; SIGNOFF PASS under the release bars with 31 checks and the lock and r31's record compared; both faults caught; IR at the condition 1.00%; views read back +41.8/+17.0 ps with 3 used spares listed; layout equal to r31's
