@@ -1,10 +1,20 @@
 source /opt/signoff/sdc.tcl
 
 if {![info exists sdc_mode]} { set sdc_mode flow }
+# the core period in functional mode and in the flow, in ps: 941 for the part at 1.0625 GHz, or CORE_PERIOD_PS as a
+# Tcl or environment variable, 833 for the part at 1.2 GHz. Shift mode runs both clocks at 10 ns in either part.
+if {[info exists CORE_PERIOD_PS]} {
+    set func_period $CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set func_period $::env(CORE_PERIOD_PS)
+} else {
+    set func_period 941
+}
+if {![string is double -strict $func_period] || $func_period <= 0} { error "CORE_PERIOD_PS is no period in ps: $func_period" }
 if {$sdc_mode eq "shift"} {
     set core_period 10000
 } else {
-    set core_period 941
+    set core_period $func_period
 }
 set ring_period 10000
 
