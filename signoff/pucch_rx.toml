@@ -5,6 +5,19 @@ include = "signoff/pucch_rx_design.toml"
 # synthesized as the frozen design is.
 design = "build/pucch_rx/eco_copy/design.json"
 
+# the build folder of make's BUILD, set with -D build=FOLDER for another one
+[vars]
+build = "build/pucch_rx"
+
+# the core clock at 941 ps, the constraints' default
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "$build/eco_synth/pucch_rx.v"
 def = "$build/eco_n_floor_finish/pucch_rx.def"

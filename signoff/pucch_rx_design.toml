@@ -1,16 +1,7 @@
 include = "signoff/pucch_rx.limits.toml"
 
-# the build folder of make's BUILD, set with -D build=FOLDER for another one
-[vars]
-build = "build/pucch_rx"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# the build folder and the modes stand in each part's configuration (signoff/pucch_rx.toml, pucch_rx_1200.toml),
+# since an included key cannot be overridden and each part times its own period
 
 [[macro]]
 name = "fakeram_256x64"

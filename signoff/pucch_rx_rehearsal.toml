@@ -2,6 +2,18 @@ include = "signoff/pucch_rx_design.toml"
 name = "pucch_rx_rehearsal"
 design = "design.json"
 
+# the build folder of make's BUILD, set with -D build=FOLDER for another one
+[vars]
+build = "build/pucch_rx"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # a metal-only change on a copy of release 1.3's finished layout, signed off with --only frozen,equiv,timing
 [files]
 synth = "$build/synth/pucch_rx.v"
