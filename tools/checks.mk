@@ -9,6 +9,8 @@ SYNTH_NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
 # trailing /), which BENCH_PREREQ then builds
 BENCH_SOURCES ?=
 BENCH_PREREQ ?=
+# the core period of the bench runs, in ns: each part's own
+BENCH_PERIOD_NS ?= 0.941
 BENCH_RTL = $(addprefix $(BENCH_SOURCES),$(RTL))
 BENCH_TB = $(BENCH_SOURCES)tb
 SCAN_NETLIST ?= $(BUILD_DIR)/$(EQ_STAGE)/$(DESIGN).v
@@ -54,7 +56,7 @@ check-bench-sim: $(CHECK_DIR)/cells.f $(BENCH_PREREQ)
 	@status=0; for run in $(BENCH_RUNS); do \
 	    name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
 	    poppy sim -f $(CHECK_DIR)/bench/bench.f --top pucch_rx_tb --seed $(CHECK_SEED) --threads 2 --build-threads 2 \
-	        $$(echo $$run | tr ',' ' ') +period_ns=0.941 > $(CHECK_DIR)/bench/$$name.log 2>&1; rc=$$?; \
+	        $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS) > $(CHECK_DIR)/bench/$$name.log 2>&1; rc=$$?; \
 	    if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $(CHECK_DIR)/bench/$$name.log)" = "BENCH PASS" ]; then echo "PASS $$run"; \
 	    else echo "FAIL $$run (see $(CHECK_DIR)/bench/$$name.log)"; status=1; fi; \
 	done; exit $$status
@@ -93,7 +95,7 @@ SRAM_CLOCK_FAULTS = sram_gate_open sram_gate_early sram_gate_bypass
 
 # $(1) file list, $(2) log, $(3) test, $(4) more options
 sram_clock_sim = poppy sim -f $(1) --top sram_clock_tb --seed $(CHECK_SEED) --threads 2 --build-threads 2 $(4) \
-    +test=$(3) +period_ns=0.941 > $(2) 2>&1
+    +test=$(3) +period_ns=$(BENCH_PERIOD_NS) > $(2) 2>&1
 
 # a run passes on exit 0 with a line for each macro and two pass lines, the main bench's and the last. A fault is
 # caught by a run that ends on the bench's own verdict after its macro lines and at least one violation of its own.
@@ -146,7 +148,7 @@ check-sram-clock-fault: $(BENCH_PREREQ)
 	for run in $(BENCH_RUNS); do \
 	    log=$$copy/main_$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
 	    poppy sim -f $$copy/main.f --top pucch_rx_tb --seed $(CHECK_SEED) --threads 2 --build-threads 2 \
-	        $$(echo $$run | tr ',' ' ') +period_ns=0.941 > $$log 2>&1; \
+	        $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	    if grep -q '^BENCH FAIL' $$log && ! grep -qx 'BENCH PASS' $$log; \
 	    then echo "main bench fails $$run on sram_gate_early: $$(grep -m 1 '^BENCH FAIL' $$log | cut -d ' ' -f 3-)"; \
 	    else echo "FAIL the main bench does not fail $$run on sram_gate_early (see $$log)"; status=1; fi; \

@@ -3,7 +3,7 @@
 # $(1) output folder, $(2) RTL files
 synth_command = gatesyn tools/synth.tcl $(1) constraints/pucch_rx.sdc $(2) > $(1)/synth.log 2>&1
 
-synth_run = $(call synth_command,$(BUILD_DIR)/synth,$(RTL))
+synth_run = $(call synth_command,$(BUILD_DIR)/synth,$(or $(SYNTH_RTL),$(RTL)))
 
 # a layout stage stops at a constraint that matches nothing or a value that is guessed, and ends on its checks:
 # registers clocked everywhere, and every endpoint timed except while the scan inputs wait for their chains
@@ -55,7 +55,7 @@ EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.
     $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 reference_run = gatesyn ref --top pucch_rx $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-    -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1
+    -o $(EQ_DIR)/in/ref.v $(or $(SYNTH_RTL),$(RTL)) > $(EQ_DIR)/ref.log 2>&1
 
 define eqcheck_job
 input_paths:
