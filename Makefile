@@ -1,10 +1,38 @@
 DESIGN := pucch_rx
-BUILD ?= build/$(DESIGN)
+
+# the part: empty for the part at 1.0625 GHz (release 1.4's layout), 1200 for the part at 1.2 GHz, which is
+# implemented from release 1.4's sources with the core period at 833 ps, from synthesis on, in a build folder of its
+# own. Targets that serve both parts (signoff, release, views-all) run this Makefile once for each.
+GRADE ?=
+BASE_BUILD ?= build/$(DESIGN)
+ifeq ($(GRADE),)
+BUILD ?= $(BASE_BUILD)
+CORE_PERIOD_PS := 941
+unexport CORE_PERIOD_PS
+else ifeq ($(GRADE),1200)
+BUILD ?= $(BASE_BUILD)_1200
+CORE_PERIOD_PS := 833
+export CORE_PERIOD_PS
+else
+$(error GRADE is empty or 1200, not $(GRADE))
+endif
+export GRADE
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+CORE_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CORE_PERIOD_PS) / 1000 }')
+# the part's settings beside the frozen ones, and what its stamps add to the command
+GRADE_SETTINGS := $(if $(GRADE),flow/settings_$(GRADE).tcl)
+GRADE_ECO_SETTINGS := $(if $(GRADE),eco/settings_$(GRADE).tcl)
+GRADE_TAG := $(if $(GRADE), GRADE=$(GRADE) CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 BUILD_DIR := $(abspath $(BUILD))
 FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR FLOW_HOME
 
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# release 1.4's sources: the frozen ones with the patches of eco/, in a copy that make eco-copy writes below
+ECO_COPY := build/$(DESIGN)/eco_copy
+ECO_SOURCE_PATCHES := eco/rtl.patch eco/model.patch eco/cases.patch eco/tb.patch
+ECO_RTL := $(addprefix $(ECO_COPY)/,$(RTL))
 
 include tools/tools.mk
 
@@ -12,6 +40,7 @@ include tools/tools.mk
         check-floorplan check-floorplan-fault slice-moved check-vt-share clock-report clock-report-fault netlist \
         equivalence ci test picture congestion signoff release views check-views-fault slice-moved-fault pin-table \
         power-groups ir-condition frozen-pins eco_setup eco_hold eco_finish eco eco-timing eco-compare \
+        part-signoff part-ir part-release base-layout views-all late-cones late-cones-fault \
         eco_spare eco_spare_finish spare spare-hold-list eco_rehearsal rehearsal check-spares check-spares-fault check-scan-fault \
         spare-picture eco-copy eco-synth eco-match check-cases check-cases-fault change-picture FORCE
 .DELETE_ON_ERROR:
@@ -28,8 +57,12 @@ define stamp
 endef
 
 # synthesis
-$(BUILD_DIR)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL) tools/synth.tcl constraints/pucch_rx.sdc,$(synth_run))
+# the part at 1.2 GHz synthesizes release 1.4's sources, the patched copy below, with the same script
+SYNTH_RTL = $(if $(GRADE),$(ECO_RTL),$(RTL))
+SYNTH_PREREQ = $(if $(GRADE),$(ECO_COPY)/design.json)
+
+$(BUILD_DIR)/synth/inputs.sha: $(SYNTH_PREREQ) FORCE
+	$(call stamp,$(SYNTH_RTL) tools/synth.tcl constraints/pucch_rx.sdc,$(synth_run)$(GRADE_TAG))
 
 $(BUILD_DIR)/synth/$(DESIGN).v: $(BUILD_DIR)/synth/inputs.sha
 	$(synth_run)
@@ -37,11 +70,11 @@ $(BUILD_DIR)/synth/$(DESIGN).v: $(BUILD_DIR)/synth/inputs.sha
 synth: $(BUILD_DIR)/synth/$(DESIGN).v
 
 # layout stages, each from the database of the one before
-LAYOUT_INPUTS = flow/settings.tcl constraints/pucch_rx.sdc tools/stage.tcl
+LAYOUT_INPUTS = flow/settings.tcl constraints/pucch_rx.sdc tools/stage.tcl $(GRADE_SETTINGS)
 
 define layout_stage
 $(BUILD_DIR)/$(1)/inputs.sha: $(2) FORCE
-	$$(call stamp,$(LAYOUT_INPUTS) flow/$(1).tcl $(2),$$(call layout_run,$(1)))
+	$$(call stamp,$(LAYOUT_INPUTS) flow/$(1).tcl $(2),$$(call layout_run,$(1))$(GRADE_TAG))
 
 $(BUILD_DIR)/$(1)/$(DESIGN).odb: $(BUILD_DIR)/$(1)/inputs.sha
 	$$(call layout_run,$(1))
@@ -65,12 +98,12 @@ place: detail_place
 # timing-margin ECO on release 1.1's routed layout, which the stages above rebuild exactly: Vt swaps for setup at
 # SS, delay cells for hold at FF with their routes, then fill. Each stage writes a folder of its own.
 ECO_INPUTS = flow/settings.tcl eco/settings.tcl constraints/func.sdc constraints/shift.sdc constraints/pucch_rx.sdc \
-    tools/eco_stage.tcl
+    tools/eco_stage.tcl $(GRADE_SETTINGS) $(GRADE_ECO_SETTINGS)
 
 # $(1) stage, $(2) inputs, $(3) script of eco/ when it is not named after the stage, $(4) settings of the run
 define eco_stage
 $(BUILD_DIR)/$(1)/inputs.sha: $(2) FORCE
-	$$(call stamp,$(ECO_INPUTS) eco/$(or $(3),$(subst eco_,,$(1))).tcl $(2),$$(call eco_run,$(1),$(if $(3),ECO_SCRIPT=$(3) )$(4)))
+	$$(call stamp,$(ECO_INPUTS) eco/$(or $(3),$(subst eco_,,$(1))).tcl $(2),$$(call eco_run,$(1),$(if $(3),ECO_SCRIPT=$(3) )$(4))$(GRADE_TAG))
 
 $(BUILD_DIR)/$(1)/$(DESIGN).odb: $(BUILD_DIR)/$(1)/inputs.sha
 	$$(call eco_run,$(1),$(if $(3),ECO_SCRIPT=$(3) )$(4))
@@ -87,7 +120,8 @@ eco: eco_finish
 # spare cells on release 1.2's layout before fill (release 1.3): the groups are planned on its free sites, then
 # placed, tied, clocked and routed, and the layout is finished in a stage of its own, so that eco_finish still
 # rebuilds release 1.2
-SPARE_INPUTS = eco/spare_settings.tcl eco/spare_hold.tsv scripts/spare_plan.py flow/clock_tree.tcl \
+SPARE_HOLD_LIST := eco/spare_hold$(GRADE_SUFFIX).tsv
+SPARE_INPUTS = eco/spare_settings.tcl $(SPARE_HOLD_LIST) scripts/spare_plan.py flow/clock_tree.tcl \
     $(BUILD_DIR)/eco_hold/$(DESIGN).odb $(BUILD_DIR)/eco_hold/$(DESIGN).def $(BUILD_DIR)/route/$(DESIGN).def
 
 spare_plan_run = mkdir -p $(BUILD_DIR)/eco_spare && python3 scripts/spare_plan.py $(BUILD_DIR)/eco_hold/$(DESIGN).def \
@@ -136,9 +170,6 @@ rehearsal: eco_rehearsal_finish
 # that release 1.3 still rebuilds; the patches of eco/ go onto a copy, whose cases the patched model generates again
 # and whose design file release 1.4's sign-off reads. The patched bench names the copy's cases from the project's
 # root, so the copy always stands in the default build folder, whatever BUILD is.
-ECO_COPY := build/$(DESIGN)/eco_copy
-ECO_SOURCE_PATCHES := eco/rtl.patch eco/model.patch eco/cases.patch eco/tb.patch
-ECO_RTL := $(addprefix $(ECO_COPY)/,$(RTL))
 
 $(ECO_COPY)/inputs.sha: FORCE
 	$(call stamp,$(RTL) $(sort $(wildcard tb/*.sv model/*.py)) design.json scripts/eco_design.py $(ECO_SOURCE_PATCHES),copy)
@@ -152,6 +183,7 @@ $(ECO_COPY)/design.json: $(ECO_COPY)/inputs.sha
 	done
 	python3 $(ECO_COPY)/model/gen_cases.py --out $(ECO_COPY)/tests/cases
 	python3 scripts/eco_design.py design.json $(ECO_COPY) -o $@
+	python3 scripts/eco_design.py design.json $(ECO_COPY) --period-ns 0.833 -o $(ECO_COPY)/design_1200.json
 
 eco-copy: $(ECO_COPY)/design.json
 
@@ -197,23 +229,55 @@ eco-match: $(BUILD_DIR)/eco_synth/$(DESIGN).v $(BUILD_DIR)/eco_spare_finish/$(DE
 	@grep -m 1 '^FAIL' $(BUILD_DIR)/eco_synth/match_unpatched.log | sed 's/^FAIL/without the patch: FAIL/'
 
 # the registers that release 1.2's sign-off holds under the spare clocks' floor at FF, from a sign-off run's timing
-# folder (SIGNOFF_TIMING) and its name (RUN)
+# folder (SIGNOFF_TIMING) and its name (RUN). The part at 1.2 GHz takes its list from its own layout before fill,
+# timed by eco-timing, since no sign-off run times that layout.
+ifeq ($(GRADE),)
 spare-hold-list:
 	python3 scripts/spare_hold_list.py $(or $(SIGNOFF_TIMING),$(error give SIGNOFF_TIMING=FOLDER of a sign-off run's timing)) \
-	    --run $(or $(RUN),$(error give RUN=NAME of the run)) -o eco/spare_hold.tsv
+	    --run $(or $(RUN),$(error give RUN=NAME of the run)) -o $(SPARE_HOLD_LIST)
+else
+spare-hold-list:
+	$(MAKE) --no-print-directory TIMING_STAGE=eco_hold eco-timing
+	python3 scripts/spare_hold_list.py $(BUILD_DIR)/eco_hold/timing --stage eco_hold \
+	    --run $(or $(RUN),$(error give RUN=NAME of the run)) -o $(SPARE_HOLD_LIST)
+endif
+
+# setup endpoints at SS under the margin of the part at 833 ps, and the cells of their cones, from a sign-off run's
+# timing folder (SIGNOFF_TIMING) and its netlist (NETLIST)
+LATE_CONES_MARGIN ?= 108
+late_cones = python3 scripts/late_cones.py \
+    $(or $(SIGNOFF_TIMING),$(error give SIGNOFF_TIMING=FOLDER of a sign-off run's timing))/func/SS/sta.tsv \
+    $(or $(NETLIST),$(error give NETLIST=FILE of that run's final netlist)) --margin $(LATE_CONES_MARGIN)
+
+late-cones:
+	@mkdir -p $(BUILD_DIR)/checks
+	$(late_cones) -o $(BUILD_DIR)/checks/late_cones.tsv
+
+# and must fail on an endpoint that is not in the netlist; a crash is no catch, so the exit code and the reason are
+# both read
+late-cones-fault:
+	@mkdir -p $(BUILD_DIR)/checks
+	@$(late_cones) --fault unknown_endpoint > $(BUILD_DIR)/checks/late_cones_fault.log 2>&1; test $$? -eq 1 \
+	    && grep -m 1 '^FAIL endpoint .*_renamed/D: no instance ' $(BUILD_DIR)/checks/late_cones_fault.log \
+	    || { echo "FAIL the cone count does not fail on an endpoint missing from the netlist"; exit 1; }
 
 # the layout that is streamed, checked, signed off and handed over
-FINAL_STAGE ?= eco_n_floor_finish
+# release 1.4's metal change for the part at 1.0625 GHz, and the spare stage's finished layout for the part at 1.2 GHz,
+# which is built from release 1.4's sources and so needs no metal change
+FINAL_STAGE ?= $(if $(GRADE),eco_spare_finish,eco_n_floor_finish)
 export FINAL_STAGE
 FINAL_DIR := $(BUILD_DIR)/$(FINAL_STAGE)
 
 # release 1.4's layout is simulated and signed off with the patched copy: its RTL, bench and cases, and its
 # synthesized netlist
+# The part at 1.2 GHz is built from the copy's RTL and simulated with its bench and cases as well.
 ECO_FINAL := $(filter eco_n_floor%,$(FINAL_STAGE))
-BENCH_SOURCES := $(if $(ECO_FINAL),$(ECO_COPY)/)
-BENCH_PREREQ := $(if $(ECO_FINAL),$(ECO_COPY)/design.json)
+COPY_SOURCES := $(or $(ECO_FINAL),$(GRADE))
+BENCH_SOURCES := $(if $(COPY_SOURCES),$(ECO_COPY)/)
+BENCH_PREREQ := $(if $(COPY_SOURCES),$(ECO_COPY)/design.json)
 SYNTH_NETLIST ?= $(if $(ECO_FINAL),$(BUILD_DIR)/eco_synth/$(DESIGN).v,$(BUILD_DIR)/synth/$(DESIGN).v)
-SIGNOFF_SOURCES := $(if $(ECO_FINAL),eco-copy eco-synth)
+SIGNOFF_SOURCES := $(if $(ECO_FINAL),eco-copy eco-synth,$(if $(GRADE),eco-copy))
+BENCH_PERIOD_NS := $(CORE_PERIOD_NS)
 
 # the comparison with the base must fail on a metal stage's layout with one segment of a held net moved
 METAL_STAGE ?= $(if $(ECO_FINAL),eco_n_floor,eco_rehearsal)
@@ -482,39 +546,70 @@ ci: check-floorplan check-floorplan-fault slice-moved equivalence
 test:
 	BUILD=$(BUILD) scripts/ci.sh
 
-# sign-off from a clean checkout: the layout to GDS, the project's own checks on the finished layout, then the whole
-# sign-off run in both modes at every corner. Every part runs, and the target fails if any part does.
+# sign-off from a clean checkout: for each part, the layout to GDS, the project's own checks on the finished layout,
+# then the whole sign-off run in both modes at every corner, each part in its own build folder. Every part runs, and
+# the target fails if any part does.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(GRADE_SUFFIX).toml
 FINAL_CHECKS := check-floorplan slice-moved check-vt-share clock-report check-reset-x check-scan check-sram-clock \
     check-spares check-spares-fault check-scan-fault $(if $(ECO_FINAL),eco-match check-cases check-cases-fault metal-diff-fault)
 
-signoff: gds $(SIGNOFF_SOURCES)
+# the part at 1.2 GHz keeps the footprint of release 1.4's layout, which sign-off compares it with
+BASE_BUILD_DIR := $(abspath $(BASE_BUILD))
+BASE_LAYOUT := $(if $(GRADE),base-layout)
+SIGNOFF_VARS := -D build=$(BUILD_DIR) $(if $(GRADE),-D base_build=$(BASE_BUILD_DIR))
+
+base-layout:
+	$(MAKE) --no-print-directory GRADE= BUILD=$(BASE_BUILD) eco_n_floor_finish
+
+part-signoff: gds $(SIGNOFF_SOURCES) $(BASE_LAYOUT)
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \
 	    $(MAKE) --no-print-directory BUILD=$(BUILD) CHECK_STAGE=$(FINAL_STAGE) EQ_STAGE=$(FINAL_STAGE) CLOCK_STAGE=$(FINAL_STAGE) $$check \
 	        || { echo "FAIL $$check"; status=1; }; \
 	done; \
-	signoff run signoff/pucch_rx.toml -D build=$(BUILD_DIR) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # the static drop at the specification's IR condition, in a sign-off run of its own in which every SRAM draws 1.2 mW
 # more than its workload power
 IR_OUT ?= $(BUILD_DIR)/signoff_ir
 
-ir-condition: gds $(SIGNOFF_SOURCES)
-	signoff run signoff/pucch_rx_ir.toml -D build=$(BUILD_DIR) --only power,ir -j 8 --out $(IR_OUT)
+part-ir: gds $(SIGNOFF_SOURCES)
+	signoff run signoff/$(DESIGN)$(GRADE_SUFFIX)_ir.toml $(SIGNOFF_VARS) --only power,ir -j 8 --out $(IR_OUT)
 
-# the release: the whole sign-off with the release bars, under which nothing may stay open, then the drop at the IR
-# condition and the views
-release:
-	$(MAKE) --no-print-directory BUILD=$(BUILD) SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" signoff
-	$(MAKE) --no-print-directory BUILD=$(BUILD) ir-condition
+# a part's release: the whole sign-off with the release bars, under which nothing may stay open, then the drop at
+# the IR condition, the views and the power split
+part-release:
+	$(MAKE) --no-print-directory BUILD=$(BUILD) SIGNOFF_ARGS="--release $(SIGNOFF_ARGS)" part-signoff
+	$(MAKE) --no-print-directory BUILD=$(BUILD) part-ir
 	$(MAKE) --no-print-directory BUILD=$(BUILD) views
+	$(MAKE) --no-print-directory BUILD=$(BUILD) power-groups
+
+# both parts, release 1.4's layout at 1.0625 GHz first, since the part at 1.2 GHz is held to its footprint
+PART_BUILDS := $(BASE_BUILD):: $(BASE_BUILD)_1200:1200
+for_each_part = status=0; for part in $(PART_BUILDS); do \
+    build=$${part%%:*}; grade=$${part\#\#*:}; \
+    echo "== part $${grade:-1062} ($$build): $(1)"; \
+    $(MAKE) --no-print-directory GRADE=$$grade BUILD=$$build $(1) || status=1; \
+    done; exit $$status
+
+signoff:
+	@$(call for_each_part,part-signoff)
+
+ir-condition:
+	@$(call for_each_part,part-ir)
+
+release:
+	@$(call for_each_part,part-release)
+
+views-all:
+	@$(call for_each_part,views)
 
 # power by group and the SRAMs' access duty, from the power check of a finished sign-off run
 power-groups:
-	python3 scripts/power_groups.py $(SIGNOFF_OUT) $(if $(RUN),--name $(RUN))
+	python3 scripts/power_groups.py $(SIGNOFF_OUT) --period-ns $(CORE_PERIOD_NS) $(if $(RUN),--name $(RUN))
 
 # release 1.0's pins as place_pin commands, which the floorplan of later releases sources; PINS_DEF names a DEF of
 # release 1.0's layout, such as its floorplan rebuilt from commit 6ab62c8

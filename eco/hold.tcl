@@ -54,7 +54,6 @@ close $channel
 # delay cells
 # each goes on the branch of the endpoint's own pin, so the driver's other loads keep their timing and a chain
 # keeps its order. Endpoints on a port or a macro get none.
-set least_setup 200
 set placed_before [dict create]
 foreach inst [$block getInsts] { dict set placed_before $inst [list [$inst getPlacementStatus] {*}[$inst getLocation]] }
 
@@ -78,7 +77,7 @@ foreach path [early_paths $hold_aim] {
         incr skipped
         continue
     }
-    if {![dict exists $setup_slack $name] || [dict get $setup_slack $name] < $least_setup} {
+    if {![dict exists $setup_slack $name] || [dict get $setup_slack $name] < $hold_least_setup} {
         puts $cells_log "skipped $name: setup slack [expr {[dict exists $setup_slack $name] ? [dict get $setup_slack $name] : {unknown}}] ps"
         incr skipped
         continue

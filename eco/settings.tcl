@@ -25,6 +25,8 @@ set swap_rounds 12
 # the kit's delay cells, which the flow bars with every *xp* cell, are freed for the ECO: one cell on a scan-in
 # branch adds what a chain of small buffers would, on one or two sites. RVT gives the most delay for its leakage.
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# least setup slack at SS, in ps, of an endpoint that takes a delay cell
+set hold_least_setup 200
 
 # the platform's via resistances, in kOhm a cut, which the extraction reads from the technology layers
 proc set_via_resistances {} {
@@ -88,4 +90,9 @@ proc write_endpoint_slacks {file {summary ""} {label ""}} {
         $label [dict get $worst setup] [dict get $worst hold] $::setup_target [dict get $under setup] \
         $::hold_target [dict get $under hold] [dict get $under scan_in]]
     close $out
+}
+
+# the part at 1.2 GHz (GRADE=1200) takes its own aims and classes from eco/settings_GRADE.tcl over the ones above
+if {$grade ne ""} {
+    source [file join $root_dir eco settings_$grade.tcl]
 }

@@ -36,7 +36,7 @@ foreach inst [$block getInsts] { dict set placed_before $inst [list [$inst getPl
 # a spare flop may not share: the SRAM lead check's G0 registers and the slice registers
 set barred [dict create]
 set hold_before [dict create]
-set channel [open $root_dir/eco/spare_hold.tsv]
+set channel [open $spare_hold_file]
 while {[gets $channel line] >= 0} {
     if {[string match #* $line] || [string match register\t* $line]} continue
     lassign [split $line \t] register func shift
@@ -253,7 +253,7 @@ if {[llength $fallen]} {
         set pin [get_pins $name]
         set setup [get_property [lindex [find_timing_paths -path_delay max -scene slow -to $pin] 0] slack]
         set inst [sta::sta_to_db_inst [$pin instance]]
-        if {[[$inst getMaster] isBlock] || $setup < 200} {
+        if {[[$inst getMaster] isBlock] || $setup < $hold_least_setup} {
             puts $log [format "skipped %s: hold %.2f ps, setup %.2f ps" $name $slack $setup]
             incr skipped
             continue

@@ -47,5 +47,7 @@ set spare_slvt_reach 20
 # 25 ps, and a flop with none of them within reach takes the next floor (32 leaves at 22 ps, 132 at 20 ps, once
 # the SRAM lead and slice registers' leaves are left out). No leaf takes more than a few spare flops.
 set spare_clock_floors {25 22 20}
+# each part's list of those sinks, from its own layout before fill
+set spare_hold_file $root_dir/eco/spare_hold[expr {$grade eq "" ? "" : "_$grade"}].tsv
 set spare_clock_reach 15
 set spare_clock_most 4

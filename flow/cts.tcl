@@ -139,7 +139,7 @@ close $report
 # nothing
 set ::clock_tree_built 1
 unset_input_delay -clock [get_clocks clk_ring] [get_ports {scan_en scan_mode}]
-read_sdc $flow_sdc
+read_flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

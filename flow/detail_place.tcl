@@ -3,8 +3,11 @@ source [file join [file dirname [info script]] settings.tcl]
 load_stage scan_stitch
 
 # port buffers
-# sign-off asks for a buffer between every port that switches and its logic
+# sign-off asks for a buffer between every port that switches and its logic. The buffering skips a port under case
+# analysis, so the flow's own cases are lifted around it.
+foreach {port value} $flow_case { unset_case_analysis [get_ports $port] }
 buffer_ports -inputs -outputs
+foreach {port value} $flow_case { set_case_analysis $value [get_ports $port] }
 
 # repair and legalize
 estimate_parasitics -placement

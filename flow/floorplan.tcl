@@ -5,7 +5,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_verilog $build_dir/synth/$design.v
 link_design $design
-read_sdc $flow_sdc
+read_flow_sdc
 source $platform_dir/setRC.tcl
 
 set db [ord::get_db]

@@ -20,6 +20,8 @@ set dont_use_cells {DFFHQx4* DFFLQx4* DFFLQN* DHLx* DLLx* ICGx2* ICGx3* ICGx4* I
 
 # constraints
 set flow_sdc $root_dir/constraints/pucch_rx.sdc
+# ports that a part's flow holds by case analysis on top of the constraints' flow mode, as port value pairs
+set flow_case {}
 
 # floorplan
 # the outline frozen with the RTL, {width height} of the core in um: 3520 sites by 434 rows, so that the die with
@@ -184,7 +186,7 @@ proc load_stage {stage {corners slow}} {
     load_libraries $corners
     read_db [stage_db $stage]
     set ::clock_tree_built [expr {$stage in $::tree_stages}]
-    read_sdc $::flow_sdc
+    read_flow_sdc
     source $::platform_dir/setRC.tcl
     set_layer_rc_top
     if {$::clock_tree_built} {
@@ -193,6 +195,11 @@ proc load_stage {stage {corners slow}} {
     }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_dont_use $::dont_use_cells
+}
+
+proc read_flow_sdc {} {
+    read_sdc $::flow_sdc
+    foreach {port value} $::flow_case { set_case_analysis $value [get_ports $port] }
 }
 
 # the platform gives M8 and M9 no resistance, which stops any drop analysis, so they take the extraction rules' values
@@ -335,4 +342,10 @@ proc require_constrained {file} {
     set text [read $channel]
     close $channel
     if {[regexp {Warning} $text]} { error "constraints leave gaps, see $file" }
+}
+
+# the part at 1.2 GHz (GRADE=1200) takes its own settings from flow/settings_GRADE.tcl over the ones above
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+if {$grade ne ""} {
+    source [file join $flow_dir settings_$grade.tcl]
 }

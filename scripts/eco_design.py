@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the design file of the patched copy: the frozen design file with its RTL, bench, cases and model taken
-from the copy's folder, and everything else as it stands."""
+from the copy's folder, and everything else as it stands. With --period-ns, the core clock of the design file runs at
+that period, as the part at 1.2 GHz does: sign-off then adds +period_ns with it to every run of the bench."""
 import argparse
 import json
 import sys
@@ -20,6 +21,7 @@ def main():
     parser.add_argument("design", type=Path)
     parser.add_argument("copy", help="the copy's folder, relative to the project's root")
     parser.add_argument("-o", "--output", type=Path, required=True)
+    parser.add_argument("--period-ns", type=float, help="period and target of clk_core, in ns")
     arguments = parser.parse_args()
 
     design = json.loads(arguments.design.read_text())
@@ -32,6 +34,13 @@ def main():
     bench["files"] = [moved(path, copy) for path in bench["files"]]
     bench["data"] = [moved(path, copy) for path in bench["data"]]
     design["model"] = moved(design["model"], copy)
+    if arguments.period_ns is not None:
+        cores = [clock for clock in design["clocks"] if clock["port"] == "clk_core"]
+        if len(cores) != 1 or design["clocks"][0] is not cores[0]:
+            sys.exit("the design file's first clock is not clk_core")
+        if not 0.0 < arguments.period_ns <= cores[0]["period_ns"]:
+            sys.exit(f"--period-ns {arguments.period_ns} is not a period within the design's {cores[0]['period_ns']} ns")
+        cores[0]["period_ns"] = cores[0]["target_ns"] = arguments.period_ns
 
     missing = [path for path in design["files"] + bench["files"] + bench["data"] + [design["model"]]
                if not Path(path).exists()]
