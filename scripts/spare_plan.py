@@ -145,6 +145,10 @@ class Sites:
                     break
             else:
                 return None
+        # a group must stand on adjacent rows, so a window whose middle row takes no cell does not serve
+        used = sorted({level for level, _ in places.values()})
+        if used[-1] - used[0] != len(used) - 1:
+            return None
         return places
 
     def take(self, level, column, width, free=False):
