@@ -388,9 +388,12 @@ check_views = VIEWS_DIR=$(1) VIEW_CHECK=abstract openroad -no_splash -exit flow/
     && VIEWS_DIR=$(1) VIEW_CHECK=models sta -no_splash -exit flow/check_views.tcl
 
 # the hand-off constraints read back in OpenSTA with the final netlist and its SPEF, at SS and FF, in a session each
+# that has no CORE_PERIOD_PS, with clk_core at the part's period in functional mode and at 10 ns in shift mode
 HANDOFF_CORNERS := SS FF
 check_handoff = for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-    VIEWS_DIR=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner sta -no_splash -exit flow/check_handoff.tcl \
+    period=$$([ $$mode = func ] && echo $(CORE_PERIOD_PS) || echo 10000); \
+    env -u CORE_PERIOD_PS VIEWS_DIR=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_PERIOD_PS=$$period \
+    sta -no_splash -exit flow/check_handoff.tcl \
     > $(2)/handoff_$${mode}_$$corner.log 2>&1 || { grep -h '^FAIL\|Error' $(2)/handoff_$${mode}_$$corner.log; exit 1; }; \
     grep -h '^hand-off' $(2)/handoff_$${mode}_$$corner.log; done; done
 
@@ -411,7 +414,7 @@ check-views-fault: views
 	    bands) cp $(VIEWS_WORK)/$(DESIGN).lef $(FAULT_DIR);; \
 	    lef-pin) sed '/^  PIN rpt_valid$$/,/^  END rpt_valid$$/d' $(VIEWS_DIR)/$(DESIGN).lef > $(FAULT_DIR)/$(DESIGN).lef;; \
 	    lib-pin) sed '/^    pin("rpt_valid") {$$/,/^    }$$/d' $(VIEWS_DIR)/$(DESIGN)_TT.lib > $(FAULT_DIR)/$(DESIGN)_TT.lib;; \
-	    corner) sed 's/^library ($(DESIGN)_SS)/library ($(DESIGN)_FF)/' $(VIEWS_DIR)/$(DESIGN)_SS.lib > $(FAULT_DIR)/$(DESIGN)_FF.lib;; \
+	    corner) sed 's/^library ($(DESIGN)$(GRADE_SUFFIX)_SS)/library ($(DESIGN)$(GRADE_SUFFIX)_FF)/' $(VIEWS_DIR)/$(DESIGN)_SS.lib > $(FAULT_DIR)/$(DESIGN)_FF.lib;; \
 	    period) sed '/timing_type : minimum_period;/,/^      }$$/ s/values("[0-9.]*")/values("9999")/' \
 	        $(VIEWS_DIR)/$(DESIGN)_FF.lib > $(FAULT_DIR)/$(DESIGN)_FF.lib;; \
 	    esac; \
@@ -426,11 +429,12 @@ check-views-fault: views
 	        > $(VIEWS_WORK)/fault_$$fault.log; test $$? -eq 1 || { echo "FAIL the spare list check passes with $$fault"; exit 1; }; \
 	    grep -h -m 1 '^FAIL' $(VIEWS_WORK)/fault_$$fault.log | sed "s/^FAIL/caught the $$fault fault:/"; \
 	done
-	@for fault in sdc-name sdc-source; do \
+	@for fault in sdc-name sdc-source sdc-period; do \
 	    rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR) && cp $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/*.sdc $(FAULT_DIR); \
 	    case $$fault in \
 	    sdc-name) sed 's/get_ports rpt_ready\]/get_ports rpt_redy]/' $(VIEWS_DIR)/func.sdc > $(FAULT_DIR)/func.sdc;; \
 	    sdc-source) sed '1i source /opt/signoff/sdc.tcl' $(VIEWS_DIR)/func.sdc > $(FAULT_DIR)/func.sdc;; \
+	    sdc-period) sed '/^if {\[info exists CORE_PERIOD_PS\]} {$$/i set CORE_PERIOD_PS 900' $(VIEWS_DIR)/func.sdc > $(FAULT_DIR)/func.sdc;; \
 	    esac; \
 	    if ( $(call check_handoff,$(FAULT_DIR),$(FAULT_DIR)) ) > $(VIEWS_WORK)/fault_$$fault.log 2>&1; then \
 	        echo "FAIL the hand-off check passes with the $$fault fault"; exit 1; \

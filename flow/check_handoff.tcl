@@ -63,10 +63,16 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -
 set setup_text [string trim [sta::redirect_string_end]]
 if {$setup_text ne ""} { lappend failures "check_setup: [lindex [split $setup_text \n] 0]" }
 
+# the core clock at the part's period in this mode
+set period [get_property [get_clocks clk_core] period]
+if {abs($period - $::env(HANDOFF_PERIOD_PS)) > 0.001} {
+    lappend failures [format "clk_core runs at %.1f ps in %s.sdc, not %s ps" $period $mode $::env(HANDOFF_PERIOD_PS)]
+}
+
 set setup [expr {[sta::worst_slack_cmd max]}]
 set hold [expr {[sta::worst_slack_cmd min]}]
 set ports [llength [get_ports *]]
 foreach failure $failures { puts "FAIL $failure" }
 if {[llength $failures]} { error "[llength $failures] faults in the hand-off constraints of $mode at $corner" }
-puts [format "hand-off %s %s: %d ports, worst setup slack %.1f ps, worst hold slack %.1f ps" \
-    $mode $corner $ports [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+puts [format "hand-off %s %s: %d ports, clk_core %.0f ps, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    $mode $corner $ports $period [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]

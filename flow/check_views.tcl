@@ -97,9 +97,9 @@ if {$::env(VIEW_CHECK) eq "abstract"} {
 
     # every port in every model
     foreach tag $tags {
-        if {[get_lib_cells -quiet ${design}_$tag/$design] eq ""} { lappend failures "$tag model: no cell $design"; continue }
+        if {[get_lib_cells -quiet [view_library $tag]/$design] eq ""} { lappend failures "$tag model: no cell $design"; continue }
         dict for {port direction} $ports {
-            set pin [get_lib_pins -quiet ${design}_$tag/$design/$port]
+            set pin [get_lib_pins -quiet [view_library $tag]/$design/$port]
             if {$pin eq ""} { lappend failures "$tag model: no pin $port"; continue }
             set pin_direction [get_property $pin direction]
             if {$pin_direction ne $direction} { lappend failures "$tag model: $port is an $pin_direction, in the netlist an $direction" }

@@ -208,6 +208,11 @@ proc set_layer_rc_top {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# the timing models' library of a corner: the cell is pucch_rx in either part, and the library names the part
+proc view_library {corner} {
+    return [expr {$::grade eq "" ? $::design : "${::design}_$::grade"}]_$corner
+}
+
 proc save_stage {stage} {
     file mkdir $::build_dir/$stage
     write_db [stage_db $stage]
