@@ -51,12 +51,12 @@ check reset-x make BUILD="$build" SYNTH_NETLIST="$build/synth/pucch_rx.v" check-
 check bench-sim make BUILD="$build" check-bench-sim
 check early signoff run signoff/pucch_rx.toml --early "$build/detail_place/pucch_rx.def" --out "$build/signoff-early"
 
-# the part at 1.2 GHz in a build folder of its own: its flow from the copy's synthesis through global placement and
-# the chains stitched on it, with the stages' checks, the proof of that netlist against the copy's RTL, the early
-# sign-off of its placement, and the bench at 833 ps
+# the part at 1.2 GHz in a build folder of its own: its flow from the copy's synthesis through global placement to
+# detailed placement, with the stages' checks and the floorplan, density and slice checks, the proof of that netlist
+# against the copy's RTL, the early sign-off of its placement, and the bench at 833 ps
 grade_build=${build}_1200
-check grade-flow make GRADE=1200 BUILD="$grade_build" EQ_STAGE=scan_stitch equivalence
-check grade-early signoff run signoff/pucch_rx_1200.toml -D build="$grade_build" --early "$grade_build/scan_stitch/pucch_rx.def" \
+check grade-flow make GRADE=1200 BUILD="$grade_build" ci
+check grade-early signoff run signoff/pucch_rx_1200.toml -D build="$grade_build" --early "$grade_build/detail_place/pucch_rx.def" \
     --out "$grade_build/signoff-early"
 check grade-bench signoff run signoff/pucch_rx_1200.toml -D build="$grade_build" --only design,bench -j 4 \
     --out "$grade_build/signoff-function"
