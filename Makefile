@@ -8,15 +8,13 @@ BASE_BUILD ?= build/$(DESIGN)
 ifeq ($(GRADE),)
 BUILD ?= $(BASE_BUILD)
 CORE_PERIOD_PS := 941
-unexport CORE_PERIOD_PS
 else ifeq ($(GRADE),1200)
 BUILD ?= $(BASE_BUILD)_1200
 CORE_PERIOD_PS := 833
-export CORE_PERIOD_PS
 else
 $(error GRADE is empty or 1200, not $(GRADE))
 endif
-export GRADE
+export GRADE CORE_PERIOD_PS
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 CORE_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CORE_PERIOD_PS) / 1000 }')
 # the part's settings beside the frozen ones, and what its stamps add to the command
