@@ -14,8 +14,10 @@ rebuild's reports, with no flow run, found cases 39 to 46, and the first spare s
 the plan for the metal-only change of release 1.4 against the sources of release 1.3 and the sign-off command's
 description, with no flow run, found cases 48 to 55, and named two risks without a failing case: holding M6 to M9
 depends on the router, which moves neighbouring wiring unless the held nets are made special in a session of their
-own, and the proof between two separate syntheses may leave the lanes' products undecided. Each row gives
-the failing case, its
+own, and the proof between two separate syntheses may leave the lanes' products undecided. A reading of the plan
+for the part at 1.2 GHz against release 1.4's sources (constraints, sign-off configurations, the bench's period
+plusarg, the check and power scripts, the floorplan check and the run records r21 and r29 to r31), with the sign-off
+command's help and no flow run, found cases 56 to 63. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run or flow check that covers it. The Status section
 below says which of those have been run and what they gave.
 
@@ -410,11 +412,63 @@ below says which of those have been run and what they gave.
      - The spare check stays on release 1.3's layout, the stage's log gives the spares used and left by type, and the
        views' spare list marks the used ones.
      - the spare check in the release run, the views' read-back
+   * - 56
+     - The part's sign-off would time the layout at 941 ps. The shared design part of the configurations set the
+       modes, which source ``pucch_rx.sdc`` with the period fixed at 941 ps, a second ``func`` mode is an error, an
+       included entry takes no added vars, and the design part's ``build`` could not be overridden.
+     - serious
+     - The period is a constraints variable, ``CORE_PERIOD_PS``, with 941 by default. The modes and ``build`` move
+       into each configuration. Releases 1.1 to 1.4 must rebuild from this commit to equal DEFs (record r35), and
+       the part's hand-off constraints carry its period.
+     - ``signoff validate`` and the first ``--only`` run of the part, the ``period_ns`` goal, release 1.4's stage
+       DEFs compared with its own build
+   * - 57
+     - Power would be judged over the wrong window against a loose budget, 19.3 x 941/833 = 21.8 mW. Averaged over
+       the whole run, the workload reads about 10% low (run r29: 17.039 against 18.890 mW).
+     - serious
+     - The window ends where the locked workload run ends at 833 ps (17,697.085 ns), measured on the part's own run,
+       and the budget keeps release 1.4's energy in it, 21.288 mW (specification, Power).
+     - the ``power_mw`` goal, and the window's record (run r33)
+   * - 58
+     - The plan understated the timing gap: six units miss by up to 61 ps at 833 ps.
+     - serious
+     - The endpoints and cone cells are counted per unit and the plan is sized on that count: threshold voltage
+       first, synthesis and placement at the period, sizing last. An RTL change is only a later attempt.
+     - sign-off setup on the part, the trial records
+   * - 59
+     - The plan did not say that the part's shift-mode constraints stay at 10 ns.
+     - minor
+     - The functional mode runs at 833 ps and the shift mode at 10 ns, with the variable passed to the ``func`` mode
+       alone.
+     - the part's shift-mode timing in sign-off, the views' read-back, which checks the period of each mode
+   * - 60
+     - The estimate bank goes over its 0.5 mW share of the IR condition at 833 ps.
+     - minor
+     - Each bank's power is recorded, and the IR run at the condition charges every SRAM 1.2 mW more than its
+       workload power, which covers both shares.
+     - the part's IR run at the condition
+   * - 61
+     - The project's checks ran the bench and the power split at 0.941 ns.
+     - minor
+     - Each takes the part's period.
+     - the part's checks in the release run
+   * - 62
+     - CI never ran the bench at 833 ps.
+     - minor
+     - CI runs the part's ``--only design,bench``.
+     - CI
+   * - 63
+     - The part had no area budget.
+     - minor
+     - Threshold voltage comes before sizing, and the starting utilization and the density bar are recorded after
+       each synthesis.
+     - the floorplan check in CI and in the release run
 
 Status
 ======
 
-Every run and check named in the table has been run and passes. The testbench runs pass on the RTL and, in sign-off's
+Every run and check named in the table for cases 1 to 55 has been run and passes. The testbench runs pass on the RTL
+and, in sign-off's
 gate simulation, on the synthesized and routed netlists from three random starts and from all ones (run r10, from a
 clean checkout). The floorplan check (die ratio, utilization, keep-outs, pin sides, orientations, free M7 width, no
 signal or power shape in the reserved bands), the slice-register count and the SLVT share pass on the routed layout.
@@ -488,3 +542,23 @@ used spares and fails on a spare listed in the wrong state (case 55). Of the two
 found M6 to M9 and V5 to V9 unchanged with 10 nets rerouted, and its equivalence check proved every register of the
 final netlist equal to the copy's separate synthesis with no point undecided (run r29 first, on the unpatched
 layout, which differed only at ``u_detector.det_push_data[7]``).
+
+For the part at 1.2 GHz (run r34, its sign-off from a clean clone, which passed), sign-off read the part's own
+configuration, the bench applied 0.833 ns in all 12 runs, and ``clk_core`` was timed at 0.833 ns with the
+``period_ns`` goal passing and ``max_delays_ns`` at 10.833, after the trials' ``--only design,bench`` run had passed
+all 12 runs at 0.833 ns (run r33). Releases 1.1 to 1.4 rebuilt from the changed constraints and scripts to 17 stage
+DEFs equal to those of release 1.4's release run (run r35), and the part's hand-off constraints read back with
+``clk_core`` at 833 ps in functional mode and 10 ns in shift mode (case 56). The power goal read 20.733 mW against
+21.288 mW over the window to 17,697.085 ns, whose end the trials read from the simulator and from ``$realtime`` alike
+(run r33, case 57). Sign-off read setup +26.9 ps at SS after 38 swaps and hold +17.3 ps at FF, where the first trial
+had stopped at global route with -53.1 ps, and every class that release 1.4's timing put short at 833 ps holds
++26.9 ps or more (runs r33 and r34, case 58). The shift mode read +5,373.5 ps setup at SS and the hold of the
+functional mode, and ``make check-views-fault`` fails on a functional hand-off file at another period (case 59).
+Each bank's power is recorded from run r34, with ``u_est_bank`` at 0.502 mW, and the part's IR run at the condition
+read 1.03% on ``VDD`` and 1.05% on ``VSS`` (case 60). The SRAM clock bench of the project's checks passed its five
+runs on the RTL and on the final netlist at the part's period, and the power split read the part's window at
+0.833 ns (case 61). CI's items for the part passed on a working build: its flow to detailed placement with the
+floorplan, slice and proof checks, the early sign-off of that placement and the part's ``--only design,bench`` (case
+62). The floorplan of the part started at 48.6% (8,089.2 um2) against 48.1% for release 1.4, under the density bar
+of 0.62, and the floorplan check passed in CI's flow and on the finished layout at 0.529 of the core less macros
+(case 63). The release run r36 repeats each of these under the release bars.

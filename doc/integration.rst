@@ -5,9 +5,12 @@ Integration notes
 pucch_rx is delivered as a hard block for the chip's top level, which places it four times, once for each 20 MHz LBT
 subband of the 80 MHz carrier. The four instances are the same layout with the same views, and each has its own ports,
 clocks, resets and scan chains. This document gives what the top level needs to place, connect, power and time them,
-for release 1.4. The behaviour at the ports is given in the interface description, and the processing in the
-specification. Release 1.4 is the layout that run r31 built and signed off from a clean checkout, and every figure
-below comes from that run unless another is named. It is release 1.3's finished layout with one functional change
+for release 1.5. The behaviour at the ports is given in the interface description, and the processing in the
+specification. Release 1.5 holds two parts of the block, signed off from one commit: release 1.4's layout, the part
+at 1.0625 GHz, which every section but the last describes, and the part at 1.2 GHz, which has the same function,
+footprint and pins with its own layout, views and timing (`The part at 1.2 GHz`_). Release 1.4 is the layout that
+run r31 built and signed off from a clean checkout, and every figure of those sections comes from that run unless
+another is named. It is release 1.3's finished layout with one functional change
 made in metal only (`Changes in release 1.4`_): report word 0 bit 7 now flags a decision that rests on the noise
 floor. Every cell, fill included, keeps its master and place, and the ports, pins, outline, M7 bands, supply straps,
 clock trees and timing figures are those of release 1.3: setup +46.9 ps at SS and hold +17.2 ps at FF. Release 1.3
@@ -337,3 +340,93 @@ sequencer so, and release 1.4 uses three spares of group 24 (``spare_g24_aoi22``
 ``spare_g24_oai22``), which the spare list marks as used. 765 spares remain, and of ``AOI22x1``, ``NAND2x1`` and
 ``OAI22x1`` 47 each, none of them in group 24.
 
+The part at 1.2 GHz
+===================
+
+The part at 1.2 GHz is release 1.4's design implemented again from synthesis with ``clk_core`` at 833 ps, in the
+same footprint. Its ports, behaviour, reports, resets, scan chains' lengths, outline, pins, M7 bands and supply pins
+are those of the sections above, so a top level built for release 1.4 places and wires either part in the same slot.
+Its netlist, clock trees, wiring, spare groups and views are its own, and its figures below come from its sign-off,
+run r34, which passed.
+
+Views
+-----
+
+``make GRADE=1200 views`` writes the part's views into ``build/pucch_rx_1200/views`` (``make views-all`` writes those
+of both parts), and ``make GRADE=1200 part-release`` signs the part off and writes them. The file names and the
+cell name (``pucch_rx``) are those of `Deliverables`_ in both parts, so the folders, the library names, the period
+in ``func.sdc`` and the spare list tell them apart:
+
+=======================  ======================================  ======================================
+item                     part at 1.0625 GHz                      part at 1.2 GHz
+=======================  ======================================  ======================================
+folder                   ``build/pucch_rx/views``                ``build/pucch_rx_1200/views``
+libraries                ``pucch_rx_SS``, ``_TT``, ``_FF``       ``pucch_rx_1200_SS``, ``_TT``, ``_FF``
+``func.sdc``             ``set CORE_PERIOD_PS 941``,             ``set CORE_PERIOD_PS 833``,
+                         ``clk_core`` at 941 ps                  ``clk_core`` at 833 ps
+``shift.sdc``            both clocks at 10 ns                    both clocks at 10 ns
+``pucch_rx_spares.tsv``  48 groups, 768 cells                    49 groups, 784 cells
+=======================  ======================================  ======================================
+
+Each ``func.sdc`` sets its part's period itself, ahead of the constraints' test of ``CORE_PERIOD_PS``, so neither a
+Tcl variable nor an environment variable of the top level's session changes it. Release 1.4's ``func.sdc`` lacked
+that line and took 941 ps by default. The hand-off read-back runs without the variable and fails unless
+``clk_core`` runs at the part's period in ``func.sdc`` and at 10 ns in ``shift.sdc``, and ``make check-views-fault``
+shows it failing on a file that sets another period (``sdc-period``).
+
+Footprint
+---------
+
+The die, the core, every signal pin with its layer, place and order along its edge, the M7 bands and the M9 supply
+straps are those of `Outline and placement`_, `Pins`_, `Layers`_ and `Power`_, and ``doc/pins.rst`` holds for both
+parts. In run r34, sign-off's frozen check of the part found no change in pins, pin order or outline against release
+1.4's finished layout, the floorplan check found the 257 pins of release 1.0 with none moved and 64.64 um of free M7
+in the three bands, and the IR check fed ``VDD`` and ``VSS`` each through its nine pin shapes on M9.
+
+The scan chains have the lengths of `Test`_, but the part's own netlist gives other inversion counts, all even, so
+each chain still passes its data to ``scan_out`` uninverted:
+
+=============  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+chain          0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
+inversions     650  686  670  652  664  648  676  648  652  664  652  662  654  660  644  528
+=============  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+The part's 98 spare flops are on 38 ``clk_core`` leaves and on no chain.
+
+Timing
+------
+
+The port budgets of `Clocks`_ hold in ps, and count from the mean insertion delay of the part's own trees:
+
+==============  =======  ===============================================================================
+clock           period   mean insertion delay at the registers, from the pin
+==============  =======  ===============================================================================
+``clk_core``    833 ps   245.2 ps at SS, 179.7 ps at TT, 143.2 ps at FF
+``clk_ring``    10 ns    143.8 ps at SS, 104.5 ps at TT, 82.5 ps at FF, asynchronous to ``clk_core``
+==============  =======  ===============================================================================
+
+The port registers lie within 4.8 ps of the mean at SS in both modes, and the worst clock-pin slew is 35.4 ps at TT
+(``spare_g03_ff0/CLK``). The clock report of the finished layout gives a spread of all register arrivals of 13.1 ps
+at SS and 10.6 ps at FF on ``clk_core`` and 5.9 and 4.3 ps on ``clk_ring``, and clocks each SRAM 52.2 to 63.8 ps
+ahead of its bank's address and data registers at SS and at least 32.6 ps ahead at FF, with no hold buffer at an
+SRAM input.
+
+=====  ======  ===================  ===================
+mode   corner  setup, sign-off      hold, sign-off
+=====  ======  ===================  ===================
+func   SS      +26.9 ps             +41.7 ps
+func   FF      +170.0 ps            +17.3 ps
+shift  SS      +5,373.5 ps          +41.7 ps
+shift  FF      +5,678.1 ps          +17.3 ps
+=====  ======  ===================  ===================
+
+The worst setup path at SS runs inside lane 3, from ``u_phasor.ws[2]`` to ``product[138]``, and the worst hold
+path at FF is a scan path into ``u_sequencer.us_start``. The ECO added 953 delay cells and the spare stage 121, which
+invert nothing, and every chain keeps its order. The views' read-back in the part's hand-off sessions gives setup +20.1 ps at SS and
+hold +18.0 ps at FF in both modes (run r34), 6.8 ps and 0.7 ps from sign-off's, as release 1.4's read 5.1 ps less
+setup.
+
+In the workload at TT the part draws 20.733 mW over its window, 7.211 mW of it in the SRAMs, and the static drop is
+0.95% on ``VDD`` and 0.97% on ``VSS``. At the specification's IR condition the part's own IR run (``make GRADE=1200
+part-ir``) reads 1.03% on ``VDD`` and 1.05% on ``VSS`` (run r34), so the top level's grid must hold its own drop to
+this part's M9 pins within 1.95%.

@@ -8,7 +8,9 @@ sequences of up to eight configured UEs, despreads their cover codes, estimates 
 each UE's occasion as detected, DTX, LBT failure or unmeasured. The chip holds four instances, one for each subband.
 
 The block is hardened flat on ASAP7 as the single level ``pucch_rx``. Its core clock ``clk_core`` runs at 1.0625 GHz
-(941 ps). The configuration ring runs on ``clk_ring`` at 100 MHz, asynchronous to the core clock.
+(941 ps). The configuration ring runs on ``clk_ring`` at 100 MHz, asynchronous to the core clock. From release 1.5 a
+second part of the block runs the same design with ``clk_core`` at 1.2 GHz (833 ps) in the same footprint, and
+`The part at 1.2 GHz`_ gives what differs.
 
 Every arithmetic step below is bit-exact. The reference model (``model/pucch_model.py``) implements this text, and the
 testbench compares the design's reports with it word for word.
@@ -783,6 +785,149 @@ the old gate's inputs, which are removed, lie on M1 to M5 themselves, so these n
 wiring uses. The M1 changes are via landings inside the cells' pins. The stage's log gives the spares used and left
 by type (``AOI22x1``, ``NAND2x1`` and ``OAI22x1`` one each, 47 of each left).
 
+The part at 1.2 GHz
+-------------------
+
+Release 1.5 signs off two parts of the block from one commit. Release 1.4's layout stays the part at 1.0625 GHz. The
+part at 1.2 GHz implements release 1.4's sources (the frozen RTL with ``eco/rtl.patch``, in the copy that ``make
+eco-copy`` writes) from synthesis on, with ``clk_core`` at 833 ps in functional mode. It has the same function,
+bench, model and cases, and the same die, core, pins, M7 bands and power grid, so that it drops into the same slot of
+the top level. Its netlist, clock trees, wiring, spare groups and views are its own. ``make GRADE=1200`` builds it in
+``build/pucch_rx_1200``, and sign-off judges it as ``pucch_rx_1200`` with ``signoff/pucch_rx_1200.toml``.
+
+Of the timing budget, only the functional core period changes. The corners, uncertainty, derates, port delays,
+drive and load of the table above hold, so the time left inside the block at each port shrinks by 108 ps. That time
+is the period less the port delay and the 28 ps setup uncertainty:
+
+==============================  ===================  ===================
+item                            part at 1.0625 GHz   part at 1.2 GHz
+==============================  ===================  ===================
+``clk_core`` in func mode       941 ps               833 ps
+inside, after 375 ps in         538 ps               430 ps
+inside, before 470 ps out       443 ps               335 ps
+reset and crossing bounds       941 ps               833 ps
+both clocks in shift mode       10 ns                10 ns
+==============================  ===================  ===================
+
+The inputs at 375 ps are ``smp_`` and ``srs_``, and ``smp_ready`` and ``srs_ready`` leave the same 430 ps as
+outputs. The outputs at 470 ps are those of ``rpt_``, and ``rpt_ready`` leaves the same 335 ps as an input. The
+reset and crossing bounds are those that equal the core period, from ``rst_core_n`` to the reset-gated ports and
+between the clocks.
+
+``constraints/pucch_rx.sdc`` takes the functional core period in ps from ``CORE_PERIOD_PS``, a Tcl variable or else
+an environment variable, and uses 941 where neither is set, so the part at 1.0625 GHz and releases 1.1 to 1.4 read
+the file as before. Make sets 833 for ``GRADE=1200``, and the part's sign-off passes it to its ``func`` mode alone.
+The shift mode runs both clocks at 10 ns in either part.
+
+Closure
+~~~~~~~
+
+The gap was counted per unit with ``make late-cones`` on release 1.4's sign-off (run r32):
+374 setup endpoints hold less than 108 ps at SS, the difference of the two periods, and so would miss at 833 ps.
+They lie in six units, and their fan-in cones hold 14,625 combinational cells. No output port is under the margin
+(the lowest holds +184 ps).
+
+==================  =========  ===================  =========  ======  ======  ======
+unit                endpoints  worst at 941 ps      cone       RVT     LVT     SLVT
+                               (at 833 ps)          cells
+==================  =========  ===================  =========  ======  ======  ======
+``u_snd_ingest``    30         +46.9 ps (-61.1)     1,222      502     189     531
+``g_lane``          176        +49.2 ps (-58.8)     8,719      3,518   2,654   2,547
+``u_estimator``     88         +50.4 ps (-57.6)     3,070      1,038   1,130   902
+``u_ingest``        12         +53.8 ps (-54.2)     423        243     104     76
+``u_rpt_fifo``      64         +73.2 ps (-34.8)     654        625     11      18
+``u_detector``      4          +100.3 ps (-7.7)     557        352     99      106
+==================  =========  ===================  =========  ======  ======  ======
+
+No unit misses by more than 61 ps, and every cone still holds RVT and LVT cells. The gap is therefore closed by
+threshold voltage first, with synthesis and placement at the new period, and by cell sizing last. An RTL change is
+kept for a later attempt, with the reason that `Size and outline`_ asks for.
+
+The copy is synthesized by the frozen script against the constraints at 833 ps: 50,720 cells with 10.9% SLVT,
+against 50,458 and 8.7% at 941 ps. The layout then runs the stages of releases 1.1 to 1.3 with their scripts: the
+same floorplan script, on which the macros land on the same places with the bank gap and release 1.0's pins kept,
+slice placement, placement, trees and routing with the flow's settings, the timing ECO (``eco_setup``, ``eco_hold``)
+and the spare stages (``eco_spare``, ``eco_spare_finish``). The GDS and views are streamed and written from
+``eco_spare_finish``. The part's settings stand in ``flow/settings_1200.tcl`` and ``eco/settings_1200.tcl``, read
+after ``flow/settings.tcl`` and ``eco/settings.tcl``, whose values hold where they set none:
+
+========================  ===========================  ==============================================================
+setting                   part (frozen)                reason
+========================  ===========================  ==============================================================
+``flow_case``             ``scan_mode`` at 0 (none)    ``scan_mode`` is static: 0 in functional mode, where sign-off
+                                                       holds it so, and free only in shift mode at 10 ns. Left free,
+                                                       its reset bypass to ``rpt_valid``, ``smp_ready`` and
+                                                       ``srs_ready`` was timed against 833 ps, a case of no mode, and
+                                                       led every repair by about 100 ps: -149 ps in the flow's
+                                                       max-delay group and -53 ps in ``clk_core``'s at global route,
+                                                       which stopped the route stage at its -15 ps limit
+ECO setup target and aim  20 and 22 ps (40 and 42 ps)  the goal is 0 ps, and the stage timing reads up to 19 ps below
+                                                       sign-off near the target (run r20)
+``hold_least_setup``      80 ps (200 ps)               the input-fed buffer registers of both ingests
+                                                       (``u_ingest.buffer_data`` and ``u_snd_ingest.buffer_data``,
+                                                       ``D`` pins) held 11 to 15 ps at FF with 91 to 165 ps of setup
+                                                       at SS, so a delay cell goes to an endpoint that keeps 80 ps of
+                                                       setup, in ``eco_hold`` and in the spare stage
+spare clocks' floor list  ``eco/spare_hold_1200.tsv``  written by ``make spare-hold-list`` from the part's own layout
+                          (``eco/spare_hold.tsv``)     before fill (``eco_hold``), timed by ``make eco-timing``,
+                                                       because no sign-off run times that layout: 3,549 of 10,148
+                                                       registers under 25 ps at FF
+========================  ===========================  ==============================================================
+
+``scan_en`` stays free in the flow, so that shift paths still get their hold repair. Port buffering lifts the case
+around ``buffer_ports``, which skips a port under case analysis: in a trial without it, sign-off's electrical check
+failed ``scan_mode`` for want of a buffer. The spare planner, for both parts, now keeps a group on adjacent rows,
+after a trial of the part put group 33 on rows 280 and 282. Release 1.3's plan is unchanged by it.
+
+The trials (run r33) read, in the flow's own timing at SS unless sign-off is named:
+
+======================  ===============================================================================================
+trial                   result
+======================  ===============================================================================================
+frozen flow settings    placed -17.3 ps with ideal clocks and -154.6 ps after the trees, both on ``scan_mode`` to
+                        ``rpt_valid``, with the lanes at -48.5, the estimator at -41.8 and the sounding ingest at
+                        -47.0 ps. ``clk_core`` read -53.1 ps at global route, and the route stage stopped
+``scan_mode`` held      placed +5.2 ps, after the trees +19.1, at global route +6.6, routed +10.2 ps, with no router
+                        violation and no overflow
+ECO                     38 to 59 cells of the late cones swapped, stage timing +20 to +22 ps, hold repaired with delay
+                        cells (875 in ``eco_hold`` in one trial)
+sign-off, timing only   setup +25.3 ps at SS, hold +15.8 ps at FF and +40.6 ps at SS
+whole sign-off          setup +26.9 ps, hold +17.3 ps at FF and +41.7 ps at SS, 20.733 mW, IR drop 0.97% in the
+                        workload, SLVT 10.8%, 57,128 cells. The spare check failed on group 33
+======================  ===============================================================================================
+
+The part's sign-off (run r34, from a clean clone) passed, with the part's goals:
+
+===================================  ================================  ================================
+figure                               run r34                           goal
+===================================  ================================  ================================
+``clk_core`` in func mode            0.833 ns                          at most 0.833 ns
+setup at SS, func mode               +26.9 ps                          at least 0 ps
+hold at SS and FF, both modes        +41.7 ps at SS, +17.3 ps at FF    at least +15 ps
+setup at SS, shift mode              +5,373.5 ps
+workload power at TT                 20.733 mW                         at most 21.288 mW
+static IR drop, workload             0.95% ``VDD``, 0.97% ``VSS``      at most 3%
+placed cells, SLVT share             57,128, 10.8%                     SLVT at most 32% (own check)
+===================================  ================================  ================================
+
+Its ECO swapped 38 cells (36 LVT logic cells to SLVT in five rounds, 2 RVT logic cells to LVT) and added 953 delay
+cells in ``eco_hold``, and the spare stage added 121 more (``eco_spare_hold_N``), 108 of them on the ``D`` pins of
+the ingests' ``buffer_data`` registers. Against release 1.4 the part differs in:
+
+=====================================  ======================  ======================
+figure                                 part at 1.0625 GHz      part at 1.2 GHz
+=====================================  ======================  ======================
+synthesized cells                      50,458                  50,720
+SLVT share after synthesis             8.7%                    10.9%
+starting utilization                   48.1% (8,004.5 um2)     48.6% (8,089.2 um2)
+finished layout, core less macros      0.524 (run r32)         0.529 (run r34)
+spare groups                           48 (768 cells)          49 (784 cells)
+spare flops' ``clk_core`` leaves       43                      38
+=====================================  ======================  ======================
+
+Starting utilization is the cells after the scan swap over the core less macros, from the floorplan's outline
+report. The floorplan check's density bar is the placement density, 0.62.
+
 Power
 =====
 
@@ -803,6 +948,43 @@ figures are estimates, because the memories have typical views only.
 
 SLVT cells are at most 32% of all cells, with LVT as the base. The ECO of release 1.2 takes the share from 11.7% to
 12.0% and the workload power from 18.77 to 18.80 mW (run r21).
+
+The power of the part at 1.2 GHz is judged over the locked workload run as the part runs it. The frozen bench with the
+frozen cases ends at 17,697.085 ns at ``+period_ns=0.833``, against 19,520.104 ns at 0.941 ns (release 1.4's window).
+Both ends were read from the simulator's end of run and from a wrapper printing ``$realtime`` at the final event, and
+the two agree. In the locked run the last report word arrives at 15,964.4 ns, the capture at 16,633.2 ns and the
+status compare at 17,363.2 ns, and 400 idle core cycles follow. The copy's workload run lasts 22,728.4 ns at 833 ps.
+It equals the locked run up to 17,363.2 ns and shifts the appended case's list into the ring from 17,373.2 ns, so the
+window's last 333.9 ns hold part of that shift where the locked run idles. The update at 20,043.2 ns, the 4 muted
+symbols and the 4 report words that follow lie outside the window.
+
+The budget keeps the energy of release 1.4's budget, 19.3 mW over its window:
+19.3 mW x 19,520.104 / 17,697.085 = 19.3 x 1.10301 = 21.288 mW. Scaling by the clocks instead, 19.3 x 941/833 =
+21.80 mW, would be loose, because about 3.5 us of the run is paced by the ring clock and does not shrink. ``signoff/pucch_rx_1200.toml`` holds ``power_mw`` to at
+most 21.288 with ``[power] to_ns = 17697.085``. Run r34 reads 20.733 mW, 366.9 nJ in the window against 368.7 nJ for
+release 1.4 (run r31).
+
+Each SRAM's power at 833 ps is the power check's figure for its instance, the ``total_w`` column of
+``build/pucch_rx_1200/signoff/power/instances.tsv`` of run r34, beside release 1.4's (run r31):
+
+=========  ==========================  ==========  ==========  ======================
+bank       instance                    941 ps      833 ps      share at the condition
+=========  ==========================  ==========  ==========  ======================
+B0         ``u_bank[0].u_sram.u_ram``  1.068 mW    1.163 mW    1.2 mW
+B1         ``u_bank[1].u_sram.u_ram``  1.038 mW    1.131 mW    1.2 mW
+B2         ``u_bank[2].u_sram.u_ram``  1.046 mW    1.140 mW    1.2 mW
+B3         ``u_bank[3].u_sram.u_ram``  0.926 mW    1.011 mW    1.2 mW
+B4         ``u_bank[4].u_sram.u_ram``  0.947 mW    1.032 mW    1.2 mW
+B5         ``u_bank[5].u_sram.u_ram``  0.979 mW    1.066 mW    1.2 mW
+estimate   ``u_est_bank.u_ram``        0.467 mW    0.502 mW    0.5 mW
+sounding   ``u_snd_bank.u_ram``        0.163 mW    0.167 mW    0.5 mW
+all eight                              6.634 mW    7.211 mW    8.2 mW
+=========  ==========================  ==========  ==========  ======================
+
+The estimate bank goes over its 0.5 mW share at 833 ps, while every grid bank stays under 1.2 mW. The IR run at the
+condition of the part (``signoff/pucch_rx_1200_ir.toml``, ``make GRADE=1200 part-ir``) charges every SRAM 1.2 mW
+more than its workload power, as for the part at 1.0625 GHz, so each bank draws at least its share there and the
+figure covers both shares. In the workload the part's drop is 0.95% on ``VDD`` and 0.97% on ``VSS`` (run r34).
 
 Verification
 ============
@@ -911,6 +1093,15 @@ checks run on the copy, and sign-off's power window ends where the locked worklo
 the power figure covers the workload of the earlier releases. Two planted faults remake the copy: the SRAM gate
 enabled one cycle early (``tests/faults/sram_gate_early.patch`` on the frozen RTL) and the floor compare taken at
 equality (``tests/faults/n_floor_equal.patch`` on ``eco/rtl.patch``), which only the floor-edge cases catch.
+
+The part at 1.2 GHz runs the same copy, bench, model and cases. The copy's design file for the part,
+``design_1200.json``, gives ``clk_core`` 0.833 ns, so sign-off adds ``+period_ns=0.833`` to every bench run, both
+extra benches, the gate simulation and the power run, and the project's bench checks and ``make power-groups`` take
+the part's period from make. All 12 bench runs pass at 0.833 ns (run r34). ``RING_RATIO`` in the copy's
+``model/gen_cases.py`` only feeds the printed cycle estimate, never the stimulus or the expected reports, so no run
+depends on the ratio of the two clocks. On every landing, CI builds the part's flow through global placement to detailed
+placement with the floorplan, density and slice checks, proves that netlist against the copy's RTL, runs the early
+sign-off of its placement and runs the part's ``--only design,bench``.
 
 Appendix
 ========

@@ -34,3 +34,6 @@ r29,2026-12-24,d57c960,eco_n_floor,6,56470,8624,190.080x117.180,,,,0,,0,trials f
 r30,2026-12-24,ba506bf,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,first whole sign-off of release 1.4 in the working build: SIGNOFF PASS with 31 checks and release 1.3's record compared; frozen 0 cells changed with M6 to M9 and V5 to V9 held; 10 nets rerouted; both faults caught; 18.89 mW; release 1.3's stages rebuilt equal to r28's
 r31,2026-12-24,88d1758,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,make signoff with --record from a clean clone: release 1.4's layout equal to r30's; SIGNOFF PASS with 30 checks; masks changed M1 to M5 and V1 to V4; IR at the condition 1.00%; CI emulation of 88d1758 passed 12 of 12 in 6.5 min
 r32,2026-12-24,cfaa66c,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,release 1.4: make release from a clean clone; SIGNOFF PASS under the release bars with 31 checks and the lock and r31's record compared; both faults caught; IR at the condition 1.00%; views read back +41.8/+17.0 ps with 3 used spares listed; layout equal to r31's
+r33,2026-12-24,5c88a18,eco_spare_finish,6,57128,8702,190.080x117.180,26.9,0,17.3,0,0,0,trials for the part at 1.2 GHz in the working build: 374 endpoints under +108 ps in release 1.4's sign-off; the flow's free scan_mode led the repair and stopped routing at -53 ps until held at 0; ingest inputs given delay cells at 80 ps of setup; a whole sign-off trial passed but the record; spare group 33 off adjacent rows fixed in the planner
+r34,2026-12-24,5c88a18,signoff,6,57128,8702,190.080x117.180,26.9,0,17.3,0,0,0,part at 1.2 GHz: make GRADE=1200 part-signoff with --record from a clean clone; SIGNOFF PASS pucch_rx_1200 with 30 checks; 833 ps; 20.73 mW against 21.288; IR at the condition 1.05%; views read back +20.1/+18.0 ps; 49 spare groups
+r35,2026-12-24,5c88a18,finish,6,56470,8624,190.080x117.180,,,,0,,0,releases 1.1 to 1.4 rebuilt in r34's clone with the period variable and the shared scripts of release 1.5: all 17 stage DEFs from floorplan to eco_n_floor_finish equal to those of release 1.4's release run r32

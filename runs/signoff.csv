@@ -13,3 +13,17 @@ pucch_rx,setup_slack_ns,0.04689
 pucch_rx,synth_cells,50450
 pucch_rx,timed_endpoints,41864
 pucch_rx,wire_length_um,335248
+pucch_rx_1200,bench_ue_symbol_cycles,24
+pucch_rx_1200,cell_area_um2,8701.64
+pucch_rx_1200,core_area_um2,22273.6
+pucch_rx_1200,die_area_um2,23619.6
+pucch_rx_1200,excepted_endpoints,4367
+pucch_rx_1200,exceptions,12
+pucch_rx_1200,hold_slack_ns,0.017339
+pucch_rx_1200,max_delays_ns,10.833
+pucch_rx_1200,period_ns,0.833
+pucch_rx_1200,power_mw,20.7329
+pucch_rx_1200,setup_slack_ns,0.026936
+pucch_rx_1200,synth_cells,50712
+pucch_rx_1200,timed_endpoints,41864
+pucch_rx_1200,wire_length_um,328606
