@@ -589,12 +589,13 @@ part-release:
 	$(MAKE) --no-print-directory BUILD=$(BUILD) views
 	$(MAKE) --no-print-directory BUILD=$(BUILD) power-groups
 
-# both parts, release 1.4's layout at 1.0625 GHz first, since the part at 1.2 GHz is held to its footprint
+# both parts, release 1.4's layout at 1.0625 GHz first, since the part at 1.2 GHz is held to its footprint. Each
+# part's make takes its final stage from its own part, not from this one's environment.
 PART_BUILDS := $(BASE_BUILD):: $(BASE_BUILD)_1200:1200
 for_each_part = status=0; for part in $(PART_BUILDS); do \
     build=$${part%%:*}; grade=$${part\#\#*:}; \
     echo "== part $${grade:-1062} ($$build): $(1)"; \
-    $(MAKE) --no-print-directory GRADE=$$grade BUILD=$$build $(1) || status=1; \
+    env -u FINAL_STAGE $(MAKE) --no-print-directory GRADE=$$grade BUILD=$$build $(1) || status=1; \
     done; exit $$status
 
 signoff:
