@@ -561,4 +561,6 @@ runs on the RTL and on the final netlist at the part's period, and the power spl
 floorplan, slice and proof checks, the early sign-off of that placement and the part's ``--only design,bench`` (case
 62). The floorplan of the part started at 48.6% (8,089.2 um2) against 48.1% for release 1.4, under the density bar
 of 0.62, and the floorplan check passed in CI's flow and on the finished layout at 0.529 of the core less macros
-(case 63). The release run r36 repeats each of these under the release bars.
+(case 63). The release run r36 repeated each of these on a clean checkout under the release bars, with both parts
+signed off, both IR runs at the condition passing and both parts' views read back, and CI passed its 15 checks on a
+fresh clone of the release commit (run r36).

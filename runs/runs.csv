@@ -37,3 +37,4 @@ r32,2026-12-24,cfaa66c,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,re
 r33,2026-12-24,5c88a18,eco_spare_finish,6,57128,8702,190.080x117.180,26.9,0,17.3,0,0,0,trials for the part at 1.2 GHz in the working build: 374 endpoints under +108 ps in release 1.4's sign-off; the flow's free scan_mode led the repair and stopped routing at -53 ps until held at 0; ingest inputs given delay cells at 80 ps of setup; a whole sign-off trial passed but the record; spare group 33 off adjacent rows fixed in the planner
 r34,2026-12-24,5c88a18,signoff,6,57128,8702,190.080x117.180,26.9,0,17.3,0,0,0,part at 1.2 GHz: make GRADE=1200 part-signoff with --record from a clean clone; SIGNOFF PASS pucch_rx_1200 with 30 checks; 833 ps; 20.73 mW against 21.288; IR at the condition 1.05%; views read back +20.1/+18.0 ps; 49 spare groups
 r35,2026-12-24,5c88a18,finish,6,56470,8624,190.080x117.180,,,,0,,0,releases 1.1 to 1.4 rebuilt in r34's clone with the period variable and the shared scripts of release 1.5: all 17 stage DEFs from floorplan to eco_n_floor_finish equal to those of release 1.4's release run r32
+r36,2026-12-24,34d4bf1,signoff,6,57128,8702,190.080x117.180,26.9,0,17.3,0,0,0,release 1.5: make release from a clean clone; SIGNOFF PASS under the release bars for pucch_rx (31 checks; +46.9 ps; 18.89 mW) and pucch_rx_1200 (31 checks; 833 ps; +26.9 ps; +17.3 ps hold; 20.73 mW); IR at the condition 1.00% and 1.05%; both parts' views read back; layouts equal to r32's and r34's; 42 min; CI emulation 15 of 15
