@@ -1,4 +1,4 @@
-include = "signoff/pucch_rx_design.toml"
+include = ["signoff/pucch_rx.limits.toml", "signoff/pucch_rx_design.toml"]
 
 # release 1.4: report word 0 bit 7 set in metal only on release 1.3's layout. The design is the patched copy that
 # make eco-copy writes, whose bench reads the copy's cases, and the netlist of the equivalence proof is the copy
@@ -9,10 +9,11 @@ design = "build/pucch_rx/eco_copy/design.json"
 [vars]
 build = "build/pucch_rx"
 
-# the core clock at 941 ps, the constraints' default
+# the core clock at 941 ps, set here so that no environment can change it
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "941" }
 
 [[mode]]
 name = "shift"

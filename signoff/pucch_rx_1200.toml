@@ -1,4 +1,4 @@
-include = "signoff/pucch_rx_design.toml"
+include = ["signoff/pucch_rx.limits.toml", "signoff/pucch_rx_design.toml"]
 
 # the part at 1.2 GHz: release 1.4's function, from the patched copy that make eco-copy writes, implemented from
 # synthesis with the core clock at 833 ps in the same footprint. The copy's design file for this part gives clk_core

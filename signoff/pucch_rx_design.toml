@@ -1,7 +1,5 @@
-include = "signoff/pucch_rx.limits.toml"
-
-# the build folder and the modes stand in each part's configuration (signoff/pucch_rx.toml, pucch_rx_1200.toml),
-# since an included key cannot be overridden and each part times its own period
+# the parts' shared design. Each part's configuration includes it with the locked limits of its own name, and holds
+# its build folder and modes, since an included key cannot be overridden and each part times its own period
 
 [[macro]]
 name = "fakeram_256x64"

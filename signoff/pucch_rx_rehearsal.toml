@@ -1,4 +1,4 @@
-include = "signoff/pucch_rx_design.toml"
+include = ["signoff/pucch_rx.limits.toml", "signoff/pucch_rx_design.toml"]
 name = "pucch_rx_rehearsal"
 design = "design.json"
 
@@ -9,6 +9,7 @@ build = "build/pucch_rx"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "941" }
 
 [[mode]]
 name = "shift"
