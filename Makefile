@@ -1,8 +1,9 @@
 DESIGN := pucch_rx
 
 # the part: empty for the part at 1.0625 GHz (release 1.4's layout), 1200 for the part at 1.2 GHz, which is
-# implemented from release 1.4's sources with the core period at 833 ps, from synthesis on, in a build folder of its
-# own. Targets that serve both parts (signoff, release, views-all) run this Makefile once for each.
+# implemented from release 1.4's sources with the core period at 833 ps, and compact for the compact part, the same
+# sources at 941 ps in an outline of its own. Each of the two is built from synthesis on in a build folder of its own.
+# Targets that serve every part (signoff, release, views-all) run this Makefile once for each.
 GRADE ?=
 BASE_BUILD ?= build/$(DESIGN)
 ifeq ($(GRADE),)
@@ -11,8 +12,11 @@ CORE_PERIOD_PS := 941
 else ifeq ($(GRADE),1200)
 BUILD ?= $(BASE_BUILD)_1200
 CORE_PERIOD_PS := 833
+else ifeq ($(GRADE),compact)
+BUILD ?= $(BASE_BUILD)_compact
+CORE_PERIOD_PS := 941
 else
-$(error GRADE is empty or 1200, not $(GRADE))
+$(error GRADE is empty, 1200 or compact, not $(GRADE))
 endif
 export GRADE CORE_PERIOD_PS
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
@@ -80,7 +84,10 @@ $(BUILD_DIR)/$(1)/$(DESIGN).odb: $(BUILD_DIR)/$(1)/inputs.sha
 $(1): $(BUILD_DIR)/$(1)/$(DESIGN).odb
 endef
 
-$(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth/$(DESIGN).v flow/pins_1.0.tcl))
+# the compact part keeps release 1.0's pins in their order along each edge, spaced for its own die
+FLOORPLAN_PINS := flow/pins_1.0.tcl $(if $(filter compact,$(GRADE)),flow/pins_respace.tcl)
+
+$(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth/$(DESIGN).v $(FLOORPLAN_PINS)))
 $(eval $(call layout_stage,scan_swap,$(BUILD_DIR)/floorplan/$(DESIGN).odb))
 $(eval $(call layout_stage,slice_place,$(BUILD_DIR)/scan_swap/$(DESIGN).odb))
 $(eval $(call layout_stage,pdn,$(BUILD_DIR)/slice_place/$(DESIGN).odb))
@@ -122,8 +129,10 @@ SPARE_HOLD_LIST := eco/spare_hold$(GRADE_SUFFIX).tsv
 SPARE_INPUTS = eco/spare_settings.tcl $(SPARE_HOLD_LIST) scripts/spare_plan.py flow/clock_tree.tcl \
     $(BUILD_DIR)/eco_hold/$(DESIGN).odb $(BUILD_DIR)/eco_hold/$(DESIGN).def $(BUILD_DIR)/route/$(DESIGN).def
 
+# the compact part's west strip has no free window within 10 um of its south-west corner, so its search reaches 14
 spare_plan_run = mkdir -p $(BUILD_DIR)/eco_spare && python3 scripts/spare_plan.py $(BUILD_DIR)/eco_hold/$(DESIGN).def \
-    --swapped-from $(BUILD_DIR)/route/$(DESIGN).def -o $(BUILD_DIR)/eco_spare/spares.tsv --log $(BUILD_DIR)/eco_spare/plan.rpt
+    --swapped-from $(BUILD_DIR)/route/$(DESIGN).def -o $(BUILD_DIR)/eco_spare/spares.tsv --log $(BUILD_DIR)/eco_spare/plan.rpt$(if \
+    $(filter compact,$(GRADE)), --search 14)
 
 $(BUILD_DIR)/eco_spare/inputs.sha: $(SPARE_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS) eco/spare.tcl $(SPARE_INPUTS),$(spare_plan_run) && $(call eco_run,eco_spare))
@@ -444,16 +453,23 @@ check-views-fault: views
 # checks
 CHECK_STAGE ?= detail_place
 
+# the compact part's settings stand complete in a file of their own, which the check reads alone
+check_floorplan = python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def \
+    $(if $(filter compact,$(GRADE)),--settings flow/settings_compact.tcl --limits signoff/pucch_rx_compact.limits.toml)
+
 check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
-	python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def --chains
+	$(check_floorplan) --chains
 
 # the check must fail on a floorplan with a mirrored bank, on the die of the outline first frozen, on a pin
-# moved from where release 1.0 put it, and on a chain that bypasses one of its flops
+# moved from where release 1.0 put it (on the compact part, two pins swapped along their edge), and on a chain
+# that bypasses one of its flops
+PIN_FAULT := $(if $(filter compact,$(GRADE)),pin_swapped,pin_moved)
+
 check-floorplan-fault: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
-	! python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def --fault orientation
-	! python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def --fault outline
-	! python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def --fault pin_moved
-	! python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def --chains --fault unlink
+	! $(check_floorplan) --fault orientation
+	! $(check_floorplan) --fault outline
+	! $(check_floorplan) --fault $(PIN_FAULT)
+	! $(check_floorplan) --chains --fault unlink
 
 slice-moved: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
 	tclsh flow/slice_moved.tcl $(BUILD_DIR)/slice_place/$(DESIGN).def $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def
@@ -589,9 +605,10 @@ part-release:
 	$(MAKE) --no-print-directory BUILD=$(BUILD) views
 	$(MAKE) --no-print-directory BUILD=$(BUILD) power-groups
 
-# both parts, release 1.4's layout at 1.0625 GHz first, since the part at 1.2 GHz is held to its footprint. Each
-# part's make takes its final stage from its own part, not from this one's environment.
-PART_BUILDS := $(BASE_BUILD):: $(BASE_BUILD)_1200:1200
+# every part, release 1.4's layout at 1.0625 GHz first, since the part at 1.2 GHz is held to its footprint and the
+# compact part to its pin order. Each part's make takes its final stage from its own part, not from this one's
+# environment.
+PART_BUILDS := $(BASE_BUILD):: $(BASE_BUILD)_1200:1200 $(BASE_BUILD)_compact:compact
 for_each_part = status=0; for part in $(PART_BUILDS); do \
     build=$${part%%:*}; grade=$${part\#\#*:}; \
     echo "== part $${grade:-1062} ($$build): $(1)"; \

@@ -194,6 +194,8 @@ if {$frozen_pins ne ""} {
             error "port [$bterm getName] has no pin in $frozen_pins"
         }
     }
+} elseif {[info exists pin_order_source] && $pin_order_source ne ""} {
+    source $flow_dir/pins_respace.tcl
 } else {
     set centre_x [expr {$die_x1 / 2}]
     foreach inst $macros {

@@ -99,6 +99,12 @@ def read_def(path):
             blockages.append((match.group(1), *[int(value) / scale for value in match.groups()[1:]]))
     design["blockages"] = blockages
 
+    row_area = 0.0
+    for match in re.finditer(r"\nROW \S+ (\S+) -?\d+ -?\d+ \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text):
+        site, columns, rows, step_x, step_y = match.groups()
+        row_area += int(columns) * int(rows) * int(step_x) / scale
+    design["row_width_um"] = row_area
+
     shapes = []
     for entry in sections(text, "SPECIALNETS"):
         for match in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)(?:\s+(\S+))?", entry):
@@ -165,7 +171,7 @@ def main():
     parser.add_argument("--limits", default=os.path.join(os.path.dirname(__file__), "..", "signoff", "pucch_rx.limits.toml"))
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--chains", action="store_true", help="the layout is stitched, so chains are checked too")
-    parser.add_argument("--fault", choices=["orientation", "outline", "keepout", "pin_side", "pin_moved", "band", "wire", "slice",
+    parser.add_argument("--fault", choices=["orientation", "outline", "keepout", "pin_side", "pin_moved", "pin_swapped", "band", "wire", "slice",
                                             "unlink"],
                         help="damage the layout as read, to see the check fail")
     args = parser.parse_args()
@@ -228,8 +234,17 @@ def main():
     check.expect(target - 0.02 <= netlist_area / (core_area - macro_area) <= target + 0.08,
                  "cells without taps fill %.3f of the core less macros, against %.2f" % (
                      netlist_area / (core_area - macro_area), target))
-    check.expect(free_utilization <= float(settings["place_density"]),
-                 "cells fill %.3f of the free core, above the placement density %s" % (free_utilization, settings["place_density"]))
+    if settings.get("density_basis", "core") == "rows":
+        if not design["row_width_um"]:
+            raise CannotRun("%s has no rows" % args.def_file)
+        row_area = design["row_width_um"] * row
+        row_utilization = cell_area / row_area
+        print("rows %.1f um2, cells fill %.3f of them" % (row_area, row_utilization))
+        check.expect(row_utilization <= float(settings["place_density"]),
+                     "cells fill %.3f of the rows, above the placement density %s" % (row_utilization, settings["place_density"]))
+    else:
+        check.expect(free_utilization <= float(settings["place_density"]),
+                     "cells fill %.3f of the free core, above the placement density %s" % (free_utilization, settings["place_density"]))
 
     # macros: inside the core, apart, flush with an edge or 14 um from it
     boxes = {name: box(component) for name, component in macros.items()}
@@ -341,27 +356,45 @@ def main():
         expected = list(zip(frozen[0::2], frozen[1::2]))
         check.expect(len(merged) == len(expected) and all(abs(a - c) < 1e-3 and abs(b - d) < 1e-3
                                                           for (a, b), (c, d) in zip(merged, expected)),
-                     "the bands %s are not release 1.0's %s" % (
+                     "the bands %s are not the frozen %s" % (
                          " ".join("%.3f-%.3f" % band for band in merged), " ".join("%.3f-%.3f" % band for band in expected)))
     if settings.get("frozen_pins"):
         path = os.path.join(os.path.dirname(args.settings), settings["frozen_pins"])
         if not os.path.isfile(path):
             raise CannotRun("no frozen pin file %s" % path)
-        frozen = {}
-        with open(path) as handle:
-            for line in handle:
-                if line.startswith("#") or not line.strip():
-                    continue
-                match = re.match(r"place_pin -pin_name \{(.+?)\} -layer (\S+) -location \{(\S+) (\S+)\}", line)
-                if not match:
-                    raise CannotRun("unread line in %s: %s" % (path, line.strip()))
-                frozen[match.group(1)] = (match.group(2), float(match.group(3)), float(match.group(4)))
+        frozen = read_pin_file(path)
         moved = sorted(name for name, (layer, x, y) in frozen.items()
                        if name not in pins or pins[name]["layer"] != layer
                        or abs(pins[name]["x"] - x) > 1e-3 or abs(pins[name]["y"] - y) > 1e-3)
         extra = sorted(set(pins) - set(frozen) - {"VDD", "VSS"})
         print("pins of release 1.0: %d, moved or missing %d, new %d" % (len(frozen), len(moved), len(extra)))
         check.expect(not moved and not extra, "pins differ from release 1.0: %s" % ", ".join((moved + extra)[:5]))
+
+    # release 1.0's pins in their order along each edge, on their layers, where the die differs from release 1.0's
+    if settings.get("pin_order_source"):
+        path = os.path.join(os.path.dirname(args.settings), settings["pin_order_source"])
+        source_width = float(settings["pin_source_die"].split()[0])
+        source = read_pin_file(path)
+        order = {}
+        for label, table, width in (("release 1.0", {n: v for n, v in source.items()}, source_width),
+                                    ("layout", {n: (p["layer"], p["x"], p["y"]) for n, p in pins.items() if n not in ("VDD", "VSS")},
+                                     die_x1 - die_x0)):
+            edges = defaultdict(list)
+            for name, (layer, x, y) in table.items():
+                edge = "south" if y < 0.1 else "west" if x < 0.1 else "east" if x > width - 0.1 else "other"
+                edges[edge].append((x if edge == "south" else y, name, layer))
+            order[label] = {edge: [(name, layer) for _, name, layer in sorted(entries)] for edge, entries in edges.items()}
+        for edge in ("west", "south", "east"):
+            source_order = order["release 1.0"].get(edge, [])
+            check.expect(source_order == order["layout"].get(edge, []),
+                         "the pins on the %s edge are not release 1.0's in its order and on its layers" % edge)
+        check.expect("other" not in order["layout"], "pins off the west, south and east edges")
+        spacing = float(settings["pin_spacing"])
+        for edge, entries in order["layout"].items():
+            along = sorted(pins[name]["x"] if edge == "south" else pins[name]["y"] for name, _ in entries)
+            close = sum(1 for a, b in zip(along, along[1:]) if b - a < spacing - 1e-3)
+            check.expect(close == 0, "%d pins on the %s edge stand closer than %.3f um" % (close, edge, spacing))
+        print("pins in release 1.0's order: %d on %d edges" % (sum(map(len, order["layout"].values())), len(order["layout"])))
 
     # slice registers, fixed in front of the facing bank
     for lane in range(lanes):
@@ -386,6 +419,21 @@ def main():
         print("FAIL " + failure)
     print("%s: %d failures" % ("FAIL" if check.failures else "PASS", len(check.failures)))
     return 1 if check.failures else 0
+
+
+def read_pin_file(path):
+    if not os.path.isfile(path):
+        raise CannotRun("no pin file %s" % path)
+    pins = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            match = re.match(r"place_pin -pin_name \{(.+?)\} -layer (\S+) -location \{(\S+) (\S+)\}", line)
+            if not match:
+                raise CannotRun("unread line in %s: %s" % (path, line.strip()))
+            pins[match.group(1)] = (match.group(2), float(match.group(3)), float(match.group(4)))
+    return pins
 
 
 def layer_number(name):
@@ -506,6 +554,9 @@ def damage(design, fault, blocks):
         components[cell].update(x=bank["x"] + 1.0, y=bank["y"] + 1.0)
     elif fault == "pin_moved":
         design["pins"]["rpt_ready"]["y"] += 0.048
+    elif fault == "pin_swapped":
+        pins = design["pins"]
+        pins["rpt_ready"]["y"], pins["rpt_valid"]["y"] = pins["rpt_valid"]["y"], pins["rpt_ready"]["y"]
     elif fault == "pin_side":
         design["pins"]["rpt_valid"]["x"] = design["die"][0]
     elif fault == "band":

@@ -61,6 +61,14 @@ check grade-early signoff run signoff/pucch_rx_1200.toml -D build="$grade_build"
 check grade-bench signoff run signoff/pucch_rx_1200.toml -D build="$grade_build" --only design,bench -j 4 \
     --out "$grade_build/signoff-function"
 
+# the compact part in a build folder of its own: its flow from the copy's synthesis through global placement to
+# detailed placement, with the stages' checks and its own floorplan, density, pin order and slice checks, the proof
+# of that netlist against the copy's RTL and the early sign-off of its placement. Its bench is the main one at 941 ps.
+compact_build=${build}_compact
+check compact-flow make GRADE=compact BUILD="$compact_build" ci check-floorplan-fault
+check compact-early signoff run signoff/pucch_rx_compact.toml -D build="$compact_build" \
+    --early "$compact_build/detail_place/pucch_rx.def" --out "$compact_build/signoff-early"
+
 echo "== function: signoff run --only lock,design,bench,coverage,mutants"
 if [ -n "$function_pid" ] && wait "$function_pid"; then
     echo "PASS function"

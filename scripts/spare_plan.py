@@ -160,6 +160,7 @@ def main():
     parser.add_argument("start", help="DEF of the routed layout before fill")
     parser.add_argument("--swapped-from", required=True, help="DEF of the layout before the threshold-voltage swaps")
     parser.add_argument("--settings", default="eco/spare_settings.tcl")
+    parser.add_argument("--search", type=float, help="reach of the window search in um, in place of spare_search")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--log", required=True)
     args = parser.parse_args()
@@ -179,7 +180,7 @@ def main():
     width_sites = round(float(settings["spare_width"]) * scale / sites.step)
     bands = list(range(2, int(settings["spare_max_rows"]) + 1))
     slvt_reach = float(settings["spare_slvt_reach"]) * scale
-    search = float(settings["spare_search"]) * scale
+    search = (args.search if args.search else float(settings["spare_search"])) * scale
 
     # logic cells, and the cells that release 1.2 swapped to SLVT
     logic, swapped = [], []
