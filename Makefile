@@ -42,7 +42,7 @@ include tools/tools.mk
         check-floorplan check-floorplan-fault slice-moved check-vt-share clock-report clock-report-fault netlist \
         equivalence ci test picture congestion signoff release views check-views-fault slice-moved-fault pin-table \
         power-groups ir-condition frozen-pins eco_setup eco_hold eco_finish eco eco-timing eco-compare \
-        part-signoff part-ir part-release base-layout views-all late-cones late-cones-fault \
+        part-signoff part-ir part-release base-layout views-all late-cones late-cones-fault gds-compare gds-compare-fault \
         eco_spare eco_spare_finish spare spare-hold-list eco_rehearsal rehearsal check-spares check-spares-fault check-scan-fault \
         spare-picture eco-copy eco-synth eco-match check-cases check-cases-fault change-picture FORCE
 .DELETE_ON_ERROR:
@@ -342,8 +342,21 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/klayout.lyt
 	    -rd in_files="$(STREAM_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	    -rd tech_file=$(FINAL_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/stream.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/stream.log; exit 1; }
+	python3 scripts/gds_clear_dates.py $@ >> $(FINAL_DIR)/stream.log 2>&1 || { tail -5 $(FINAL_DIR)/stream.log; rm -f $@; exit 1; }
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
+
+# KLayout dates the library and every structure when it streams, so two streams of one layout differ in those fields
+# alone; the stream above clears them. The comparison tells date fields from content and must fail on a stream with
+# one coordinate moved. GDS_OTHER names the stream to compare with, such as an earlier run's.
+gds-compare: $(FINAL_DIR)/$(DESIGN).gds
+	python3 scripts/gds_compare.py $(FINAL_DIR)/$(DESIGN).gds $(or $(GDS_OTHER),$(error give GDS_OTHER=FILE of the other stream))
+
+gds-compare-fault: $(FINAL_DIR)/$(DESIGN).gds
+	@mkdir -p $(BUILD_DIR)/checks
+	@python3 scripts/gds_compare.py $< $< --fault coordinate > $(BUILD_DIR)/checks/gds_coordinate.log; test $$? -eq 1 \
+	    && grep -m 1 '^FAIL content: XY record' $(BUILD_DIR)/checks/gds_coordinate.log \
+	    || { echo "FAIL the stream comparison passes with a coordinate moved"; exit 1; }
 
 # hand-off views, taken from the final layout, which make builds first if it is missing or out of date
 VIEWS_DIR := $(BUILD_DIR)/views
@@ -571,7 +584,7 @@ SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(GRADE_SUFFIX).toml
 FINAL_CHECKS := check-floorplan slice-moved check-vt-share clock-report check-reset-x check-scan check-sram-clock \
-    check-spares check-spares-fault check-scan-fault $(if $(ECO_FINAL),eco-match check-cases check-cases-fault metal-diff-fault)
+    check-spares check-spares-fault check-scan-fault gds-compare-fault $(if $(ECO_FINAL),eco-match check-cases check-cases-fault metal-diff-fault)
 
 # the part at 1.2 GHz keeps the footprint of release 1.4's layout, which sign-off compares it with
 BASE_BUILD_DIR := $(abspath $(BASE_BUILD))
