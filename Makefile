@@ -651,8 +651,12 @@ frozen-pins:
 	    --source "$(or $(PINS_SOURCE),$(PINS_DEF))" -o flow/pins_1.0.tcl
 
 # the pin table of the integration notes, from the abstract of the views; RUN names the run that built them
+# The compact part's pins stand in a table of their own.
+PIN_TABLE := doc/pins$(if $(filter compact,$(GRADE)),_compact).rst
+PIN_TITLE := Pin positions$(if $(filter compact,$(GRADE)), of the compact part)
+
 pin-table: $(VIEWS_DIR)/$(DESIGN).lef
-	python3 scripts/pin_table.py $< --run $(or $(RUN),$(error give RUN=NAME of the run)) -o doc/pins.rst
+	python3 scripts/pin_table.py $< --run $(or $(RUN),$(error give RUN=NAME of the run)) -o $(PIN_TABLE) --title "$(PIN_TITLE)"
 
 # a picture of a stage's layout, drawn by OpenROAD
 PICTURE_STAGE ?= detail_place

@@ -17,7 +17,10 @@ depends on the router, which moves neighbouring wiring unless the held nets are 
 own, and the proof between two separate syntheses may leave the lanes' products undecided. A reading of the plan
 for the part at 1.2 GHz against release 1.4's sources (constraints, sign-off configurations, the bench's period
 plusarg, the check and power scripts, the floorplan check and the run records r21 and r29 to r31), with the sign-off
-command's help and no flow run, found cases 56 to 63. Each row gives the failing case, its
+command's help and no flow run, found cases 56 to 63. A reading of the plan for the compact part against the
+requirements and the sources of release 1.5 (floorplan script and settings, the floorplan check, the sign-off
+configurations and their merge rules, run records r02, r05 and r32 to r34), with the sign-off command's help and no
+flow run, found cases 64 to 71. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run or flow check that covers it. The Status section
 below says which of those have been run and what they gave.
 
@@ -463,6 +466,56 @@ below says which of those have been run and what they gave.
      - Threshold voltage comes before sizing, and the starting utilization and the density bar are recorded after
        each synthesis.
      - the floorplan check in CI and in the release run
+   * - 64
+     - The planned range of aspect ratios did not exist: with the west strip, the bank columns and an east region
+       sized at 60% fixed, the gaps fall below the 18 um that a tap row with two halos needs under about 1.58:1, and
+       a ratio changed after the outline is fixed moves the die, the pins and the bands.
+     - serious
+     - The die is 1.6:1, and the ratio is no lever of a later attempt.
+     - the floorplan script's gap check and the floorplan check in CI
+   * - 65
+     - At 60% the routing capacity fell where the layout is tightest: the mouth of the gap between B5 and B4 from
+       21.8 to 18.5 um (about 108% of its demand), the lane band from 33.1 to 24.1 um with at least 384 read wires
+       across the middle column.
+     - serious
+     - The target is 56%, and a track budget of the gap mouths and the band by layer sizes the gaps and the east
+       region before the first trial.
+     - the track budget (run r37) and the first trial's global route (run r38)
+   * - 66
+     - The density settings carried from release 1.4 (0.62) would fail the floorplan check and the placer at about
+       63% of the rows at the start.
+     - serious
+     - The part's placement density and the check's bar are derived from its outline (0.73 over the rows), and the
+       spare groups' free sites are measured again on the part.
+     - the floorplan check in CI, the first global placement, the spare check
+   * - 67
+     - The rehearsal's configuration would lose its limits once the shared design part stops including them.
+     - minor
+     - The rehearsal includes the limits of ``pucch_rx`` beside the design part.
+     - ``signoff validate`` on every configuration
+   * - 68
+     - A figure of the plan belonged to the other part: release 1.4 finishes at 52.4%, not 52.9%.
+     - minor
+     - Corrected.
+     - none needed
+   * - 69
+     - Without a requirement of its own the part's 56% reads as a missed 48% target.
+     - minor
+     - The specification gives the part's outline as its own requirement, from the top level's request.
+     - the README's table
+   * - 70
+     - The floorplan check reads one settings file, so with ``flow/settings.tcl`` every compact layout fails on
+       release 1.0's pins and bands, and an overlay without ``core_margin`` stops it.
+     - minor
+     - The part's settings stand complete in ``flow/settings_compact.tcl``, which the check reads alone, with the
+       pin order checked against release 1.0.
+     - the floorplan check on the part and its planted faults
+   * - 71
+     - The die window admits a narrow range of cell area, about 7,950 to 8,090 um2 at 56%.
+     - minor
+     - The die follows the 56% rule; a first synthesis outside the window leaves the die area goal pending with its
+       figure.
+     - the die area goal in sign-off
 
 Status
 ======
