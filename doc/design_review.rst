@@ -617,3 +617,17 @@ of 0.62, and the floorplan check passed in CI's flow and on the finished layout 
 (case 63). The release run r36 repeated each of these on a clean checkout under the release bars, with both parts
 signed off, both IR runs at the condition passing and both parts' views read back, and CI passed its 15 checks on a
 fresh clone of the release commit (run r36).
+
+For the compact part (runs r37 to r39, and the release run r40), the die is 1.6:1 (184.464 x 115.290 um) with gaps of
+20.0 um, above the floorplan script's least gap of 18 um, and the floorplan check passed in the part's flow (case 64).
+The track budget, made from release 1.4's finished layout before the first trial, put the worst gap mouth at 40.7%
+and the middle column's M6 at 52.5% at the chosen gaps, and the first trial's global route had no overflow (runs r37
+and r38, case 65); the usage of single gcells at the mouths was not extracted. The placement density of 0.73 over the
+rows let global placement run at 62.7% of the rows at the start, the floorplan check read 0.652 at detailed
+placement and 0.679 finished, and the spare plan, run on the part's own free sites, needed a 14 um search in the west
+strip and then passed the spare check (case 66). ``signoff validate`` passed on the rehearsal and on every other
+configuration once each included its own limits (case 67). Case 68 needed no run. The README's table gives the
+part's 56% as its own requirement (case 69). The floorplan check reads ``flow/settings_compact.tcl`` alone on the
+part and fails on it with two pins swapped along their edge, a mirrored bank, another die and an unlinked chain
+(case 70). The first synthesis gave 8,022.5 um2 after the scan swap, inside the window of 7,950 to 8,090 um2, and the
+die area goal read 21,266.9 um2 (run r39, case 71).

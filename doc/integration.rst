@@ -5,10 +5,11 @@ Integration notes
 pucch_rx is delivered as a hard block for the chip's top level, which places it four times, once for each 20 MHz LBT
 subband of the 80 MHz carrier. The four instances are the same layout with the same views, and each has its own ports,
 clocks, resets and scan chains. This document gives what the top level needs to place, connect, power and time them,
-for release 1.5. The behaviour at the ports is given in the interface description, and the processing in the
-specification. Release 1.5 holds two parts of the block, signed off from one commit: release 1.4's layout, the part
-at 1.0625 GHz, which every section but the last describes, and the part at 1.2 GHz, which has the same function,
-footprint and pins with its own layout, views and timing (`The part at 1.2 GHz`_). Release 1.4 is the layout that
+for release 1.6. The behaviour at the ports is given in the interface description, and the processing in the
+specification. Release 1.6 holds three parts of the block, signed off from one commit: release 1.4's layout, the part
+at 1.0625 GHz, which every section but the last two describes, the part at 1.2 GHz, which has the same function,
+footprint and pins with its own layout, views and timing (`The part at 1.2 GHz`_), and the compact part, with the
+same function and clock in a smaller outline of its own (`The compact part`_). Release 1.4 is the layout that
 run r31 built and signed off from a clean checkout, and every figure of those sections comes from that run unless
 another is named. It is release 1.3's finished layout with one functional change
 made in metal only (`Changes in release 1.4`_): report word 0 bit 7 now flags a decision that rests on the noise
@@ -430,3 +431,85 @@ In the workload at TT the part draws 20.733 mW over its window, 7.211 mW of it i
 0.95% on ``VDD`` and 0.97% on ``VSS``. At the specification's IR condition the part's own IR run (``make GRADE=1200
 part-ir``) reads 1.03% on ``VDD`` and 1.05% on ``VSS`` (run r34), so the top level's grid must hold its own drop to
 this part's M9 pins within 1.95%.
+
+The compact part
+================
+
+The compact part is release 1.4's design at 1.0625 GHz (941 ps) implemented again from synthesis in a smaller slot:
+a 1.6:1 die of 184.464 x 115.290 um (21,266.9 um2, 10.0% less than the other parts), at 56% starting utilization.
+Its ports, behaviour, reports, resets, clocks, port budgets and scan chains' lengths are those of the sections above,
+and its pins stand on the same edges, on the same layers and in the same order along each edge as release 1.0's.
+Everything that depends on the outline is its own: die and core, pin positions, M7 bands, supply straps, netlist,
+trees, wiring, spare groups and views. Its figures below come from its sign-off, run r39, which passed.
+
+Views
+-----
+
+``make GRADE=compact views`` writes the part's views into ``build/pucch_rx_compact/views`` (``make views-all``
+writes those of all three parts), and ``make GRADE=compact part-release`` signs the part off and writes them. The file
+names and the cell name (``pucch_rx``) are those of `Deliverables`_, so the folders, the library names, the abstract's
+size and the spare list tell the parts apart:
+
+=======================  ======================================  ======================================
+item                     part at 1.0625 GHz                      compact part
+=======================  ======================================  ======================================
+folder                   ``build/pucch_rx/views``                ``build/pucch_rx_compact/views``
+libraries                ``pucch_rx_SS``, ``_TT``, ``_FF``       ``pucch_rx_compact_SS``, ``_TT``, ``_FF``
+abstract ``SIZE``        194.400 BY 121.500                      184.464 BY 115.290
+``func.sdc``             ``set CORE_PERIOD_PS 941``              ``set CORE_PERIOD_PS 941``
+pin table                ``doc/pins.rst``                        ``doc/pins_compact.rst``
+``pucch_rx_spares.tsv``  48 groups, 768 cells                    46 groups, 736 cells
+=======================  ======================================  ======================================
+
+Footprint
+---------
+
+=============================  ===============================================================================
+item                           compact part
+=============================  ===============================================================================
+die                            184.464 x 115.290 um, origin at the lower left corner
+core                           180.144 x 110.970 um inside a 2.16 um margin
+reserved M7 bands (die x)      18.384 to 37.896, 52.312 to 74.616, 89.032 to 108.544 um (61.33 um), full height
+signal pins                    257, M4 on the west and east edges, M5 on the south edge, positions in
+                               ``doc/pins_compact.rst``
+``clk_core`` pin               x = 90.060 um on the south edge
+supply pins                    ``VDD`` and ``VSS`` on M9, nine shapes each, pitch 21.6 um
+=============================  ===============================================================================
+
+The pins keep release 1.0's order along each edge, so the top level's wiring of the other parts keeps its topology,
+but every position differs: a pin in a gap or in the lane band stays in it, and the rest are spaced for the shorter
+edges (specification, The compact part). Nothing of the block lies on M7 in the bands. Sign-off's frozen check found
+the pin order unchanged against release 1.4's layout, and the floorplan check found the 257 pins in release 1.0's
+order with 61.33 um of free M7, a third of the core width and 16 tracks (run r39).
+
+The scan chains have the lengths of `Test`_ and even inversion counts (644 to 702), so each passes its data to
+``scan_out`` uninverted. The part's 92 spare flops are on 40 ``clk_core`` leaves and on no chain.
+
+Timing
+------
+
+==============  =======  ===============================================================================
+clock           period   mean insertion delay at the registers, from the pin
+==============  =======  ===============================================================================
+``clk_core``    941 ps   258.3 ps at SS, 188.8 ps at TT, 149.9 ps at FF
+``clk_ring``    10 ns    149.4 ps at SS, 108.8 ps at TT, 86.2 ps at FF, asynchronous to ``clk_core``
+==============  =======  ===============================================================================
+
+The port registers lie within 5.6 ps of the mean at SS, the spread of register arrivals is 14.0 ps on ``clk_core``,
+and the worst clock-pin slew is 31.8 ps. The clock report of the finished layout clocks each SRAM 40.8 to 61.7 ps
+ahead of its address and data registers at SS and at least 28.4 ps ahead at FF, with no hold buffer at an SRAM input.
+
+=====  ======  ===================  ===================
+mode   corner  setup, sign-off      hold, sign-off
+=====  ======  ===================  ===================
+func   SS      +47.4 ps             +39.0 ps
+func   FF      +246.9 ps            +17.8 ps
+shift  SS      +5,395.3 ps          +39.0 ps
+shift  FF      +5,673.5 ps          +17.8 ps
+=====  ======  ===================  ===================
+
+The views' read-back in the hand-off sessions gives setup +39.0 ps at SS and hold +18.8 ps at FF (run r39). In the
+workload at TT the part draws 18.334 mW over release 1.4's window, 6.638 mW of it in the SRAMs. Its static drop is
+1.86% on ``VDD`` and 1.73% on ``VSS`` in the workload, about twice the other parts', so the top level has less of the
+3% left for its own grid to this part's M9 pins; the part's IR run at the condition gives the figure that bounds it
+(README, Targets and results).

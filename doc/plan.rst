@@ -928,6 +928,112 @@ spare flops' ``clk_core`` leaves       43                      38
 Starting utilization is the cells after the scan swap over the core less macros, from the floorplan's outline
 report. The floorplan check's density bar is the placement density, 0.62.
 
+The compact part
+----------------
+
+The top level is short of area: four instances take 4 x 23,620 um2, and its floorplan asks for about a tenth of that
+back. Release 1.6 adds a third part of the block for it, the compact part, with release 1.4's function at 1.0625 GHz
+(941 ps) in an outline of its own. Its sources, bench, model, cases, constraints, port budgets, modes and corners are
+those of the part at 1.0625 GHz. ``make GRADE=compact`` builds it in ``build/pucch_rx_compact`` and sign-off judges it
+as ``pucch_rx_compact`` with ``signoff/pucch_rx_compact.toml``, whose goals are those of the part that it replaces.
+
+Outline
+~~~~~~~
+
+The part's outline is its own requirement, from the top level's request, beside the 48% of the other two parts: a
+1.6:1 die whose core less macros is 56% standard cells after the scan swap, with the same margin of 2.16 um. It was
+fixed at the part's first synthesis, the copy synthesized at 941 ps with the frozen script (50,458 cells, 7,284.8 um2,
+8,022.5 um2 after the scan swap). 8,022.5 um2 over 56% and the 5,617.9 um2 of macros need 19,944 um2 of core. Two
+grids on the site and row lattice meet 1.6:1 on the die exactly near it: 411 rows of 3,336 sites (55.8%) and 410 rows
+of 3,328 sites (56.2%). The first is used, the nearer to 56%.
+
+============================================  ==========================================
+figure                                        compact part
+============================================  ==========================================
+die                                           184.464 x 115.290 um, 21,266.9 um2, 1.6:1
+core (2.16 um margin on each side)            180.144 x 110.970 um (3,336 sites, 411 rows)
+core less macros, rows                        14,372.7 um2, of which rows 12,802.9 um2
+utilization at the floorplan                  55.8% of the core less macros, 62.7% of the rows
+area against the other parts                  10.0% less (23,619.6 um2)
+bank gaps, lane band                          20.0 um, 26.904 um
+west strip, east region                       16.2 um, 73.76 um with the estimate-bank column
+reserved M7 bands (die x, um)                 18.384 to 37.896, 52.312 to 74.616, 89.032 to 108.544
+reserved M7 width                             61.33 um, against 60.05 + 1.02 = 61.07 um
+============================================  ==========================================
+
+The die falls inside the locked window of 21,050 to 21,400 um2, which at 56% admits 7,950 to 8,090 um2 of cells. The
+56% rule governs a later synthesis: a netlist outside that range keeps the rule, and the die area goal is then
+listed as pending with its figure.
+
+Banks, gaps and regions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The data flow is that of the other parts, so the arrangement is too: six grid banks in two rows of three with the
+same orientations (see Floorplan above), each lane's slice registers in front of its bank, the ingest in the west strip and
+the estimator, detector, report FIFO, sequencer, UE list and ring in the east region beside the estimate banks. The
+rows flush with the core's north and south edges leave a lane band of 26.904 um, 6.2 um less than release 1.4's.
+
+The widths follow the track budget of run r37, made from release 1.4's routed layout before the part's first trial.
+With the demand held, the worst gap mouth (M5 at the north mouth of the gap between B0 and B1, which takes the pins
+of four banks) stays within release 1.4's worst cut (42.6%) for gaps of 19.15 um or more; the gaps are 20.0 um, at
+which it runs at 40.7% (37.8% in release 1.4). The lane band's M6 at the middle column rises from 42.6% to 52.5%
+whatever the gaps, since its height is the core's less the macro rows. The east region takes the rest, 73.76 um, in
+which the east units' 3,835 um2 fill 60% of the area less the estimate banks and halos (51% in release 1.4).
+
+The M7 bands total a third of the core width plus 16 tracks, over the three bank columns and widened by 2.78 um into
+each side of a gap, so each gap keeps 14.4 um of M7 for the block. The power grid, taps, halos and keep-outs are those
+of the other parts. The part's settings stand complete in ``flow/settings_compact.tcl``, which the floorplan check
+reads alone.
+
+The cells fill about 63% of the rows at the start and 68% finished, against 53% and 57% in release 1.4. The
+placement density is 0.73, release 1.4's five points over its finished figure, and the floorplan check holds the
+cells over the rows to it (0.62 over the core less macros in the other parts).
+
+Pins
+~~~~
+
+Each of the 257 pins keeps the edge, layer, size and order along its edge of release 1.0. ``flow/pins_respace.tcl``
+maps each coordinate piecewise linearly between the macro edges along that edge in release 1.0's floorplan and in this
+one, then puts it on the pin grid (pitch 0.048 um, offset 0.012 um) at least two tracks from its neighbour. A pin in
+a gap stays in that gap, and the report pins stay in the lane band (45.852 to 62.172 um on the east edge). ``clk_core``
+stands at x = 90.060 um, 2.2 um from the middle of the south edge. The floorplan check compares the order with
+``flow/pins_1.0.tcl`` and sign-off's frozen check with release 1.4's layout.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The part runs the stages of the part at 1.2 GHz from its synthesis: floorplan, scan swap, slice placement, grid,
+placement, chains, trees, routing, the ECO of release 1.2 with the goal of +40 ps (aims +42 ps setup, +19 ps hold,
+in ``eco/settings_compact.tcl``), the spare stages of release 1.3 and the GDS, finished at ``eco_spare_finish``. The
+flow leaves ``scan_mode`` free, as the part at 1.0625 GHz does. The spare planner's window search reaches 14 um in
+this part (10 um in the others), since at 10 um the west strip had no free window near its south-west corner; the
+rules are unchanged: 46 groups (736 cells, 1.31% of the cells), every logic cell within 18.98 um of a group. The
+spare clocks' floor list, ``eco/spare_hold_compact.tsv``, comes from the part's own layout before fill (run r38).
+
+Sign-off
+~~~~~~~~
+
+The part's first whole sign-off (run r39, ``make GRADE=compact part-signoff`` with ``--record`` on the working build)
+passed with 30 checks and the part's goals:
+
+===================================  ================================  ================================
+figure                               run r39                           goal
+===================================  ================================  ================================
+die area                             21,266.9 um2                      21,050 to 21,400 um2 (locked)
+setup at SS, func mode               +47.4 ps                          at least +40 ps
+hold at SS and FF, both modes        +39.0 ps at SS, +17.75 ps at FF   at least +15 ps
+setup at SS, shift mode              +5,395.3 ps
+workload power at TT                 18.334 mW (0 to 19,520.1 ns)      at most 19.3 mW
+static IR drop, workload             1.86% ``VDD``, 1.73% ``VSS``      at most 3%
+placed cells, SLVT share             56,260                            SLVT at most 32% (own check)
+cells over the rows, finished        67.9%                             at most 0.73
+===================================  ================================  ================================
+
+Against release 1.4 the part draws 0.56 mW less in the workload (357.9 nJ in the window against 368.7 nJ), with
+4.6% less signal wire (319,682 um against 335,248 um). Its static drop is 1.86% on ``VDD`` against 0.81%, worst at
+the clock tap of B1's gate at (74.25, 79.11) um, inside the middle M7 band; the cause of the difference has not been
+traced.
+
 Power
 =====
 

@@ -22,19 +22,19 @@ Results
 Usage is used over free tracks; the router's own usage, with the layer adjustment of 0.25 taken off the capacity, is
 a third higher.
 
-======================== ===== ==== ======= ====== ===============
-cut                      layer used release compact compact free
-                                    1.4     g 20.0  tracks
-======================== ===== ==== ======= ====== ===============
-gap 0-1 north mouth      M3    192  33.0%   36.2%  530
-gap 0-1 north mouth      M5    157  37.8%   40.7%  386
-gap 0-1 north mouth      M7    58   28.9%   29.3%  198
-gap 0-1 south mouth      M5    125  30.1%   32.4%  386
-gap 1-2 south mouth      M3    153  26.3%   28.9%  530
-lane band, middle column M4    267  38.8%   47.8%  558
-lane band, middle column M6    186  42.6%   52.5%  354
-lane band, east column   M4    203  29.5%   42.8%  474
-======================== ===== ==== ======= ====== ===============
+========================  =====  ====  =======  =======  =======
+cut                       layer  used  release  compact  compact
+                                       1.4      g 20.0   tracks
+========================  =====  ====  =======  =======  =======
+gap 0-1 north mouth       M3     192   33.0%    36.2%    530
+gap 0-1 north mouth       M5     157   37.8%    40.7%    386
+gap 0-1 north mouth       M7     58    28.9%    29.3%    198
+gap 0-1 south mouth       M5     125   30.1%    32.4%    386
+gap 1-2 south mouth       M3     153   26.3%    28.9%    530
+lane band, middle column  M4     267   38.8%    47.8%    558
+lane band, middle column  M6     186   42.6%    52.5%    354
+lane band, east column    M4     203   29.5%    42.8%    474
+========================  =====  ====  =======  =======  =======
 
 Gap 0-1 takes the pins of four banks (B0, B1, B5, B4) and is the tighter one, as release 1.0's tightest gcells were.
 Its worst layer, M5 at the north mouth, stays within release 1.4's worst cut (42.6%) for any gap of 19.152 um or

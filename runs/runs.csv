@@ -38,3 +38,6 @@ r33,2026-12-24,5c88a18,eco_spare_finish,6,57128,8702,190.080x117.180,26.9,0,17.3
 r34,2026-12-24,5c88a18,signoff,6,57128,8702,190.080x117.180,26.9,0,17.3,0,0,0,part at 1.2 GHz: make GRADE=1200 part-signoff with --record from a clean clone; SIGNOFF PASS pucch_rx_1200 with 30 checks; 833 ps; 20.73 mW against 21.288; IR at the condition 1.05%; views read back +20.1/+18.0 ps; 49 spare groups
 r35,2026-12-24,5c88a18,finish,6,56470,8624,190.080x117.180,,,,0,,0,releases 1.1 to 1.4 rebuilt in r34's clone with the period variable and the shared scripts of release 1.5: all 17 stage DEFs from floorplan to eco_n_floor_finish equal to those of release 1.4's release run r32
 r36,2026-12-24,34d4bf1,signoff,6,57128,8702,190.080x117.180,26.9,0,17.3,0,0,0,release 1.5: make release from a clean clone; SIGNOFF PASS under the release bars for pucch_rx (31 checks; +46.9 ps; 18.89 mW) and pucch_rx_1200 (31 checks; 833 ps; +26.9 ps; +17.3 ps hold; 20.73 mW); IR at the condition 1.00% and 1.05%; both parts' views read back; layouts equal to r32's and r34's; 42 min; CI emulation 15 of 15
+r37,2026-12-24,ebd3136,route,6,56470,8624,180.144x110.970,,,,,,,track budget of the compact outline from release 1.4's finished layout: worst gap mouth M5 37.8% (40.7% at 20 um gaps); middle column M6 42.6% (52.5%); least gap 19.15 um
+r38,2026-12-24,05e4e2e,eco_spare_finish,6,56260,8594,180.144x110.970,6.0,0,19.0,0,0,0,first trial of the compact part in the working build: global route without overflow at 23.4%; routed clk_core +6.0 ps in the flow's timing; ECO 418 swaps and 631 delay cells; spares needed a 14 um search
+r39,2026-12-24,0b3fef8,signoff,6,56260,8594,180.144x110.970,47.4,0,17.75,0,0,0,compact part: make GRADE=compact part-signoff with --record on the working build; SIGNOFF PASS pucch_rx_compact with 30 checks; die 21266.9 um2; 18.334 mW; IR 1.86% in the workload; SLVT 8.8%
