@@ -41,3 +41,4 @@ r36,2026-12-24,34d4bf1,signoff,6,57128,8702,190.080x117.180,26.9,0,17.3,0,0,0,re
 r37,2026-12-24,ebd3136,route,6,56470,8624,180.144x110.970,,,,,,,track budget of the compact outline from release 1.4's finished layout: worst gap mouth M5 37.8% (40.7% at 20 um gaps); middle column M6 42.6% (52.5%); least gap 19.15 um
 r38,2026-12-24,05e4e2e,eco_spare_finish,6,56260,8594,180.144x110.970,6.0,0,19.0,0,0,0,first trial of the compact part in the working build: global route without overflow at 23.4%; routed clk_core +6.0 ps in the flow's timing; ECO 418 swaps and 631 delay cells; spares needed a 14 um search
 r39,2026-12-24,0b3fef8,signoff,6,56260,8594,180.144x110.970,47.4,0,17.75,0,0,0,compact part: make GRADE=compact part-signoff with --record on the working build; SIGNOFF PASS pucch_rx_compact with 30 checks; die 21266.9 um2; 18.334 mW; IR 1.86% in the workload; SLVT 8.8%
+r41,2026-12-24,0b3fef8,finish,6,56470,8624,190.080x117.180,,,,,,,GDS streams of release 1.4's layout (r32; r36; working build) differ only in the 245 date fields of BGNLIB and BGNSTR; streams from 0b3fef8 clear them; r40's stream equals r36's with dates cleared byte for byte
