@@ -42,3 +42,4 @@ r37,2026-12-24,ebd3136,route,6,56470,8624,180.144x110.970,,,,,,,track budget of 
 r38,2026-12-24,05e4e2e,eco_spare_finish,6,56260,8594,180.144x110.970,6.0,0,19.0,0,0,0,first trial of the compact part in the working build: global route without overflow at 23.4%; routed clk_core +6.0 ps in the flow's timing; ECO 418 swaps and 631 delay cells; spares needed a 14 um search
 r39,2026-12-24,0b3fef8,signoff,6,56260,8594,180.144x110.970,47.4,0,17.75,0,0,0,compact part: make GRADE=compact part-signoff with --record on the working build; SIGNOFF PASS pucch_rx_compact with 30 checks; die 21266.9 um2; 18.334 mW; IR 1.86% in the workload; SLVT 8.8%
 r41,2026-12-24,0b3fef8,finish,6,56470,8624,190.080x117.180,,,,,,,GDS streams of release 1.4's layout (r32; r36; working build) differ only in the 245 date fields of BGNLIB and BGNSTR; streams from 0b3fef8 clear them; r40's stream equals r36's with dates cleared byte for byte
+r40,2026-12-24,bf9ec03,signoff,6,56260,8594,180.144x110.970,47.4,0,17.75,0,0,0,release 1.6: make release from a clean clone in 72.6 min; SIGNOFF PASS under the release bars for pucch_rx (31 checks) pucch_rx_1200 (31) and pucch_rx_compact (31; +47.4 ps; 18.334 mW; IR at the condition 2.04%); stage DEFs of 1.5's parts equal r36's
