@@ -45,3 +45,11 @@ Not run here
 
 ``make check-views-fault`` ran on the working build of the compact part and caught all eleven view, spare-list and
 hand-off faults; the release does not run it. DRC ran on the deck's drawn windows, not the whole die.
+
+CI
+==
+
+``.ci/run`` on a fresh clone of ``8edd95a`` (release 1.6's scripts with the tools README) with an empty ``HOME``
+passed 17 of 17 checks in 425 s, among them the compact part's flow to detailed placement with its floorplan checks
+and faults and its proof against the copy's RTL (``compact-flow``), and the early sign-off of its placement
+(``compact-early``).
