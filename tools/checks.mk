@@ -11,8 +11,10 @@ BENCH_SOURCES ?=
 BENCH_PREREQ ?=
 # the core period of the bench runs, in ns: each part's own
 BENCH_PERIOD_NS ?= 0.941
-BENCH_RTL = $(addprefix $(BENCH_SOURCES),$(RTL))
+BENCH_RTL = $(addprefix $(BENCH_SOURCES),$(PART_RTL))
 BENCH_TB = $(BENCH_SOURCES)tb
+# the project's model of the part's SRAM macro
+SRAM_MODEL = $(BENCH_TB)/$(SRAM_CELL).sv
 SCAN_NETLIST ?= $(BUILD_DIR)/$(EQ_STAGE)/$(DESIGN).v
 
 .PHONY: check-reset-x check-scan check-bench-sim
@@ -51,7 +53,7 @@ BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',')
 
 check-bench-sim: $(CHECK_DIR)/cells.f $(BENCH_PREREQ)
 	@mkdir -p $(CHECK_DIR)/bench
-	@printf '%s\n' $(BENCH_RTL) $(BENCH_TB)/fakeram_256x64.sv -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	@printf '%s\n' $(BENCH_RTL) $(SRAM_MODEL) -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	    -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(BENCH_TB)/pucch_rx_port_check.sv $(BENCH_TB)/pucch_rx_tb.sv > $(CHECK_DIR)/bench/bench.f
 	@status=0; for run in $(BENCH_RUNS); do \
 	    name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
@@ -64,12 +66,12 @@ check-bench-sim: $(CHECK_DIR)/cells.f $(BENCH_PREREQ)
 # outputs known after each reset, on the RTL and on the synthesized netlist when there is one
 check-reset-x: $(CHECK_DIR)/cells.f $(BENCH_PREREQ) $(wildcard $(SYNTH_NETLIST))
 	@mkdir -p $(CHECK_DIR)/reset_x
-	@printf '%s\n' $(BENCH_RTL) $(BENCH_TB)/fakeram_256x64.sv -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	@printf '%s\n' $(BENCH_RTL) $(SRAM_MODEL) -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	    -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(BENCH_TB)/reset_x_tb.sv \
 	    > $(CHECK_DIR)/reset_x/rtl.f
 	$(call poppy_check,$(CHECK_DIR)/reset_x/rtl.f,reset_x_tb,XCHECK PASS)
 ifneq ($(wildcard $(SYNTH_NETLIST)),)
-	@{ cat $(CHECK_DIR)/cells.f; printf '%s\n' $(BENCH_TB)/fakeram_256x64.sv $(SYNTH_NETLIST) $(BENCH_TB)/reset_x_tb.sv; } \
+	@{ cat $(CHECK_DIR)/cells.f; printf '%s\n' $(SRAM_MODEL) $(SYNTH_NETLIST) $(BENCH_TB)/reset_x_tb.sv; } \
 	    > $(CHECK_DIR)/reset_x/netlist.f
 	$(call poppy_check,$(CHECK_DIR)/reset_x/netlist.f,reset_x_tb,XCHECK PASS)
 else
@@ -80,7 +82,7 @@ endif
 check-scan: $(SCAN_NETLIST) $(CHECK_DIR)/cells.f $(BENCH_PREREQ)
 	@mkdir -p $(CHECK_DIR)/scan
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(CHECK_DIR)/scan/chains.memh
-	@{ cat $(CHECK_DIR)/cells.f; printf '%s\n' $(BENCH_TB)/fakeram_256x64.sv $(SCAN_NETLIST) $(BENCH_TB)/scan_shift_tb.sv; } \
+	@{ cat $(CHECK_DIR)/cells.f; printf '%s\n' $(SRAM_MODEL) $(SCAN_NETLIST) $(BENCH_TB)/scan_shift_tb.sv; } \
 	    > $(CHECK_DIR)/scan/netlist.f
 	$(call poppy_check,$(CHECK_DIR)/scan/netlist.f,scan_shift_tb,SCAN PASS,+chains=$(CHECK_DIR)/scan/chains.memh)
 
@@ -105,7 +107,7 @@ sram_clock_passed = [ $$rc -eq 0 ] && $(call sram_clock_lines,$(1)) && [ "$$(gre
 sram_clock_caught = $(call sram_clock_lines,$(1)) && grep -q '^BENCH FAIL sram clocks, ' $(1) \
     && tail -n 1 $(1) | grep -q '^BENCH FAIL [0-9]* sram clock violations'
 
-sram_clock_rtl_list = printf '%s\n' $(addprefix $(2),$(RTL)) $(BENCH_TB)/fakeram_256x64.sv \
+sram_clock_rtl_list = printf '%s\n' $(addprefix $(2),$(PART_RTL)) $(SRAM_MODEL) \
     -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(3) > $(1)
 
 check-sram-clock: $(CHECK_DIR)/cells.f $(BENCH_PREREQ)
@@ -118,7 +120,7 @@ check-sram-clock: $(CHECK_DIR)/cells.f $(BENCH_PREREQ)
 	    else echo "FAIL rtl $$test (see $$log)"; status=1; fi; \
 	done; \
 	if [ ! -s $(SRAM_CLOCK_NETLIST) ]; then echo "FAIL no netlist at $(SRAM_CLOCK_NETLIST)"; exit 1; fi; \
-	{ cat $(CHECK_DIR)/cells.f; printf '%s\n' $(BENCH_TB)/fakeram_256x64.sv $(SRAM_CLOCK_NETLIST) $(SRAM_CLOCK_TB); } \
+	{ cat $(CHECK_DIR)/cells.f; printf '%s\n' $(SRAM_MODEL) $(SRAM_CLOCK_NETLIST) $(SRAM_CLOCK_TB); } \
 	    > $(SRAM_CLOCK_DIR)/netlist.f; \
 	for test in $(SRAM_CLOCK_RUNS); do \
 	    log=$(SRAM_CLOCK_DIR)/netlist_$$test.log; \

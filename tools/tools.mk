@@ -52,7 +52,7 @@ comma := ,
 EQ_DIR = $(or $(realpath $(BUILD_DIR)),$(error $(BUILD_DIR) does not exist))/eqcheck
 EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
-    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(SRAM_CELL).lib
 
 reference_run = gatesyn ref --top pucch_rx $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
     -o $(EQ_DIR)/in/ref.v $(or $(SYNTH_RTL),$(RTL)) > $(EQ_DIR)/ref.log 2>&1
