@@ -15,10 +15,19 @@ CORE_PERIOD_PS := 833
 else ifeq ($(GRADE),compact)
 BUILD ?= $(BASE_BUILD)_compact
 CORE_PERIOD_PS := 941
+else ifeq ($(GRADE),ram128)
+BUILD ?= $(BASE_BUILD)_ram128
+CORE_PERIOD_PS := 941
 else
-$(error GRADE is empty, 1200 or compact, not $(GRADE))
+$(error GRADE is empty, 1200, compact or ram128, not $(GRADE))
 endif
 export GRADE CORE_PERIOD_PS
+
+# the part's SRAM macro and its count: the part with 128-word memories builds each 256x64 memory from two halves
+RAM128 := $(filter ram128,$(GRADE))
+SRAM_CELL := $(if $(RAM128),fakeram7_128x64,fakeram_256x64)
+SRAM_COUNT := $(if $(RAM128),16,8)
+export SRAM_CELL SRAM_COUNT
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 CORE_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CORE_PERIOD_PS) / 1000 }')
 # the part's settings beside the frozen ones, and what its stamps add to the command
@@ -30,11 +39,14 @@ FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR FLOW_HOME
 
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# the part with 128-word memories takes its own memory wrapper in place of today's
+RAM128_WRAPPER := rtl/ram128/sram_256x64.sv
+PART_RTL := $(if $(RAM128),$(patsubst rtl/sram_256x64.sv,$(RAM128_WRAPPER),$(RTL)),$(RTL))
 
 # release 1.4's sources: the frozen ones with the patches of eco/, in a copy that make eco-copy writes below
 ECO_COPY := build/$(DESIGN)/eco_copy
 ECO_SOURCE_PATCHES := eco/rtl.patch eco/model.patch eco/cases.patch eco/tb.patch
-ECO_RTL := $(addprefix $(ECO_COPY)/,$(RTL))
+ECO_RTL := $(addprefix $(ECO_COPY)/,$(PART_RTL))
 
 include tools/tools.mk
 
@@ -179,7 +191,7 @@ rehearsal: eco_rehearsal_finish
 # root, so the copy always stands in the default build folder, whatever BUILD is.
 
 $(ECO_COPY)/inputs.sha: FORCE
-	$(call stamp,$(RTL) $(sort $(wildcard tb/*.sv model/*.py)) design.json scripts/eco_design.py $(ECO_SOURCE_PATCHES),copy)
+	$(call stamp,$(RTL) $(RAM128_WRAPPER) $(sort $(wildcard tb/*.sv model/*.py)) design.json scripts/eco_design.py $(ECO_SOURCE_PATCHES),copy)
 
 $(ECO_COPY)/design.json: $(ECO_COPY)/inputs.sha
 	rm -rf $(addprefix $(ECO_COPY)/,rtl tb model tests)
@@ -191,6 +203,8 @@ $(ECO_COPY)/design.json: $(ECO_COPY)/inputs.sha
 	python3 $(ECO_COPY)/model/gen_cases.py --out $(ECO_COPY)/tests/cases
 	python3 scripts/eco_design.py design.json $(ECO_COPY) -o $@
 	python3 scripts/eco_design.py design.json $(ECO_COPY) --period-ns 0.833 -o $(ECO_COPY)/design_1200.json
+	python3 scripts/eco_design.py design.json $(ECO_COPY) --replace rtl/sram_256x64.sv=$(RAM128_WRAPPER) \
+	    --macro fakeram7_128x64 -o $(ECO_COPY)/design_ram128.json
 
 eco-copy: $(ECO_COPY)/design.json
 
@@ -330,7 +344,7 @@ route: $(BUILD_DIR)/route/overflow.rpt
 # the LEFs relative to the DEF's folder, so a copy is made there. The SRAMs have no layout and stay black boxes.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-    $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+    $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/$(SRAM_CELL).lef
 STREAM_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(FINAL_DIR)/klayout.lyt: $(FINAL_DIR)/$(DESIGN).odb
@@ -338,7 +352,7 @@ $(FINAL_DIR)/klayout.lyt: $(FINAL_DIR)/$(DESIGN).odb
 	    --lef-files $(STREAM_LEFS) --reference-dir $(FINAL_DIR)
 
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DIR)/$(DESIGN).def \
+	GDS_ALLOW_EMPTY='$(SRAM_CELL)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DIR)/$(DESIGN).def \
 	    -rd in_files="$(STREAM_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	    -rd tech_file=$(FINAL_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/stream.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/stream.log; exit 1; }
@@ -642,7 +656,8 @@ views-all:
 
 # power by group and the SRAMs' access duty, from the power check of a finished sign-off run
 power-groups:
-	python3 scripts/power_groups.py $(SIGNOFF_OUT) --period-ns $(CORE_PERIOD_NS) $(if $(RUN),--name $(RUN))
+	python3 scripts/power_groups.py $(SIGNOFF_OUT) --period-ns $(CORE_PERIOD_NS) --cell $(SRAM_CELL) --count $(SRAM_COUNT) \
+	    $(if $(RUN),--name $(RUN))
 
 # release 1.0's pins as place_pin commands, which the floorplan of later releases sources; PINS_DEF names a DEF of
 # release 1.0's layout, such as its floorplan rebuilt from commit 6ab62c8

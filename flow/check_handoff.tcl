@@ -14,7 +14,7 @@ foreach vt {LVT RVT SLVT} {
         read_liberty $lib_dir/asap7sc7p5t_$lib
     }
 }
-read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/$::env(SRAM_CELL).lib
 read_verilog $views_dir/$design.v
 link_design $design
 read_spef $views_dir/$design.spef

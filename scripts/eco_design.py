@@ -22,6 +22,9 @@ def main():
     parser.add_argument("copy", help="the copy's folder, relative to the project's root")
     parser.add_argument("-o", "--output", type=Path, required=True)
     parser.add_argument("--period-ns", type=float, help="period and target of clk_core, in ns")
+    parser.add_argument("--replace", action="append", default=[], metavar="OLD=NEW",
+                        help="an RTL file of the design taken from another path of the copy")
+    parser.add_argument("--macro", help="the SRAM macro that the design's files instantiate in place of the frozen one")
     arguments = parser.parse_args()
 
     design = json.loads(arguments.design.read_text())
@@ -29,7 +32,15 @@ def main():
     if Path(copy).is_absolute():
         sys.exit(f"{copy}: the copy's folder must be relative, so that a copy of the project reads its own")
 
-    design["files"] = [moved(path, copy) for path in design["files"]]
+    files = list(design["files"])
+    for pair in arguments.replace:
+        old, _, new = pair.partition("=")
+        if old not in files or not new:
+            sys.exit(f"--replace {pair}: {old} is not an RTL file of the design")
+        files[files.index(old)] = new
+    design["files"] = [moved(path, copy) for path in files]
+    if arguments.macro:
+        design["macros"] = [arguments.macro]
     bench = design["bench"]
     bench["files"] = [moved(path, copy) for path in bench["files"]]
     bench["data"] = [moved(path, copy) for path in bench["data"]]

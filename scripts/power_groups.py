@@ -8,7 +8,8 @@ import sys
 from pathlib import Path
 
 GROUPS = ("clock", "sequential", "combinational", "macro")
-SRAM_CELL = "fakeram_256x64"
+# the specification's IR condition: each grid bank's and each estimate bank's draw
+BANK_SHARE_MW = {"grid": 1.2, "estimate": 0.5}
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 
 
@@ -92,13 +93,16 @@ def main():
     parser.add_argument("--name", default="", help="the run's name, printed in the title")
     parser.add_argument("--period-ns", type=float, default=0.941)
     parser.add_argument("--units", type=int, default=12, help="units listed by register and logic power")
+    parser.add_argument("--cell", default="fakeram_256x64", help="the part's SRAM macro")
+    parser.add_argument("--count", type=int, default=8, help="instances of the macro in the part")
     args = parser.parse_args()
+    sram_cell = args.cell
 
     figures, total_line = read_figures(args.run)
     rows = read_instances(args.run)
-    srams = [row for row in rows if row[1] == SRAM_CELL]
-    if len(srams) != 8:
-        fail(f"{len(srams)} instances of {SRAM_CELL}, not 8")
+    srams = [row for row in rows if row[1] == sram_cell]
+    if len(srams) != args.count:
+        fail(f"{len(srams)} instances of {sram_cell}, not {args.count}")
     pins = [f"{row[0]}.{pin}" for row in srams for pin in ("clk", "ce_in")]
     activity = read_activity(args.run, pins)
     frequency = 1e9 / args.period_ns
@@ -128,10 +132,27 @@ def main():
               f"{100 * duty:9.1f}% {100 * edges:9.1f}%")
     print()
 
+    # a memory built from halves draws the sum of its halves, against its share of the IR condition
+    banks = {}
+    for instance, _, _, _, leakage, total in srams:
+        bank = re.sub(r"\.u_ram\d*$", "", instance)
+        entry = banks.setdefault(bank, [0, 0.0, 0.0])
+        entry[0] += 1
+        entry[1] += total * 1e3
+        entry[2] += leakage * 1e3
+    if len(banks) != 8:
+        fail(f"the macros make {len(banks)} memories, not 8")
+    print(f"{'memory':<26} {'macros':>6} {'total mW':>9} {'leakage':>9} {'share mW':>9} {'over':>7}")
+    for bank, (macros, total, leakage) in sorted(banks.items()):
+        share = BANK_SHARE_MW["estimate" if re.match(r"u_(est|snd)_bank$", bank) else "grid"]
+        over = f"{total - share:+7.3f}" if total > share else ""
+        print(f"{bank:<26} {macros:6d} {total:9.3f} {leakage:9.3f} {share:9.1f} {over:>7}")
+    print()
+
     # registers, clock gates and logic of each unit, as the instance names give them
     units = {}
     for instance, cell, _, _, _, total in rows:
-        if cell == SRAM_CELL or total == 0.0:
+        if cell == sram_cell or total == 0.0:
             continue
         if re.match(r"(SDF|DFF|DHL|DLL|ASYNC)", cell):
             kind = "registers"

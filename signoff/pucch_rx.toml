@@ -5,6 +5,9 @@ include = ["signoff/pucch_rx.limits.toml", "signoff/pucch_rx_design.toml"]
 # synthesized as the frozen design is.
 design = "build/pucch_rx/eco_copy/design.json"
 
+[[macro]]
+name = "fakeram_256x64"
+
 # the build folder of make's BUILD, set with -D build=FOLDER for another one
 [vars]
 build = "build/pucch_rx"

@@ -6,6 +6,9 @@ include = ["signoff/pucch_rx.limits.toml", "signoff/pucch_rx_design.toml"]
 # +period_ns=0.833.
 design = "build/pucch_rx/eco_copy/design_1200.json"
 
+[[macro]]
+name = "fakeram_256x64"
+
 # this part's build folder, and the build folder of the part at 1.0625 GHz, whose layout gives the footprint
 [vars]
 build = "build/pucch_rx_1200"

@@ -4,6 +4,9 @@ include = ["signoff/pucch_rx_compact.limits.toml", "signoff/pucch_rx_design.toml
 # from synthesis in an outline of its own, 1.6:1 at 56% starting utilization
 design = "build/pucch_rx/eco_copy/design.json"
 
+[[macro]]
+name = "fakeram_256x64"
+
 # this part's build folder, and the build folder of the part at 1.0625 GHz, whose pins keep release 1.0's
 [vars]
 build = "build/pucch_rx_compact"

@@ -1,8 +1,6 @@
 # the parts' shared design. Each part's configuration includes it with the locked limits of its own name, and holds
-# its build folder and modes, since an included key cannot be overridden and each part times its own period
-
-[[macro]]
-name = "fakeram_256x64"
+# its build folder, modes and SRAM macro, since an included key cannot be overridden, each part times its own period
+# and the part with 128-word memories has another macro
 
 # budgets that the specification adds to the locked ones (Timing section of the specification)
 [[timing.port]]

@@ -2,6 +2,9 @@ include = ["signoff/pucch_rx.limits.toml", "signoff/pucch_rx_design.toml"]
 name = "pucch_rx_rehearsal"
 design = "design.json"
 
+[[macro]]
+name = "fakeram_256x64"
+
 # the build folder of make's BUILD, set with -D build=FOLDER for another one
 [vars]
 build = "build/pucch_rx"

@@ -1,0 +1,80 @@
+include = ["signoff/pucch_rx_ram128.limits.toml", "signoff/pucch_rx_design.toml"]
+
+# the part with 128-word memories: release 1.4's function at 941 ps, from the patched copy that make eco-copy writes,
+# with each 256x64 memory built from two fakeram7_128x64 halves by the wrapper of rtl/ram128, implemented from
+# synthesis in release 1.4's footprint
+design = "build/pucch_rx/eco_copy/design_ram128.json"
+
+# the kit ships only a port stub of this macro, so the project's model stands in for it everywhere
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/fakeram7_128x64.sv"]
+
+# this part's build folder, and the build folder of the part at 1.0625 GHz, whose layout gives the footprint
+[vars]
+build = "build/pucch_rx_ram128"
+base_build = "build/pucch_rx"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "941" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[files]
+synth = "$build/synth/pucch_rx.v"
+def = "$build/eco_spare_finish/pucch_rx.def"
+gds = "$build/eco_spare_finish/pucch_rx.gds"
+
+# the same footprint as the part at 1.0625 GHz: die and core, the pins' shapes and their order along each edge
+[frozen]
+start = "$base_build/eco_n_floor_finish/pucch_rx.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the top level places and wires this part as it does the part at 1.0625 GHz, so it keeps the die, the core and every pin of release 1.4's layout, which keeps release 1.0's; its macros, cells, wiring and trees are its own"
+
+# the power window of release 1.4: the locked workload run ends at 19,520.104 ns, and the copy's appended floor case
+# starts its list shift in the window's last 377 ns
+[power]
+to_ns = 19520.104
+
+# watches the lane clock gates, which no port shows, through their gate cells
+[[extra_bench]]
+top = "lane_clock_tb"
+files = ["build/pucch_rx/eco_copy/tb/pucch_rx_port_check.sv", "build/pucch_rx/eco_copy/tb/pucch_rx_tb.sv", "build/pucch_rx/eco_copy/tb/lane_clock_tb.sv"]
+plusargs = ["+test=directed", "+test=full_list", "+test=decisions", "+test=shared_shift", "+test=reset_core", "+test=workload"]
+
+# the floor compare taken at equality as well sets bit 7 where Nocc equals the floor, which only the floor-edge cases
+# of the decisions run hold
+[[fault]]
+patch = "tests/faults/n_floor_equal.patch"
+build = "make eco-copy"
+fails = "bench"
+
+# this part's targets (Timing and Power sections of the specification): release 1.6's power with the leakage of the
+# eight added macros, 19.3 + 8 x 0.1289 mW
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.015
+
+[[goal]]
+figure = "power_mw"
+max = 20.3
