@@ -48,8 +48,9 @@ define poppy_check
     if [ $$status -ne 0 ] || ! grep -qx '$(3)' $(1:.f=.log); then echo "see $(1:.f=.log)"; exit 1; fi
 endef
 
-# the top-level testbench in the simulator, every run of design.json, as sign-off runs it in Verilator
-BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(BENCH_SOURCES)design.json'))['bench']['plusargs']))")
+# the top-level testbench in the simulator, every run of the part's design file, as sign-off runs it in Verilator
+BENCH_DESIGN = $(BENCH_SOURCES)design$(if $(RAM128),_ram128).json
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
 
 check-bench-sim: $(CHECK_DIR)/cells.f $(BENCH_PREREQ)
 	@mkdir -p $(CHECK_DIR)/bench
@@ -89,11 +90,15 @@ check-scan: $(SCAN_NETLIST) $(CHECK_DIR)/cells.f $(BENCH_PREREQ)
 # SRAM clocks edge by edge, on the RTL and on a netlist
 SRAM_CLOCK_DIR = $(CHECK_DIR)/sram_clock
 SRAM_CLOCK_NETLIST ?= $(BUILD_DIR)/$(FINAL_STAGE)/$(DESIGN).v
-SRAM_CLOCK_TB = $(BENCH_TB)/pucch_rx_port_check.sv $(BENCH_TB)/pucch_rx_tb.sv $(BENCH_TB)/sram_clock_tb.sv
+# the part's macro list and bind go ahead of the shared body
+SRAM_CLOCK_TB = $(BENCH_TB)/pucch_rx_port_check.sv $(BENCH_TB)/pucch_rx_tb.sv $(BENCH_TB)/sram_clock_$(SRAM_CELL).sv \
+    $(BENCH_TB)/sram_clock_tb.sv
 SRAM_CLOCK_RUNS = directed full_list reset_core reset_both workload
-SRAM_CLOCK_FAULTS = sram_gate_open sram_gate_early sram_gate_bypass
+# planted on the part's own memory wrapper, the early gate also for the main bench
+SRAM_CLOCK_FAULTS = $(if $(RAM128),ram128_gate_open ram128_gate_early,sram_gate_open sram_gate_early sram_gate_bypass)
+SRAM_CLOCK_EARLY = $(if $(RAM128),ram128_gate_early,sram_gate_early)
 
-.PHONY: check-sram-clock check-sram-clock-fault
+.PHONY: check-sram-clock check-sram-clock-rtl check-sram-clock-fault
 
 # $(1) file list, $(2) log, $(3) test, $(4) more options
 sram_clock_sim = poppy sim -f $(1) --top sram_clock_tb --seed $(CHECK_SEED) --threads 2 --build-threads 2 $(4) \
@@ -101,7 +106,7 @@ sram_clock_sim = poppy sim -f $(1) --top sram_clock_tb --seed $(CHECK_SEED) --th
 
 # a run passes on exit 0 with a line for each macro and two pass lines, the main bench's and the last. A fault is
 # caught by a run that ends on the bench's own verdict after its macro lines and at least one violation of its own.
-sram_clock_lines = [ "$$(grep -c '^sram clock u_' $(1))" -eq 8 ]
+sram_clock_lines = [ "$$(grep -c '^sram clock u_' $(1))" -eq $(SRAM_COUNT) ]
 sram_clock_passed = [ $$rc -eq 0 ] && $(call sram_clock_lines,$(1)) && [ "$$(grep -cx 'BENCH PASS' $(1))" -eq 2 ] \
     && ! grep -q '^BENCH FAIL' $(1) && [ "$$(tail -n 1 $(1))" = "BENCH PASS" ]
 sram_clock_caught = $(call sram_clock_lines,$(1)) && grep -q '^BENCH FAIL sram clocks, ' $(1) \
@@ -110,15 +115,24 @@ sram_clock_caught = $(call sram_clock_lines,$(1)) && grep -q '^BENCH FAIL sram c
 sram_clock_rtl_list = printf '%s\n' $(addprefix $(2),$(PART_RTL)) $(SRAM_MODEL) \
     -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(3) > $(1)
 
+# the RTL runs; a failing run names the bench's first complaint
+sram_clock_rtl_runs = for test in $(SRAM_CLOCK_RUNS); do \
+    log=$(SRAM_CLOCK_DIR)/rtl_$$test.log; \
+    $(call sram_clock_sim,$(SRAM_CLOCK_DIR)/rtl.f,$$log,$$test); rc=$$?; \
+    if $(call sram_clock_passed,$$log); then echo "PASS rtl $$test"; \
+    else first=$$(grep -m 1 '^BENCH FAIL' $$log | cut -d ' ' -f 3-); \
+        echo "FAIL rtl $$test$${first:+: $$first} (see $$log)"; status=1; fi; \
+    done
+
+check-sram-clock-rtl: $(CHECK_DIR)/cells.f $(BENCH_PREREQ)
+	@mkdir -p $(SRAM_CLOCK_DIR)
+	@$(call sram_clock_rtl_list,$(SRAM_CLOCK_DIR)/rtl.f,$(BENCH_SOURCES),$(SRAM_CLOCK_TB))
+	@status=0; $(sram_clock_rtl_runs); exit $$status
+
 check-sram-clock: $(CHECK_DIR)/cells.f $(BENCH_PREREQ)
 	@mkdir -p $(SRAM_CLOCK_DIR)
 	@$(call sram_clock_rtl_list,$(SRAM_CLOCK_DIR)/rtl.f,$(BENCH_SOURCES),$(SRAM_CLOCK_TB))
-	@status=0; for test in $(SRAM_CLOCK_RUNS); do \
-	    log=$(SRAM_CLOCK_DIR)/rtl_$$test.log; \
-	    $(call sram_clock_sim,$(SRAM_CLOCK_DIR)/rtl.f,$$log,$$test); rc=$$?; \
-	    if $(call sram_clock_passed,$$log); then echo "PASS rtl $$test"; \
-	    else echo "FAIL rtl $$test (see $$log)"; status=1; fi; \
-	done; \
+	@status=0; $(sram_clock_rtl_runs); \
 	if [ ! -s $(SRAM_CLOCK_NETLIST) ]; then echo "FAIL no netlist at $(SRAM_CLOCK_NETLIST)"; exit 1; fi; \
 	{ cat $(CHECK_DIR)/cells.f; printf '%s\n' $(SRAM_MODEL) $(SRAM_CLOCK_NETLIST) $(SRAM_CLOCK_TB); } \
 	    > $(SRAM_CLOCK_DIR)/netlist.f; \
@@ -145,15 +159,75 @@ check-sram-clock-fault: $(BENCH_PREREQ)
 	    then echo "caught $$fault: $$(grep -m 1 '^BENCH FAIL sram clocks, ' $$log | cut -d ' ' -f 5-)"; \
 	    else echo "FAIL $$fault not caught (see $$log)"; status=1; fi; \
 	done; \
-	copy=$(SRAM_CLOCK_DIR)/sram_gate_early; \
+	copy=$(SRAM_CLOCK_DIR)/$(SRAM_CLOCK_EARLY); \
 	$(call sram_clock_rtl_list,$$copy/main.f,$$copy/,$(BENCH_TB)/pucch_rx_port_check.sv $(BENCH_TB)/pucch_rx_tb.sv); \
 	for run in $(BENCH_RUNS); do \
 	    log=$$copy/main_$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
 	    poppy sim -f $$copy/main.f --top pucch_rx_tb --seed $(CHECK_SEED) --threads 2 --build-threads 2 \
 	        $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	    if grep -q '^BENCH FAIL' $$log && ! grep -qx 'BENCH PASS' $$log; \
-	    then echo "main bench fails $$run on sram_gate_early: $$(grep -m 1 '^BENCH FAIL' $$log | cut -d ' ' -f 3-)"; \
-	    else echo "FAIL the main bench does not fail $$run on sram_gate_early (see $$log)"; status=1; fi; \
+	    then echo "main bench fails $$run on $(SRAM_CLOCK_EARLY): $$(grep -m 1 '^BENCH FAIL' $$log | cut -d ' ' -f 3-)"; \
+	    else echo "FAIL the main bench does not fail $$run on $(SRAM_CLOCK_EARLY) (see $$log)"; status=1; fi; \
+	done; exit $$status
+
+# the memory wrapper of the part with 128-word memories against today's, side by side on random accesses. Both are
+# named sram_256x64, so today's enters from a copy renamed here.
+WRAPPER_DIR = $(CHECK_DIR)/wrapper
+WRAPPER_REF = $(BUILD_DIR)/ref/sram_256x64_ref.sv
+WRAPPER_SEEDS = 1 2 3 4
+WRAPPER_FAULTS = ram128_select_late
+
+.PHONY: check-wrapper check-wrapper-fault
+
+$(WRAPPER_REF): rtl/sram_256x64.sv
+	@mkdir -p $(@D)
+	sed 's/^module sram_256x64 (/module sram_256x64_ref (/' $< > $@.new
+	@grep -q '^module sram_256x64_ref (' $@.new || { echo "FAIL no module sram_256x64 to rename in $<"; exit 1; }
+	@mv $@.new $@
+
+# $(1) file list, $(2) folder of the rtl copy
+wrapper_list = printf '%s\n' $(addprefix $(2),$(PART_RTL)) $(SRAM_MODEL) $(BENCH_TB)/fakeram_256x64.sv $(WRAPPER_REF) \
+    -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+    $(BENCH_TB)/sram_wrapper_tb.sv > $(1)
+
+# $(1) file list, $(2) log, $(3) seed
+wrapper_sim = poppy sim -f $(1) --top sram_wrapper_tb --seed $(CHECK_SEED) --threads 2 --build-threads 2 \
+    +seed=$(3) +period_ns=$(BENCH_PERIOD_NS) > $(2) 2>&1
+
+# only this part compiles a wrapper that differs from today's
+wrapper_part = $(if $(RAM128),true,echo "FAIL the wrapper bench needs GRADE=ram128"; exit 1)
+
+check-wrapper: $(WRAPPER_REF) $(BENCH_PREREQ)
+	@$(wrapper_part)
+	@mkdir -p $(WRAPPER_DIR)
+	@$(call wrapper_list,$(WRAPPER_DIR)/rtl.f,$(BENCH_SOURCES))
+	@status=0; for seed in $(WRAPPER_SEEDS); do \
+	    log=$(WRAPPER_DIR)/seed_$$seed.log; \
+	    $(call wrapper_sim,$(WRAPPER_DIR)/rtl.f,$$log,$$seed); rc=$$?; \
+	    if [ $$rc -eq 0 ] && ! grep -q '^BENCH FAIL' $$log && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; \
+	    then echo "PASS seed $$seed: $$(grep -m 1 '^reads after' $$log)"; \
+	    else first=$$(grep -m 1 '^BENCH FAIL' $$log | cut -d ' ' -f 3-); \
+	        echo "FAIL seed $$seed$${first:+: $$first} (see $$log)"; status=1; fi; \
+	done; exit $$status
+
+# every seed must end on a mismatch of the read data
+check-wrapper-fault: $(WRAPPER_REF) $(BENCH_PREREQ)
+	@$(wrapper_part)
+	@mkdir -p $(WRAPPER_DIR)
+	@status=0; for fault in $(WRAPPER_FAULTS); do \
+	    copy=$(WRAPPER_DIR)/$$fault; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r $(BENCH_SOURCES)rtl $$copy/ \
+	        && patch -p1 --quiet -d $$copy < tests/faults/$$fault.patch \
+	        || { echo "FAIL $$fault does not apply"; status=1; continue; }; \
+	    $(call wrapper_list,$$copy/bench.f,$$copy/); \
+	    for seed in $(WRAPPER_SEEDS); do \
+	        log=$$copy/seed_$$seed.log; \
+	        $(call wrapper_sim,$$copy/bench.f,$$log,$$seed); \
+	        if grep -q '^BENCH FAIL cycle [0-9]*: new wrapper reads' $$log \
+	            && tail -n 1 $$log | grep -q '^BENCH FAIL [0-9]* read data mismatches'; \
+	        then echo "caught $$fault, seed $$seed: $$(grep -m 1 '^BENCH FAIL cycle' $$log | cut -d ' ' -f 3-)"; \
+	        else echo "FAIL $$fault not caught by seed $$seed (see $$log)"; status=1; fi; \
+	    done; \
 	done; exit $$status
 
 .DEFAULT_GOAL := $(checks_default_goal)
