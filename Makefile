@@ -2,7 +2,9 @@ DESIGN := pucch_rx
 
 # the part: empty for the part at 1.0625 GHz (release 1.4's layout), 1200 for the part at 1.2 GHz, which is
 # implemented from release 1.4's sources with the core period at 833 ps, and compact for the compact part, the same
-# sources at 941 ps in an outline of its own. Each of the two is built from synthesis on in a build folder of its own.
+# sources at 941 ps in an outline of its own, and ram128 for the part with 128-word memories, the same sources with
+# another memory wrapper at 941 ps in release 1.4's footprint. Each of the three is built from synthesis on in a build
+# folder of its own.
 # Targets that serve every part (signoff, release, views-all) run this Makefile once for each.
 GRADE ?=
 BASE_BUILD ?= build/$(DESIGN)
@@ -297,7 +299,8 @@ COPY_SOURCES := $(or $(ECO_FINAL),$(GRADE))
 BENCH_SOURCES := $(if $(COPY_SOURCES),$(ECO_COPY)/)
 BENCH_PREREQ := $(if $(COPY_SOURCES),$(ECO_COPY)/design.json)
 SYNTH_NETLIST ?= $(if $(ECO_FINAL),$(BUILD_DIR)/eco_synth/$(DESIGN).v,$(BUILD_DIR)/synth/$(DESIGN).v)
-SIGNOFF_SOURCES := $(if $(ECO_FINAL),eco-copy eco-synth,$(if $(GRADE),eco-copy))
+# the wrapper bench of the part with 128-word memories reads today's wrapper from a renamed copy in the build folder
+SIGNOFF_SOURCES := $(if $(ECO_FINAL),eco-copy eco-synth,$(if $(GRADE),eco-copy)) $(if $(RAM128),$(BUILD_DIR)/ref/sram_256x64_ref.sv)
 BENCH_PERIOD_NS := $(CORE_PERIOD_NS)
 
 # the comparison with the base must fail on a metal stage's layout with one segment of a held net moved
@@ -480,9 +483,10 @@ check-views-fault: views
 # checks
 CHECK_STAGE ?= detail_place
 
-# the compact part's settings stand complete in a file of their own, which the check reads alone
+# the settings of the compact part and of the part with 128-word memories stand complete in a file of their own,
+# which the check reads alone
 check_floorplan = python3 scripts/check_floorplan.py $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).def \
-    $(if $(filter compact,$(GRADE)),--settings flow/settings_compact.tcl --limits signoff/pucch_rx_compact.limits.toml)
+    $(if $(filter compact ram128,$(GRADE)),--settings flow/settings_$(GRADE).tcl --limits signoff/pucch_rx_$(GRADE).limits.toml)
 
 check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE)/$(DESIGN).odb
 	$(check_floorplan) --chains
@@ -598,7 +602,8 @@ SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(GRADE_SUFFIX).toml
 FINAL_CHECKS := check-floorplan slice-moved check-vt-share clock-report check-reset-x check-scan check-sram-clock \
-    check-spares check-spares-fault check-scan-fault gds-compare-fault $(if $(ECO_FINAL),eco-match check-cases check-cases-fault metal-diff-fault)
+    check-spares check-spares-fault check-scan-fault gds-compare-fault $(if $(ECO_FINAL),eco-match check-cases check-cases-fault metal-diff-fault) \
+    $(if $(RAM128),check-wrapper check-wrapper-fault)
 
 # the part at 1.2 GHz keeps the footprint of release 1.4's layout, which sign-off compares it with
 BASE_BUILD_DIR := $(abspath $(BASE_BUILD))
@@ -632,10 +637,10 @@ part-release:
 	$(MAKE) --no-print-directory BUILD=$(BUILD) views
 	$(MAKE) --no-print-directory BUILD=$(BUILD) power-groups
 
-# every part, release 1.4's layout at 1.0625 GHz first, since the part at 1.2 GHz is held to its footprint and the
-# compact part to its pin order. Each part's make takes its final stage from its own part, not from this one's
-# environment.
-PART_BUILDS := $(BASE_BUILD):: $(BASE_BUILD)_1200:1200 $(BASE_BUILD)_compact:compact
+# every part, release 1.4's layout at 1.0625 GHz first, since the part at 1.2 GHz and the part with 128-word memories
+# are held to its footprint and the compact part to its pin order. Each part's make takes its final stage from its
+# own part, not from this one's environment.
+PART_BUILDS := $(BASE_BUILD):: $(BASE_BUILD)_1200:1200 $(BASE_BUILD)_compact:compact $(BASE_BUILD)_ram128:ram128
 for_each_part = status=0; for part in $(PART_BUILDS); do \
     build=$${part%%:*}; grade=$${part\#\#*:}; \
     echo "== part $${grade:-1062} ($$build): $(1)"; \
@@ -666,9 +671,9 @@ frozen-pins:
 	    --source "$(or $(PINS_SOURCE),$(PINS_DEF))" -o flow/pins_1.0.tcl
 
 # the pin table of the integration notes, from the abstract of the views; RUN names the run that built them
-# The compact part's pins stand in a table of their own.
-PIN_TABLE := doc/pins$(if $(filter compact,$(GRADE)),_compact).rst
-PIN_TITLE := Pin positions$(if $(filter compact,$(GRADE)), of the compact part)
+# The compact part's pins, and those of the part with 128-word memories, stand in tables of their own.
+PIN_TABLE := doc/pins$(if $(filter compact ram128,$(GRADE)),_$(GRADE)).rst
+PIN_TITLE := Pin positions$(if $(filter compact,$(GRADE)), of the compact part)$(if $(RAM128), of the part with 128-word memories)
 
 pin-table: $(VIEWS_DIR)/$(DESIGN).lef
 	python3 scripts/pin_table.py $< --run $(or $(RUN),$(error give RUN=NAME of the run)) -o $(PIN_TABLE) --title "$(PIN_TITLE)"

@@ -20,7 +20,10 @@ plusarg, the check and power scripts, the floorplan check and the run records r2
 command's help and no flow run, found cases 56 to 63. A reading of the plan for the compact part against the
 requirements and the sources of release 1.5 (floorplan script and settings, the floorplan check, the sign-off
 configurations and their merge rules, run records r02, r05 and r32 to r34), with the sign-off command's help and no
-flow run, found cases 64 to 71. Each row gives the failing case, its
+flow run, found cases 64 to 71. A reading of the plan for the part with 128-word memories against the requirements,
+the plan and the sources and records of release 1.6 (memory wrapper, top level, memory model, floorplan and grid
+scripts and settings, sign-off configurations, project checks, runs r37 and r39), the kit's views of both macros and
+the sign-off command's help, with no flow run, found cases 72 to 78. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run or flow check that covers it. The Status section
 below says which of those have been run and what they gave.
 
@@ -516,6 +519,52 @@ below says which of those have been run and what they gave.
      - The die follows the 56% rule; a first synthesis outside the window leaves the die area goal pending with its
        figure.
      - the die area goal in sign-off
+   * - 72
+     - The part with 128-word memories would have no memory model: the kit's ``fakeram7_128x64`` Verilog is a port
+       stub, and sign-off stops on a macro without a model, so the bench, gate simulation, coverage, mutants, power,
+       IR and faults cannot run, and the project's scan, reset and SRAM clock checks compile only the old model.
+     - serious
+     - The project's model ``tb/fakeram7_128x64.sv``, in the form of its ``fakeram_256x64`` model, is the macro's
+       ``model`` in the part's configuration, and the checks take each part's model.
+     - the part's bench on the RTL and both netlists; the wrapper bench
+   * - 73
+     - The side-by-side wrapper bench cannot compile: both wrappers are ``sram_256x64``, and a bench holding both has
+       two definitions of one module.
+     - serious
+     - Today's wrapper enters that bench from a copy that make renames in the build folder.
+     - the wrapper bench in the part's sign-off
+   * - 74
+     - The IR condition cannot be set per memory: sign-off adds macro power per cell, and all 16 halves are one cell.
+     - minor
+     - Every half carries its workload power and 1.2 mW more (19.2 mW added), which covers a grid bank's 1.2 mW and an
+       estimate bank's 0.5 mW on either half.
+     - the part's IR run at the condition
+   * - 75
+     - The SRAM clock bench would fail on the first read of a half that is not addressed, and the old gate faults do
+       not reach the new wrapper.
+     - minor
+     - Each half's ``ce_in`` is its gate's enable; a stuck-open and an early gate on one half are planted for the
+       16-macro SRAM clock bench.
+     - the SRAM clock bench and its planted faults
+   * - 76
+     - The estimate bank goes over its share in the workload with a second macro's leakage (about 0.596 mW against
+       0.5 mW).
+     - minor
+     - Each memory's power is recorded as the sum of its halves with the overshoot stated; the run of case 74 covers
+       both shares.
+     - the part's power split; its IR run at the condition
+   * - 77
+     - The scripts name the old macro: synthesis and the hand-off check read only its Liberty, the power split requires
+       eight of it, and the GDS merge passes only its LEF.
+     - minor
+     - The macro's cell name, views and count are a setting of each part.
+     - the part's synthesis, power split and GDS in the release run
+   * - 78
+     - The plan said release 1.6's parts stay as they are and then let the compact part's grid change.
+     - minor
+     - The exception is stated: if the trace shows a fault of the compact part's grid, that part is rebuilt from its
+       grid stage and signed off again, with a record of the changed stages and figures.
+     - the trace record; the compact part's sign-off in the release run
 
 Status
 ======

@@ -69,6 +69,17 @@ check compact-flow make GRADE=compact BUILD="$compact_build" ci check-floorplan-
 check compact-early signoff run signoff/pucch_rx_compact.toml -D build="$compact_build" \
     --early "$compact_build/detail_place/pucch_rx.def" --out "$compact_build/signoff-early"
 
+# the part with 128-word memories in a build folder of its own: its flow through detailed placement with the stages'
+# checks and its floorplan checks and faults, the proof of that netlist against its RTL, the early sign-off of its
+# placement, its bench with the new wrapper, and the wrapper bench beside today's wrapper
+ram128_build=${build}_ram128
+check ram128-flow make GRADE=ram128 BUILD="$ram128_build" ci check-floorplan-fault
+check ram128-early signoff run signoff/pucch_rx_ram128.toml -D build="$ram128_build" \
+    --early "$ram128_build/detail_place/pucch_rx.def" --out "$ram128_build/signoff-early"
+check ram128-bench signoff run signoff/pucch_rx_ram128.toml -D build="$ram128_build" --only design,bench -j 4 \
+    --out "$ram128_build/signoff-function"
+check ram128-wrapper make GRADE=ram128 BUILD="$ram128_build" check-wrapper
+
 echo "== function: signoff run --only lock,design,bench,coverage,mutants"
 if [ -n "$function_pid" ] && wait "$function_pid"; then
     echo "PASS function"

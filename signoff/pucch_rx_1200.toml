@@ -49,7 +49,7 @@ plusargs = ["+test=directed", "+test=full_list", "+test=decisions", "+test=share
 # watches the SRAM clock gates edge by edge against each macro's enable
 [[extra_bench]]
 top = "sram_clock_tb"
-files = ["build/pucch_rx/eco_copy/tb/pucch_rx_port_check.sv", "build/pucch_rx/eco_copy/tb/pucch_rx_tb.sv", "build/pucch_rx/eco_copy/tb/sram_clock_tb.sv"]
+files = ["build/pucch_rx/eco_copy/tb/pucch_rx_port_check.sv", "build/pucch_rx/eco_copy/tb/pucch_rx_tb.sv", "build/pucch_rx/eco_copy/tb/sram_clock_fakeram_256x64.sv", "build/pucch_rx/eco_copy/tb/sram_clock_tb.sv"]
 plusargs = ["+test=directed", "+test=full_list", "+test=reset_core", "+test=reset_both", "+test=workload"]
 
 # a grid bank's gate enabled one cycle early loses the last access of each run, which the main bench must see. The

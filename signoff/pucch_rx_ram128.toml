@@ -46,6 +46,38 @@ top = "lane_clock_tb"
 files = ["build/pucch_rx/eco_copy/tb/pucch_rx_port_check.sv", "build/pucch_rx/eco_copy/tb/pucch_rx_tb.sv", "build/pucch_rx/eco_copy/tb/lane_clock_tb.sv"]
 plusargs = ["+test=directed", "+test=full_list", "+test=decisions", "+test=shared_shift", "+test=reset_core", "+test=workload"]
 
+# watches the SRAM clock gates of all 16 halves edge by edge, each against its own enable
+[[extra_bench]]
+top = "sram_clock_tb"
+files = ["build/pucch_rx/eco_copy/tb/pucch_rx_port_check.sv", "build/pucch_rx/eco_copy/tb/pucch_rx_tb.sv", "build/pucch_rx/eco_copy/tb/sram_clock_fakeram7_128x64.sv", "build/pucch_rx/eco_copy/tb/sram_clock_tb.sv"]
+plusargs = ["+test=directed", "+test=full_list", "+test=reset_core", "+test=reset_both", "+test=workload"]
+
+# the new memory wrapper beside today's, which make renames in the build folder, on random accesses to both halves
+[[extra_bench]]
+top = "sram_wrapper_tb"
+files = ["build/pucch_rx/eco_copy/tb/fakeram_256x64.sv", "$build/ref/sram_256x64_ref.sv", "build/pucch_rx/eco_copy/tb/sram_wrapper_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
+
+# the read data select taken one cycle late returns the other half's word after every change of half
+[[fault]]
+patch = "tests/faults/ram128_select_late.patch"
+build = "make eco-copy"
+fails = "bench"
+
+# the upper half of grid bank 3 gated a cycle early loses the last access of each run of accesses to it
+[[fault]]
+patch = "tests/faults/ram128_gate_early.patch"
+build = "make eco-copy"
+fails = "bench"
+
+# the upper half's gate held open clocks it in every cycle, which no port shows and only the SRAM clock bench reports
+[[fault]]
+name = "ram128_gate_open"
+patch = "tests/faults/ram128_gate_open.patch"
+build = "make eco-copy"
+command = "make GRADE=ram128 SRAM_CLOCK_RUNS=directed check-sram-clock-rtl"
+says = "u_ram1 clock rose 1 times with ce_in 0"
+
 # the floor compare taken at equality as well sets bit 7 where Nocc equals the floor, which only the floor-edge cases
 # of the decisions run hold
 [[fault]]

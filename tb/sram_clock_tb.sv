@@ -1,5 +1,6 @@
+// the part's macros and their bind come from sram_clock_<cell>.sv, compiled ahead of this file
 package sram_clock_pkg;
-  localparam int MACROS = 8;
+  localparam int MACROS = sram_clock_macros::MACROS;
 
   // clean rising edges, other rises through x or z, probes found and ce_in, per macro
   int edges [MACROS];
@@ -9,9 +10,7 @@ package sram_clock_pkg;
   string stray_probes [$];
 
   function automatic string macro_name(int macro);
-    if (macro < 6) return $sformatf("u_bank[%0d].u_sram.u_ram", macro);
-    if (macro == 6) return "u_est_bank.u_ram";
-    return "u_snd_bank.u_ram";
+    return sram_clock_macros::macro_name(macro);
   endfunction
 
   // the macro from the probe's own path, or -1. A flat netlist names the macro \u_bank[0].u_sram.u_ram with
@@ -76,7 +75,7 @@ module sram_clock_tb;
 
   pucch_rx_tb bench ();
 
-  bind fakeram_256x64 sram_clock_probe sram_probe (.clk, .ce_in);
+  sram_clock_bind macro_binds ();
 
   // scan shift for the first rising edge
   // scan_en falls a quarter period after that edge, as the main bench moves its resets. At the next edge the core

@@ -1,0 +1,206 @@
+module sram_wrapper_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int WORDS = 256;
+  localparam int REPORT_LIMIT = 10;
+
+  real period_ns = 1.0;
+  int seed = 1;
+  int cycles = 20000;
+
+  logic        clk = 1'b0;
+  logic        test_en = 1'b0;
+  logic        ce = 1'b0;
+  logic        we = 1'b0;
+  logic [7:0]  addr = '0;
+  logic [63:0] wdata = '0;
+  logic [63:0] rdata;
+  logic [63:0] rdata_ref;
+
+  sram_256x64 dut (
+    .clk(clk),
+    .test_en(test_en),
+    .ce(ce),
+    .we(we),
+    .addr(addr),
+    .wdata(wdata),
+    .rdata(rdata)
+  );
+
+  sram_256x64_ref ref_wrapper (
+    .clk(clk),
+    .test_en(test_en),
+    .ce(ce),
+    .we(we),
+    .addr(addr),
+    .wdata(wdata),
+    .rdata(rdata_ref)
+  );
+
+  // stimulus from a generator of the bench's own, so that every simulator runs the same accesses
+  logic [63:0] state;
+
+  function automatic logic [63:0] draw();
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state;
+  endfunction
+
+  function automatic int below(int limit);
+    return int'(draw() % 64'(limit));
+  endfunction
+
+  // the bench's own memory, and which words have been written
+  logic [63:0] memory [WORDS];
+  bit written [WORDS];
+
+  // the word that both wrappers must show until the next access
+  bit expect_valid = 1'b0;
+  logic [63:0] expected;
+  bit last_read = 1'b0;
+  int last_half = -1;
+  logic [7:0] last_word;
+  bit last_write = 1'b0;
+
+  int cycle = 0;
+  int compared = 0;
+  int mismatches = 0;
+  int reads [2];
+  int writes [2];
+  int idles = 0;
+  int crossings = 0;
+  int read_crossings = 0;
+  int idle_after_read = 0;
+
+  function automatic void mismatch(string reason);
+    mismatches++;
+    if (mismatches <= REPORT_LIMIT) $display("BENCH FAIL cycle %0d: %s", cycle, reason);
+  endfunction
+
+  // segments of one kind: mixed, back-to-back across the halves, one half, mostly idle
+  int segment_left = 0;
+  int segment_kind = 0;
+  int segment_half = 0;
+
+  task automatic next_access();
+    bit access;
+    int half;
+    if (segment_left == 0) begin
+      segment_left = 8 + below(40);
+      segment_kind = below(4);
+      segment_half = below(2);
+    end
+    segment_left--;
+
+    case (segment_kind)
+      0: access = below(10) < 7;
+      1: access = 1'b1;
+      2: access = below(10) < 8;
+      default: access = below(10) < 2;
+    endcase
+
+    // idle cycles carry random pins, which neither wrapper may take
+    we = draw() & 1;
+    addr = 8'(draw());
+    wdata = draw();
+    ce = access;
+    if (!access) return;
+
+    if (segment_kind == 1 && last_half >= 0) half = 1 - last_half;
+    else if (segment_kind == 2) half = segment_half;
+    else half = below(2);
+    addr[7] = half[0];
+
+    // reads go mostly to words already written
+    if (!we && below(8) != 0) begin
+      int word = int'(addr);
+      for (int step = 0; step < 128 && !written[word]; step++) word = {half[0], 7'(word + 1)};
+      addr = 8'(word);
+    end
+  endtask
+
+  // after the rising edge: book the access that the edge took, then drive the next
+  task automatic take_edge();
+    if (ce) begin
+      int half = int'(addr[7]);
+      expect_valid = written[addr];
+      expected = memory[addr];
+      last_word = addr;
+      last_write = we;
+      if (last_half >= 0 && half != last_half) begin
+        crossings++;
+        if (!we) read_crossings++;
+      end
+      if (we) begin
+        writes[half]++;
+        memory[addr] = wdata;
+        written[addr] = 1'b1;
+      end else begin
+        reads[half]++;
+      end
+      last_read = !we;
+      last_half = half;
+    end else begin
+      idles++;
+      if (last_read) idle_after_read++;
+      last_read = 1'b0;
+    end
+  endtask
+
+  // read data in every cycle after an access to a written word, at the falling edge
+  always @(negedge clk) begin
+    if (expect_valid) begin
+      compared++;
+      if (rdata_ref !== expected)
+        mismatch($sformatf("today's wrapper reads %h, where word %0d holds %h", rdata_ref, last_word, expected));
+      if (rdata !== rdata_ref)
+        mismatch($sformatf("new wrapper reads %h, today's %h after a %s of word %0d",
+                           rdata, rdata_ref, last_write ? string'("write") : string'("read"), last_word));
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cycles=%d", cycles));
+    state = 64'h9e37_79b9_7f4a_7c15 ^ 64'(seed) * 64'h0000_0100_0000_01b3;
+    if (state == '0) state = 64'h1;
+    $display("wrapper bench: seed %0d, %0d cycles at %.3f ns", seed, cycles, period_ns);
+
+    #(period_ns / 4.0);
+    next_access();
+    repeat (cycles) begin
+      #(period_ns / 4.0) clk = 1'b1;
+      cycle++;
+      #(period_ns / 4.0);
+      take_edge();
+      next_access();
+      #(period_ns / 4.0) clk = 1'b0;
+      #(period_ns / 4.0);
+      if (mismatches > REPORT_LIMIT) break;
+    end
+
+    $display("accesses: reads %0d and %0d, writes %0d and %0d (halves 0 and 1), %0d idle, %0d changes of half",
+             reads[0], reads[1], writes[0], writes[1], idles, crossings);
+    $display("reads after the other half %0d, idle cycles after a read %0d, cycles compared %0d",
+             read_crossings, idle_after_read, compared);
+    if (mismatches != 0)
+      $display("BENCH FAIL %0d read data mismatches in %0d of %0d cycles", mismatches, cycle, cycles);
+    else if (cycle != cycles || compared == 0 || reads[0] == 0 || reads[1] == 0 || read_crossings == 0
+             || idle_after_read == 0)
+      $display("BENCH FAIL the run missed a kind of access that it must hold");
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #1ps;
+    #(period_ns * (cycles + 100));
+    $display("BENCH FAIL watchdog: the run did not end after %0d cycles", cycles + 100);
+    $finish;
+  end
+endmodule
