@@ -55,7 +55,10 @@ set reserved_margin_tracks 16
 
 # power grid
 set rail_width 0.018
-set mesh_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+# release 1.4's mesh moved 29 M5 tracks east, so that both supplies' stacks stand within 0.4 um of the row ends
+# east of bank 1's halo, where the clock root and the SRAM clock taps are placed. At release 1.4's offset those
+# rows ran 4.4 um along the rails to their first stack, which held the worst static drop.
+set mesh_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.692}
 set mesh_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set strap_m7 {-width 0.544 -spacing 0.544 -pitch 10.8}
 set strap_m8 {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0}
