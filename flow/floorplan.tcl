@@ -64,6 +64,7 @@ if {![info exists bank_layout_$lanes]} { error "no bank layout for $lanes grid b
 set layout [set bank_layout_$lanes]
 set estimate_banks [dict create]
 foreach inst $macros {
+    if {[outer_half [plain_name $inst]]} continue
     if {[regexp {u_(snd|est)_bank} [plain_name $inst] -> kind]} { dict set estimate_banks $kind $inst }
 }
 if {[dict size $estimate_banks] != 2} { error "found [dict size $estimate_banks] estimate banks" }
@@ -71,12 +72,41 @@ if {[dict size $estimate_banks] != 2} { error "found [dict size $estimate_banks]
 set sample_master [[dict get $grid_banks 0] getMaster]
 set bank_width [expr {double([$sample_master getWidth]) / $dbu}]
 set bank_height [expr {double([$sample_master getHeight]) / $dbu}]
+# a column holds each memory's halves stacked, one macro where a memory is one
+set stack [expr {[info exists half_order] ? [llength $half_order] : 1}]
+set column_height [expr {$stack * $bank_height}]
 
 # the pins lie on M4 tracks (pitch 0.048, offset 0.012) when an upright macro stands on a multiple of the pitch
 # and a flipped one half a pitch off it
 proc snap {value phase direction} {
     set pitch 0.048
     expr {$phase + $pitch * ($direction eq "down" ? floor(($value - $phase) / $pitch + 1e-6) : ceil(($value - $phase) / $pitch - 1e-6))}
+}
+
+# a memory's macros from the core edge inward: the outer one flush with the edge, each further one mirrored and
+# half_spacing inside it. The pins lie on M4 tracks (pitch 0.048, offset 0.012) when an upright macro stands on a
+# multiple of the pitch and a flipped one half a pitch off it.
+proc stack_spacing {} { expr {[info exists ::half_spacing] ? $::half_spacing : 0.0} }
+proc place_stack {inst row x orient} {
+    set mirror {R0 MX MX R0 MY R180 R180 MY}
+    set halves {}
+    foreach half [concat [list $inst] [outer_halves $::block $inst]] {
+        lappend halves [list $half $orient]
+        set orient [dict get $mirror $orient]
+    }
+    set edge [expr {$row eq "north" ? $::core_y1 : $::core_y0}]
+    foreach entry [lreverse $halves] {
+        lassign $entry half half_orient
+        set phase [expr {$half_orient in {MX R180} ? 0.024 : 0.0}]
+        if {$row eq "north"} {
+            set y [snap [expr {$edge - $::bank_height}] $phase down]
+            set edge [expr {$y - [stack_spacing]}]
+        } else {
+            set y [snap $edge $phase up]
+            set edge [expr {$y + $::bank_height + [stack_spacing]}]
+        }
+        place_macro -macro_name [$half getName] -location [list $x $y] -orientation $half_orient -exact
+    }
 }
 
 # west and east strips
@@ -89,7 +119,7 @@ proc units_area {units} {
     return $total
 }
 set west_width [expr {max($least_strip, [units_area $west_units] / $target_utilization / $core_height)}]
-set east_width [expr {([units_area $east_units] / $target_utilization + 2 * $bank_width * $bank_height) / $core_height}]
+set east_width [expr {([units_area $east_units] / $target_utilization + 2 * $bank_width * $column_height) / $core_height}]
 
 # bank columns
 # facing pins share a gap between two columns, backs stand together
@@ -110,21 +140,20 @@ set column_x [list [snap [expr {$core_x0 + $west_width}] 0.0 up]]
 foreach spaced $gap_after {
     lappend column_x [snap [expr {[lindex $column_x end] + $bank_width + ($spaced ? $gap : 0)}] 0.0 up]
 }
-set north_y [snap [expr {$core_y1 - $bank_height}] 0.0 down]
+set north_y [snap [expr {$core_y1 - $column_height}] 0.0 down]
 set south_y [snap $core_y0 0.024 up]
-foreach {row y} [list north $north_y south $south_y] {
+foreach row {north south} {
     set column 0
     foreach {bank orient} [dict get $layout $row] {
-        place_macro -macro_name [[dict get $grid_banks $bank] getName] \
-            -location [list [lindex $column_x $column] $y] -orientation $orient -exact
+        place_stack [dict get $grid_banks $bank] $row [lindex $column_x $column] $orient
         incr column
     }
 }
 
 # estimate banks against the east edge, pins facing west
 set east_x [snap [expr {$core_x1 - $bank_width}] 0.0 down]
-place_macro -macro_name [[dict get $estimate_banks est] getName] -location [list $east_x $north_y] -orientation R0 -exact
-place_macro -macro_name [[dict get $estimate_banks snd] getName] -location [list $east_x $south_y] -orientation MX -exact
+place_stack [dict get $estimate_banks est] north $east_x R0
+place_stack [dict get $estimate_banks snd] south $east_x MX
 
 foreach inst $macros {
     $inst setPlacementStatus FIRM
@@ -251,6 +280,19 @@ puts $report [format "utilization %.3f of the core less macros, %.3f of the whol
     [expr {$scan_cell_area / ($core_width * $core_height - $macro_area)}] \
     [expr {($scan_cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "%d grid banks, west strip %.2f um, bank gaps %.2f um, east region %.2f um" $lanes $west_width $gap $east_width]
+if {$stack > 1} {
+    set band_bottom [expr {double([[[dict get $grid_banks [lindex [dict get $layout south] 0]] getBBox] yMax]) / $dbu}]
+    set band_top [expr {double([[[dict get $grid_banks [lindex [dict get $layout north] 0]] getBBox] yMin]) / $dbu}]
+    puts $report [format "%d macros, %d a memory stacked from the lane band outward (%s), lane band %.3f um" \
+        [llength $macros] $stack [join $half_order " "] [expr {$band_top - $band_bottom}]]
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+    }
+    puts $report [format "rows %.1f um2, cells after scan swap fill %.3f of them; placement density %s over the rows, floorplan check %.2f to %.2f of the core less macros" \
+        $row_area [expr {$scan_cell_area / $row_area}] $place_density [expr {$target_utilization - 0.02}] [expr {$target_utilization + 0.08}]]
+}
 puts $report [format "reserved M7 %.2f um against %.2f um needed, bands %s" $reserved_width $reserved_need \
     [lmap band $bands { format "%.3f-%.3f" {*}$band }]]
 close $report

@@ -233,13 +233,38 @@ proc matches_any {patterns name} {
 # odb keeps the escapes of the netlist's flattened names
 proc plain_name {object} { string map {\\ ""} [$object getName] }
 
-# grid banks by index, and the two estimate banks
+# the outer halves of a memory built of stacked macros: half_order names the halves from the lane band outward, and
+# a part without it has one macro a memory
+proc outer_half {name} {
+    if {![info exists ::half_order]} { return 0 }
+    foreach half [lrange $::half_order 1 end] {
+        if {[string match *.$half $name]} { return 1 }
+    }
+    return 0
+}
+
+# the other halves of a memory, given the half next to the lane band
+proc outer_halves {block inst} {
+    if {![info exists ::half_order]} { return {} }
+    set near [lindex $::half_order 0]
+    set name [$inst getName]
+    if {![regsub "\\.$near\$" $name "" stem]} { error "[plain_name $inst] is not a $near half" }
+    set found {}
+    foreach half [lrange $::half_order 1 end] {
+        set other [$block findInst $stem.$half]
+        if {$other eq "NULL"} { error "no $half half beside [plain_name $inst]" }
+        lappend found $other
+    }
+    return $found
+}
+
+# grid banks by index, and the two estimate banks; of stacked halves the one next to the lane band stands for its bank
 proc find_banks {block} {
     set banks [dict create]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set name [plain_name $inst]
-        if {[regexp {u_snd_bank|u_est_bank} $name]} continue
+        if {[regexp {u_snd_bank|u_est_bank} $name] || [outer_half $name]} continue
         if {[regexp {u_bank\[(\d+)\]} $name -> index] || [regexp {\[(\d+)\][^\[]*u_bank} $name -> index]} {
             dict set banks $index $inst
         } else {

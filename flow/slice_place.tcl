@@ -99,6 +99,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
                 xbar $xbar $xbar_height [expr {2 * $field}] \
                 input $input $input_height [expr {2 * $field + 1}]] {
             set x [expr {[$box xMin] + $column * $column_pitch}]
+            if {[info exists slice_inset]} { set x [expr {$x + round($slice_inset * $column_pitch)}] }
             for {set bit 0} {$bit < $height} {incr bit} {
                 set inst [lindex $registers [expr {$field * $height + $bit}]]
                 set y [expr {$first_row + $direction * $bit * $slice_row_step * $row_pitch}]

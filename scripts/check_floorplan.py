@@ -9,6 +9,8 @@ import sys
 from collections import defaultdict
 
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+# stacked halves mirror each other across the edge they share
+MIRROR = {"R0": "MX", "MX": "R0", "MY": "R180", "R180": "MY"}
 RESERVED_LAYERS = {"M7", "V6", "V7"}
 FILL = re.compile(r"(FILLER|DECAP)")
 
@@ -179,7 +181,7 @@ def main():
     if not args.lef:
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
         args.lef = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
-        args.lef.append(os.path.join(platform, "fakeram_256x64.lef"))
+        args.lef.append(os.path.join(platform, "%s.lef" % os.environ.get("SRAM_CELL", "fakeram_256x64")))
     if args.fault == "unlink" and not args.chains:
         raise CannotRun("the unlink fault damages a chain, so it needs --chains")
     for path in [args.def_file, args.settings, args.limits] + args.lef:
@@ -255,7 +257,8 @@ def main():
             check.expect(edge_gap < 0.1 or edge_gap >= 14, "%s stands %.2f um from a core edge" % (name, edge_gap))
         for other, (u0, v0, u1, v1) in boxes.items():
             if other < name:
-                check.expect(x1 <= u0 or u1 <= x0 or y1 <= v0 or v1 <= y0, "%s overlaps %s" % (name, other))
+                check.expect(x1 <= u0 + 1e-3 or u1 <= x0 + 1e-3 or y1 <= v0 + 1e-3 or v1 <= y0 + 1e-3,
+                             "%s overlaps %s" % (name, other))
 
     # keep-outs around macros
     intruders = 0
@@ -268,9 +271,17 @@ def main():
                     check.expect(False, "%s lies in the keep-out of a macro" % name)
     print("cells in macro keep-outs: %d" % intruders)
 
-    # grid banks in two rows, estimate banks east
-    banks = {bank_index(name): name for name in macros if bank_index(name) is not None}
-    estimate = [name for name in macros if bank_index(name) is None]
+    # grid banks in two rows, estimate banks east; a memory of stacked halves is checked by its inner half, and its
+    # outer halves must abut it towards the core edge in its orientation
+    halves = settings.get("half_order", "").split()
+    outer = [name for name in macros if any(name.endswith("." + half) for half in halves[1:])]
+    inner = {name: macros[name] for name in macros if name not in outer}
+    if halves:
+        print("macros: %d, %d of them outer halves" % (len(macros), len(outer)))
+        check.expect(len(outer) == (len(halves) - 1) * len(inner), "%d outer halves for %d memories" % (len(outer), len(inner)))
+        check_stacks(check, halves, inner, macros, boxes, core, float(settings.get("half_spacing", 0)))
+    banks = {bank_index(name): name for name in inner if bank_index(name) is not None}
+    estimate = [name for name in inner if bank_index(name) is None]
     lanes = len(banks)
     layout = settings.get("bank_layout_%d" % lanes, "")
     rows = {row: [(int(bank), orient) for bank, orient in re.findall(r"(\d+)\s+(\w+)", text)]
@@ -284,7 +295,8 @@ def main():
                 name = banks[bank]
                 x0, y0, x1, y1 = boxes[name]
                 check.expect(macros[name]["orient"] == orient, "B%d is %s, not %s" % (bank, macros[name]["orient"], orient))
-                flush = core[3] - y1 if top else y0 - core[1]
+                stack = (len(halves) - 1) * (y1 - y0 + float(settings.get("half_spacing", 0))) if halves else 0.0
+                flush = core[3] - y1 - stack if top else y0 - stack - core[1]
                 check.expect(0 <= flush < 0.1, "B%d is not flush with the %s edge" % (bank, "north" if top else "south"))
                 if previous is not None:
                     check.expect(x0 >= previous, "B%d is out of order" % bank)
@@ -419,6 +431,29 @@ def main():
         print("FAIL " + failure)
     print("%s: %d failures" % ("FAIL" if check.failures else "PASS", len(check.failures)))
     return 1 if check.failures else 0
+
+
+def check_stacks(check, halves, inner, macros, boxes, core, spacing):
+    middle = (core[1] + core[3]) / 2
+    for name in inner:
+        stem = name[:-len(halves[0])]
+        check.expect(name.endswith(halves[0]), "%s is no %s half" % (name, halves[0]))
+        previous, previous_name = boxes[name], name
+        north = previous[1] > middle
+        for half in halves[1:]:
+            other = stem + half
+            if not check.expect(other in macros, "%s has no %s half" % (name, half)):
+                break
+            box = boxes[other]
+            expected = MIRROR[macros[previous_name]["orient"]]
+            check.expect(macros[other]["orient"] == expected, "%s is %s, not %s, the mirror of %s" % (
+                other, macros[other]["orient"], expected, previous_name))
+            check.expect(abs(box[0] - previous[0]) < 1e-3, "%s is not in the column of %s" % (other, name))
+            # a flipped half stands half an M4 pitch off an upright one, so that both have their pins on tracks
+            space = box[1] - previous[3] if north else previous[1] - box[3]
+            check.expect(spacing - 1e-3 < space < spacing + 0.048 - 1e-3, "%s stands %.3f um from %s towards the core edge, not %.3f" % (
+                other, space, previous_name, spacing))
+            previous, previous_name = box, other
 
 
 def read_pin_file(path):

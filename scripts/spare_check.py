@@ -71,7 +71,7 @@ def read_spare_settings(path):
 def lef_paths():
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     paths = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
-    paths.append(os.path.join(platform, "fakeram_256x64.lef"))
+    paths.append(os.path.join(platform, "%s.lef" % os.environ.get("SRAM_CELL", "fakeram_256x64")))
     for path in paths:
         if not os.path.isfile(path):
             raise CannotRun("%s is missing" % path)

@@ -11,7 +11,7 @@ import numpy
 
 LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram_256x64.lef"]
+        "%s.lef" % os.environ.get("SRAM_CELL", "fakeram_256x64")]
 ORIENT = {"N": "R0", "FS": "MX"}
 NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 

@@ -12,7 +12,7 @@ from collections import defaultdict
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LEF_DIR = os.path.join(FLOW_HOME, "platforms/asap7/lef")
 TECH_LEF = os.path.join(LEF_DIR, "asap7_tech_1x_201209.lef")
-MACRO_LEF = os.path.join(LEF_DIR, "fakeram_256x64.lef")
+MACRO_LEF = os.path.join(LEF_DIR, "%s.lef" % os.environ.get("SRAM_CELL", "fakeram_256x64"))
 CELL_LEFS = [os.path.join(LEF_DIR, "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("L", "R", "SL")]
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 MACRO_LAYERS = {"M1", "M2", "M3", "M4"}
