@@ -55,7 +55,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan scan_swap slice_place pdn global_place scan_stitch detail_place place cts route finish gds \
         check-floorplan check-floorplan-fault slice-moved check-vt-share clock-report clock-report-fault netlist \
         equivalence ci test picture congestion signoff release views check-views-fault slice-moved-fault pin-table \
-        power-groups ir-condition frozen-pins eco_setup eco_hold eco_finish eco eco-timing eco-compare \
+        power-groups ir-condition frozen-pins footprint eco_setup eco_hold eco_finish eco eco-timing eco-compare \
         part-signoff part-ir part-release base-layout views-all late-cones late-cones-fault gds-compare gds-compare-fault \
         eco_spare eco_spare_finish spare spare-hold-list eco_rehearsal rehearsal check-spares check-spares-fault check-scan-fault \
         spare-picture eco-copy eco-synth eco-match check-cases check-cases-fault change-picture FORCE
@@ -613,7 +613,16 @@ SIGNOFF_VARS := -D build=$(BUILD_DIR) $(if $(GRADE),-D base_build=$(BASE_BUILD_D
 base-layout:
 	$(MAKE) --no-print-directory GRADE= BUILD=$(BASE_BUILD) eco_n_floor_finish
 
-part-signoff: gds $(SIGNOFF_SOURCES) $(BASE_LAYOUT)
+# the part with 128-word memories cannot read release 1.4's macro, so its frozen check starts from release 1.4's
+# layout without those instances; the script must fail on a layout that has none
+FOOTPRINT_DEF := $(BUILD_DIR)/footprint/$(DESIGN).def
+
+footprint: base-layout
+	@mkdir -p $(dir $(FOOTPRINT_DEF))
+	python3 scripts/footprint_def.py $(BASE_BUILD_DIR)/eco_n_floor_finish/$(DESIGN).def -o $(FOOTPRINT_DEF)
+	! python3 scripts/footprint_def.py $(FOOTPRINT_DEF) -o $(FOOTPRINT_DEF).fault
+
+part-signoff: gds $(SIGNOFF_SOURCES) $(BASE_LAYOUT) $(if $(RAM128),footprint)
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \
 	    $(MAKE) --no-print-directory BUILD=$(BUILD) CHECK_STAGE=$(FINAL_STAGE) EQ_STAGE=$(FINAL_STAGE) CLOCK_STAGE=$(FINAL_STAGE) $$check \

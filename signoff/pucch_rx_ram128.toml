@@ -29,9 +29,11 @@ synth = "$build/synth/pucch_rx.v"
 def = "$build/eco_spare_finish/pucch_rx.def"
 gds = "$build/eco_spare_finish/pucch_rx.gds"
 
-# the same footprint as the part at 1.0625 GHz: die and core, the pins' shapes and their order along each edge
+# the same footprint as the part at 1.0625 GHz: die and core, the pins' shapes and their order along each edge. The
+# check reads its start with this part's macro views, which cannot read release 1.4's macro, so it starts from
+# release 1.4's layout without its eight fakeram_256x64 instances, which make footprint writes beside this part's build
 [frozen]
-start = "$base_build/eco_n_floor_finish/pucch_rx.def"
+start = "$build/footprint/pucch_rx.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the top level places and wires this part as it does the part at 1.0625 GHz, so it keeps the die, the core and every pin of release 1.4's layout, which keeps release 1.0's; its macros, cells, wiring and trees are its own"
 
@@ -57,6 +59,13 @@ plusargs = ["+test=directed", "+test=full_list", "+test=reset_core", "+test=rese
 top = "sram_wrapper_tb"
 files = ["build/pucch_rx/eco_copy/tb/fakeram_256x64.sv", "$build/ref/sram_256x64_ref.sv", "build/pucch_rx/eco_copy/tb/sram_wrapper_tb.sv"]
 plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
+
+# checks in every write that the half not written sees the same write pins with ce_in at 0, which shows a pin of
+# either half cut off from the wrapper's ports where no output changes
+[[extra_bench]]
+top = "sram_pins_tb"
+files = ["build/pucch_rx/eco_copy/tb/pucch_rx_port_check.sv", "build/pucch_rx/eco_copy/tb/pucch_rx_tb.sv", "build/pucch_rx/eco_copy/tb/sram_pins_tb.sv"]
+plusargs = ["+test=directed", "+test=full_list", "+test=workload", "+test=decisions"]
 
 # the read data select taken one cycle late returns the other half's word after every change of half
 [[fault]]
