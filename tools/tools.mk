@@ -81,3 +81,10 @@ endef
 export eqcheck_job
 
 equivalence_run = printf '%s\n' "$$eqcheck_job" > $(EQ_DIR)/job.yaml && cd $(EQ_DIR) && eqcheck --config job.yaml
+
+# a stage's worst paths by class, and the global router's per-gcell usage at the track budget's cuts
+path_classes_run = PATH_STAGE=$(1) laypnr -threads 4 -no_splash -log $(BUILD_DIR)/$(1)/path_classes.log \
+    -exit flow/path_classes.tcl > /dev/null
+
+gcell_cuts_run = GCELL_DB=$(BUILD_DIR)/route/global_route.odb GCELL_REPORT=$(1) laypnr -threads 4 -no_splash \
+    -log $(BUILD_DIR)/route/gcell_cuts.log -exit flow/gcell_cuts.tcl > /dev/null
