@@ -55,7 +55,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan scan_swap slice_place pdn global_place scan_stitch detail_place place cts route finish gds \
         check-floorplan check-floorplan-fault slice-moved check-vt-share clock-report clock-report-fault netlist \
         equivalence ci test picture congestion signoff release views check-views-fault slice-moved-fault pin-table \
-        power-groups ir-condition frozen-pins footprint eco_setup eco_hold eco_finish eco eco-timing eco-compare \
+        power-groups ir-condition frozen-pins footprint path-classes gcell-cuts eco_setup eco_hold eco_finish eco eco-timing eco-compare \
         part-signoff part-ir part-release base-layout views-all late-cones late-cones-fault gds-compare gds-compare-fault \
         eco_spare eco_spare_finish spare spare-hold-list eco_rehearsal rehearsal check-spares check-spares-fault check-scan-fault \
         spare-picture eco-copy eco-synth eco-match check-cases check-cases-fault change-picture FORCE
@@ -569,6 +569,18 @@ clock-report-fault: $(BUILD_DIR)/detail_place/$(DESIGN).odb $(BUILD_DIR)/$(CLOCK
 	grep -m 1 'is not driven by a clock gate' $(BUILD_DIR)/$(CLOCK_STAGE)/clock_report.log
 	! CLOCK_FAULT=held $(call clock_report_run,$(CLOCK_STAGE))
 	grep -m 1 'hold buffers drive SRAM inputs' $(BUILD_DIR)/$(CLOCK_STAGE)/clock_report.log
+
+# the worst paths of a stage by class (into and out of each SRAM, and by unit), and the global router's usage gcell
+# by gcell at the track budget's cuts
+PATH_STAGE ?= $(FINAL_STAGE)
+
+path-classes: $(BUILD_DIR)/$(PATH_STAGE)/$(DESIGN).odb
+	$(call path_classes_run,$(PATH_STAGE))
+	@cat $(BUILD_DIR)/$(PATH_STAGE)/path_classes.rpt $(BUILD_DIR)/$(PATH_STAGE)/path_units.rpt
+
+gcell-cuts: $(BUILD_DIR)/route/$(DESIGN).odb
+	$(call gcell_cuts_run,$(BUILD_DIR)/route/gcell_cuts.txt)
+	@cat $(BUILD_DIR)/route/gcell_cuts.txt
 
 # equivalence of the last netlist of a stage with the RTL
 EQ_STAGE ?= detail_place
