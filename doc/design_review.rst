@@ -680,3 +680,20 @@ part's 56% as its own requirement (case 69). The floorplan check reads ``flow/se
 part and fails on it with two pins swapped along their edge, a mirrored bank, another die and an unlinked chain
 (case 70). The first synthesis gave 8,022.5 um2 after the scan swap, inside the window of 7,950 to 8,090 um2, and the
 die area goal read 21,266.9 um2 (run r39, case 71).
+
+For the part with 128-word memories (runs r42 to r46, and the release run r48), the bench passed bit-exact with the
+project's ``fakeram7_128x64`` model on the RTL, and gate simulation passed on the synthesized and final netlists from
+three random starts and from all ones (24 of 24 items), with the scan shift, four-state reset and SRAM clock checks
+compiling the same model (run r46, case 72). The wrapper bench compiled with today's wrapper renamed
+``sram_256x64_ref`` in the build folder and passed its four seeds in sign-off's coverage and mutants and in the
+simulator, and failed on every seed with the read select a cycle late (run r46, case 73). The part's IR run at the
+condition charged every half 1.2 mW more than its workload power and read 1.30% on ``VDD`` and 1.28% on ``VSS``
+(run r46, case 74). The SRAM clock bench passed its five runs with 16 macro lines on the RTL and the final netlist,
+and caught the outer half's gate held open and gated a cycle early; the main bench failed all 12 runs on the early
+gate (run r46, case 75). The power split recorded each memory as the sum of its halves, with ``u_est_bank`` at
+0.596 mW, 0.096 mW over its share, and B0 at 1.194 mW (run r46, case 76). Synthesis, the proof, the power split with
+16 instances and the GDS merge with the new macro's LEF ran for the part, while the released parts' synthesized
+netlists stayed byte-equal to run r40's (run r46, case 77). The compact part's grid fault was traced (run r43), its
+mesh moved, and the part rebuilt from its grid stage on and signed off again, with the changed stages and figures
+before and after in its record (run r47, case 78). The mutants check of run r46 left mutant 14 (a half's write-data
+pin stuck), which no output shows; ``sram_pins_tb`` catches it in a run with that bench.

@@ -5,11 +5,13 @@ Integration notes
 pucch_rx is delivered as a hard block for the chip's top level, which places it four times, once for each 20 MHz LBT
 subband of the 80 MHz carrier. The four instances are the same layout with the same views, and each has its own ports,
 clocks, resets and scan chains. This document gives what the top level needs to place, connect, power and time them,
-for release 1.6. The behaviour at the ports is given in the interface description, and the processing in the
-specification. Release 1.6 holds three parts of the block, signed off from one commit: release 1.4's layout, the part
-at 1.0625 GHz, which every section but the last two describes, the part at 1.2 GHz, which has the same function,
-footprint and pins with its own layout, views and timing (`The part at 1.2 GHz`_), and the compact part, with the
-same function and clock in a smaller outline of its own (`The compact part`_). Release 1.4 is the layout that
+for release 1.7. The behaviour at the ports is given in the interface description, and the processing in the
+specification. Release 1.7 holds four parts of the block, signed off from one commit: release 1.4's layout, the part
+at 1.0625 GHz, which every section but the last three describes, the part at 1.2 GHz, which has the same function,
+footprint and pins with its own layout, views and timing (`The part at 1.2 GHz`_), the compact part, with the
+same function and clock in a smaller outline of its own (`The compact part`_), and the part with 128-word memories,
+with the same function, clock, footprint and pins built from the newer 128x64 macros (`The part with 128-word
+memories`_). Release 1.4 is the layout that
 run r31 built and signed off from a clean checkout, and every figure of those sections comes from that run unless
 another is named. It is release 1.3's finished layout with one functional change
 made in metal only (`Changes in release 1.4`_): report word 0 bit 7 now flags a decision that rests on the noise
@@ -440,7 +442,8 @@ a 1.6:1 die of 184.464 x 115.290 um (21,266.9 um2, 10.0% less than the other par
 Its ports, behaviour, reports, resets, clocks, port budgets and scan chains' lengths are those of the sections above,
 and its pins stand on the same edges, on the same layers and in the same order along each edge as release 1.0's.
 Everything that depends on the outline is its own: die and core, pin positions, M7 bands, supply straps, netlist,
-trees, wiring, spare groups and views. Its figures below come from its sign-off, run r39, which passed.
+trees, wiring, spare groups and views. Release 1.7 moves its M5 mesh (specification, The compact part), which
+changes its layout from the grid on. Its figures below come from its sign-off again, run r47, which passed.
 
 Views
 -----
@@ -458,7 +461,7 @@ libraries                ``pucch_rx_SS``, ``_TT``, ``_FF``       ``pucch_rx_comp
 abstract ``SIZE``        194.400 BY 121.500                      184.464 BY 115.290
 ``func.sdc``             ``set CORE_PERIOD_PS 941``              ``set CORE_PERIOD_PS 941``
 pin table                ``doc/pins.rst``                        ``doc/pins_compact.rst``
-``pucch_rx_spares.tsv``  48 groups, 768 cells                    46 groups, 736 cells
+``pucch_rx_spares.tsv``  48 groups, 768 cells                    47 groups, 752 cells
 =======================  ======================================  ======================================
 
 Footprint
@@ -480,10 +483,10 @@ The pins keep release 1.0's order along each edge, so the top level's wiring of 
 but every position differs: a pin in a gap or in the lane band stays in it, and the rest are spaced for the shorter
 edges (specification, The compact part). Nothing of the block lies on M7 in the bands. Sign-off's frozen check found
 the pin order unchanged against release 1.4's layout, and the floorplan check found the 257 pins in release 1.0's
-order with 61.33 um of free M7, a third of the core width and 16 tracks (run r39).
+order with 61.33 um of free M7, a third of the core width and 16 tracks (runs r39 and r47).
 
-The scan chains have the lengths of `Test`_ and even inversion counts (644 to 702), so each passes its data to
-``scan_out`` uninverted. The part's 92 spare flops are on 40 ``clk_core`` leaves and on no chain.
+The scan chains have the lengths of `Test`_ and even inversion counts on every chain (r47's final netlist), so each
+passes its data to ``scan_out`` uninverted. The part's 94 spare flops are on ``clk_core`` leaves and on no chain.
 
 Timing
 ------
@@ -491,25 +494,98 @@ Timing
 ==============  =======  ===============================================================================
 clock           period   mean insertion delay at the registers, from the pin
 ==============  =======  ===============================================================================
-``clk_core``    941 ps   258.3 ps at SS, 188.8 ps at TT, 149.9 ps at FF
-``clk_ring``    10 ns    149.4 ps at SS, 108.8 ps at TT, 86.2 ps at FF, asynchronous to ``clk_core``
+``clk_core``    941 ps   257.6 ps at SS, 188.3 ps at TT, 149.4 ps at FF
+``clk_ring``    10 ns    149.9 ps at SS, 109.2 ps at TT, 86.4 ps at FF, asynchronous to ``clk_core``
 ==============  =======  ===============================================================================
 
-The port registers lie within 5.6 ps of the mean at SS, the spread of register arrivals is 14.0 ps on ``clk_core``,
-and the worst clock-pin slew is 31.8 ps. The clock report of the finished layout clocks each SRAM 40.8 to 61.7 ps
-ahead of its address and data registers at SS and at least 28.4 ps ahead at FF, with no hold buffer at an SRAM input.
+The port registers lie within 5.4 ps of the mean at SS, the spread of register arrivals is 12.4 ps on ``clk_core``,
+and the worst clock-pin slew is 30.7 ps. The clock report of the finished layout clocks each SRAM 42.0 to 60.7 ps
+ahead of its address and data registers at SS and at least 28.1 ps ahead at FF, with no hold buffer at an SRAM input.
 
 =====  ======  ===================  ===================
 mode   corner  setup, sign-off      hold, sign-off
 =====  ======  ===================  ===================
-func   SS      +47.4 ps             +39.0 ps
-func   FF      +246.9 ps            +17.8 ps
-shift  SS      +5,395.3 ps          +39.0 ps
-shift  FF      +5,673.5 ps          +17.8 ps
+func   SS      +58.0 ps             +42.7 ps
+func   FF      +251.2 ps            +17.1 ps
+shift  SS      +5,401.2 ps          +42.7 ps
+shift  FF      +5,683.9 ps          +17.1 ps
 =====  ======  ===================  ===================
 
-The views' read-back in the hand-off sessions gives setup +39.0 ps at SS and hold +18.8 ps at FF (run r39). In the
-workload at TT the part draws 18.334 mW over release 1.4's window, 6.638 mW of it in the SRAMs. Its static drop is
-1.86% on ``VDD`` and 1.73% on ``VSS`` in the workload, about twice the other parts', so the top level has less of the
-3% left for its own grid to this part's M9 pins; the part's IR run at the condition gives the figure that bounds it
-(README, Targets and results).
+In the workload at TT the part draws 18.440 mW over release 1.4's window, 6.638 mW of it in the SRAMs. Its static
+drop is 0.99% on ``VDD`` and 1.07% on ``VSS`` in the workload and 1.23% and 1.32% at the IR condition (run r47),
+against 1.86% and 2.04% on ``VDD`` before its mesh moved, so the top level keeps about as much of the 3% for its own
+grid to this part's M9 pins as for the other parts'.
+
+The part with 128-word memories
+===============================
+
+The part with 128-word memories is release 1.4's design at 1.0625 GHz (941 ps) built from the kit's
+``fakeram7_128x64`` macros, two halves for each 256x64 memory, in release 1.4's footprint. Its ports, behaviour,
+reports, resets, clocks, port budgets, die, core, pins, pin order and M7 bands are those of the sections above, so the
+top level places and wires it in the slot of the part at 1.0625 GHz. Its macros, cells, trees, wiring, spare groups,
+scan chains and views are its own. Its figures below come from its first sign-off, run r46, which passed once its
+frozen check started from release 1.4's layout without that layout's macros.
+
+Views
+-----
+
+``make GRADE=ram128 views`` writes the part's views into ``build/pucch_rx_ram128/views``, and ``make GRADE=ram128
+part-release`` signs the part off and writes them. The file names and the cell name (``pucch_rx``) are those of
+`Deliverables`_. The folder, the library names, the GDS's 16 empty ``fakeram7_128x64`` cells and the spare list tell
+the part apart from the part at 1.0625 GHz, whose abstract has the same size and pins:
+
+=======================  ======================================  ============================================
+item                     part at 1.0625 GHz                      part with 128-word memories
+=======================  ======================================  ============================================
+folder                   ``build/pucch_rx/views``                ``build/pucch_rx_ram128/views``
+libraries                ``pucch_rx_SS``, ``_TT``, ``_FF``       ``pucch_rx_ram128_SS``, ``_TT``, ``_FF``
+abstract ``SIZE``        194.400 BY 121.500                      194.400 BY 121.500
+macros in the GDS        8 empty ``fakeram_256x64``              16 empty ``fakeram7_128x64``
+pin table                ``doc/pins.rst``                        ``doc/pins_ram128.rst``, the same positions
+``pucch_rx_spares.tsv``  48 groups, 768 cells                    48 groups, 768 cells, other places
+=======================  ======================================  ============================================
+
+The kit has no layout for ``fakeram7_128x64`` either, so the GDS leaves each of the 16 instances empty inside its
+outline, and the chip's GDS merge must supply the macro's layout.
+
+Footprint
+---------
+
+The die, core, pins, layers, supply pins and M7 bands are those of `Outline and placement`_, `Pins`_ and `Layers`_,
+and sign-off's frozen check found the pins, their order and the outline unchanged against release 1.4's layout (run
+r46). The floorplan check found 64.64 um of free M7 in the three bands, with nothing of the block on M7 in them. Each
+memory's halves are stacked in release 1.4's bank column, so the macros still lie under the bands.
+
+The scan chains keep 16 chains on the same ports, but each memory adds its read select register to them: chains 0 to
+13 have 641 flops, chain 14 has 632 and chain 15 (``clk_ring``) 522. Chains 0 to 13 have odd inversion counts (641 to
+677), so they pass their data to ``scan_out`` inverted; chains 14 and 15 are even. The pattern generator must take
+each chain's inversion from this part's final netlist, as the project's scan shift check does.
+
+Timing
+------
+
+==============  =======  ===============================================================================
+clock           period   mean insertion delay at the registers, from the pin
+==============  =======  ===============================================================================
+``clk_core``    941 ps   262.5 ps at SS, 191.4 ps at TT, 152.1 ps at FF
+``clk_ring``    10 ns    136.8 ps at SS, 99.1 ps at TT, 78.4 ps at FF, asynchronous to ``clk_core``
+==============  =======  ===============================================================================
+
+The port registers lie within 7.6 ps of the mean at SS, the spread of register arrivals is 15.9 ps on ``clk_core``,
+and the worst clock-pin slew is 32.8 ps. The clock report of the finished layout clocks each of the 16 halves 44.3 to
+64.2 ps ahead of its memory's address and data registers at SS and at least 31.4 ps ahead at FF, with no hold buffer
+at a macro input.
+
+=====  ======  ===================  ===================
+mode   corner  setup, sign-off      hold, sign-off
+=====  ======  ===================  ===================
+func   SS      +42.6 ps             +40.8 ps
+func   FF      +245.3 ps            +17.5 ps
+shift  SS      +5,269.9 ps          +40.8 ps
+shift  FF      +5,603.7 ps          +17.5 ps
+=====  ======  ===================  ===================
+
+The views read back in the hand-off sessions with setup +43.4 ps at SS and hold +18.9 ps at FF. In the workload at TT
+the part draws 20.201 mW over release 1.4's window, 7.656 mW of it in the 16 halves, since each added macro leaks
+0.129 mW. Its static drop is 0.87% on ``VDD`` and 0.76% on ``VSS`` in the workload, and 1.30% and 1.28% at the IR
+condition with every half charged 1.2 mW more than its workload power.

@@ -1030,9 +1030,188 @@ cells over the rows, finished        67.9%                             at most 0
 ===================================  ================================  ================================
 
 Against release 1.4 the part draws 0.56 mW less in the workload (357.9 nJ in the window against 368.7 nJ), with
-4.6% less signal wire (319,682 um against 335,248 um). Its static drop is 1.86% on ``VDD`` against 0.81%, worst at
-the clock tap of B1's gate at (74.25, 79.11) um, inside the middle M7 band; the cause of the difference has not been
-traced.
+4.6% less signal wire (319,682 um against 335,248 um). Its static drop was 1.86% on ``VDD`` against 0.81%, worst at
+the clock tap of B1's gate at (74.25, 79.11) um, inside the middle M7 band.
+
+The cause lay in the M5 mesh's place against the rows (run r43). The clock root and all eight SRAM clock taps stood on
+the first sites of the rows that begin east of B1's halo, where the M5 stripe to their west lies over the halo and
+carries no rail stack, so their current ran 4.0 um along the M1 and M2 rails to the first stack; 8.2 of the 14.3 mV
+at the worst pin was lost there. The upper grid is release 1.4's. Release 1.7 moves the compact part's M5 mesh 29
+tracks east (offset 1.692 um in place of 0.3 um), which puts both supplies' stacks at that row end, and rebuilds the
+part from its grid stage on. Its sign-off again (run r47) gave 0.99% ``VDD`` and 1.07% ``VSS`` in the workload, 1.23%
+and 1.32% at the condition, setup +58.0 ps at SS, hold +17.1 ps at FF and 18.440 mW; the router's final global-route
+report then has one gcell edge on M6 over its adjusted capacity by one track, with no violation after detailed
+routing. This is the one change to release 1.6's parts.
+
+The part with 128-word memories
+-------------------------------
+
+The next SoC is built with the kit's newer set of single-port macros, which has no 256x64 macro. Release 1.7 adds a
+fourth part of the block for it, the part with 128-word memories, with release 1.4's function at 1.0625 GHz (941 ps)
+built only from ``fakeram7_128x64`` (16.72 x 21.6 um, 128 words of 64 bits) in release 1.4's footprint, so that the top
+level places and wires it as it does the part at 1.0625 GHz. Its bench, model, cases, constraints, port budgets,
+modes and corners are those of the part at 1.0625 GHz. ``make GRADE=ram128`` builds it in ``build/pucch_rx_ram128``,
+and sign-off judges it as ``pucch_rx_ram128`` with ``signoff/pucch_rx_ram128.toml``.
+
+Memories
+~~~~~~~~
+
+Each of the eight 256x64 memories is built from two ``fakeram7_128x64`` halves split at address bit 7, 16 macros in
+all. For a grid bank the halves are the two symbol halves (``h = s mod 2``, each using 108 of its 128 words at six
+lanes), for ``u_est_bank`` the D and X words, and for ``u_snd_bank`` the two prior halves. Splitting each memory by
+antenna into ``fakeram7_256x32`` pairs was set aside, because both macros of a pair would be clocked on every access
+and each bank's pins would open into two gaps.
+
+The change is confined to the memory wrapper ``rtl/ram128/sram_256x64.sv``, which the part's file list takes in place
+of ``rtl/sram_256x64.sv``. It keeps the ports of today's wrapper and one access a cycle:
+
+===============  ==================================================================================================
+signal           function
+===============  ==================================================================================================
+``access0/1``    ``ce`` AND address bit 7 low (``u_ram0``) or high (``u_ram1``): the enable of that half's clock gate
+                 and the half's ``ce_in``
+``u_gate0/1``    each half's own clock gate, the kit's ICG with ``test_en`` on its test pin
+``rd_sel_q``     address bit 7 of the last access, loaded on the common clock when ``ce`` is 1
+``rdata``        ``rd_out`` of ``u_ram1`` when ``rd_sel_q`` is 1, else of ``u_ram0``
+===============  ==================================================================================================
+
+A half is therefore clocked, and sees ``ce_in``, only in the cycles that access it. The macro registers its read data
+at the access edge, and ``rd_sel_q`` is loaded at the same edge, so in the next cycle ``rdata`` carries the word of
+that access whichever half it came from, as today's wrapper does. A half that is not accessed holds its last read
+word, which the multiplexer does not select. The gather's arbitration, the pipeline and every cycle at the ports are
+those of release 1.4, and ``doc/interface.rst`` is unchanged. Each memory adds one scan flop, ``rd_sel_q``, to the
+chains.
+
+The kit's Verilog for ``fakeram7_128x64`` is a port stub. The project's model ``tb/fakeram7_128x64.sv`` has the form
+of its ``fakeram_256x64`` model (a write replaces the word, and the read data goes unknown at an edge without
+``ce_in``), and it is the macro's ``model`` in the part's configuration and in the project's checks.
+
+Footprint and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Die, core, pins and M7 bands are release 1.4's (194.400 x 121.500 um with the 2.16 um margin, release 1.0's pins,
+bands at die x 18.384 to 38.724, 53.308 to 77.268 and 91.852 to 112.192 um), and sign-off's frozen check holds the
+pins, their order and the outline against release 1.4's layout, as for the part at 1.2 GHz. That check reads its
+start with this part's macro views, so it starts from release 1.4's finished layout without its eight
+``fakeram_256x64`` instances (``make footprint``). The floorplan is written in ``flow/floorplan.tcl`` with the part's
+settings complete in ``flow/settings_ram128.tcl``, which the floorplan check reads alone.
+
+Each memory's two halves are stacked in its column, so the three bank columns, the two gaps of 21.78 um, the west
+strip and the estimate-bank column flush with the east edge keep release 1.4's places, and the bands stay over the
+columns. ``u_ram0`` stands next to the lane band in release 1.4's orientation, with its read pins (the lower 9.12 um
+of its west edge) nearest the band. ``u_ram1`` stands at the core edge, mirrored across the shared edge, so that the
+two halves' control pins meet there and its read pins lie at the core edge. The halves keep 0.072 um between them:
+abutted, the mirrored half's pins fall half a track off the M4 grid, and at 0.024 um the two M4 obstructions break
+the wide-metal spacing of 0.072 um. A channel between the halves would hold no row with a tap and would come off the
+lane band. The lane band is 30.600 um, against 33.144 um in release 1.4.
+
+The decisions come from a track budget of release 1.4's routed layout made before the first trial (run r42), with the
+mesh, via stacks and bands taken out. Each bank's pins now come from 43.2 um of its gap's edge, 1.93 times the pins
+per um. The lane band at the middle column rises from 42.6% to 46.4% on M6, and gap 0-1 beside the outer half from
+29.1% to 40.4% on M3. The worst mouth stays at 38.2% (37.8% in release 1.4) with the read multiplexer at the mouth and
+would reach 48.8% with it in the lane band. The multiplexer therefore stands at the mouth, in the gap, where the
+placer puts 98 to 104 of each grid bank's 104 read sinks. The G0 registers are left where the placer puts them,
+since their nets are shared by both halves and cross the mouth once.
+
+======================================  ==========================================
+figure                                  part with 128-word memories
+======================================  ==========================================
+cells after the scan swap, macros       8,102.3 um2, 5,778.4 um2 (16 x 361.2 um2)
+utilization at the floorplan            49.1% of the core less macros, 54.3% of the rows
+placement density, floorplan check bar  0.64 of the rows, 0.47 to 0.57 of the core less macros
+lane band                               30.600 um
+reserved M7 width                       64.64 um, against 63.36 + 1.02 = 64.38 um
+======================================  ==========================================
+
+The power grid is release 1.4's (rails, M5 and M6 mesh, M7 straps outside the bands, M8 and M9 straps, M9 supply
+pins), with the M4 supply stripes of all 16 halves reached from the M5 mesh. The clock root and the SRAM clock taps
+stand mid-row in the lane band, as in release 1.4, so the row-end drop of the compact part (run r43) does not arise at
+them, and the grid keeps release 1.4's M5 offset.
+
+Clocks
+~~~~~~
+
+Every half has its own early tap of the clock tree, its own gate and its own pin buffer, and is clocked 44.3 to
+64.2 ps ahead of its bank's G0 registers at SS and at least 31.4 ps ahead at FF, with no hold buffer at any macro
+input (``make GRADE=ram128 clock-report``). The two sounding halves, whose branch runs about 80 um from the root to
+the estimate-bank column, take a BUFx12f tap for that lead at FF. ``rd_sel_q`` is clocked from leaves of the
+ungated tree, as the G0 registers are.
+
+Implementation and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The part runs the compact part's stages from its synthesis (the copy with the new wrapper at 941 ps, 51,276 cells)
+with its own settings, ECO aims (``eco/settings_ram128.tcl``) and spare clocks' floor list
+(``eco/spare_hold_ram128.tsv``), finished at ``eco_spare_finish``. The first trial (run r44), with both halves
+alike and abutted, routed with two violations at the shared edges; the second (run r45) mirrored the outer half and
+is the one signed off. Its first sign-off (run r46) gave:
+
+===================================  ================================  ================================
+figure                               run r46                           goal
+===================================  ================================  ================================
+setup at SS, func mode               +42.6 ps                          at least +40 ps
+hold at SS and FF, both modes        +40.8 ps at SS, +17.5 ps at FF    at least +15 ps
+setup at SS, shift mode              +5,269.9 ps
+workload power at TT                 20.201 mW (0 to 19,520.1 ns)      at most 20.3 mW
+static IR drop, workload             0.87% ``VDD``, 0.76% ``VSS``      at most 3%
+static IR drop at the condition      1.30% ``VDD``, 1.28% ``VSS``      at most 3%
+placed cells, SLVT share             57,460, 13.4%                     SLVT at most 32% (own check)
+spares                               48 groups, 768 cells, 18.85 um    release 1.3's rules
+===================================  ================================  ================================
+
+The router's final global-route report for this layout has one gcell edge over its adjusted capacity, by one track,
+on M6 over B3's outer half. Detailed routing finished with no violation.
+
+Power of the halves
+~~~~~~~~~~~~~~~~~~~
+
+The kit's model charges a 128x64 macro the leakage (128.9 uW) and the energy per access of a 256x64 one. Each access
+clocks one half, so the eight added macros add about 1.03 mW of leakage and nothing per access. The power goal is
+release 1.6's 19.3 mW plus that leakage, 20.3 mW at TT over release 1.4's window. A compiler's 128-word macro would
+draw less per access, and figures that rest on the SRAMs' typical-only views are estimates.
+
+Each memory's power is the sum of its halves (run r46, ``make GRADE=ram128 power-groups``):
+
+=================  ==========  ==========  ==========  ===========  ==============
+memory             ``u_ram0``  ``u_ram1``  sum         release 1.4  share at the condition
+=================  ==========  ==========  ==========  ===========  ==============
+B0                 0.621 mW    0.573 mW    1.194 mW    1.068 mW     1.2 mW
+B1                 0.606 mW    0.560 mW    1.166 mW    1.038 mW     1.2 mW
+B2                 0.606 mW    0.559 mW    1.166 mW    1.046 mW     1.2 mW
+B3                 0.547 mW    0.505 mW    1.052 mW    0.926 mW     1.2 mW
+B4                 0.562 mW    0.519 mW    1.081 mW    0.947 mW     1.2 mW
+B5                 0.577 mW    0.533 mW    1.109 mW    0.979 mW     1.2 mW
+estimate           0.326 mW    0.270 mW    0.596 mW    0.467 mW     0.5 mW
+sounding           0.129 mW    0.163 mW    0.292 mW    0.163 mW     0.5 mW
+=================  ==========  ==========  ==========  ===========  ==============
+
+``u_est_bank`` exceeds its 0.5 mW share by 0.096 mW in the workload. A run of accesses can put a memory's whole draw
+on either half, so each half must carry its memory's whole share. Sign-off adds macro power per cell, and all 16
+halves are one cell, so the part's IR run at the condition (``signoff/pucch_rx_ram128_ir.toml``) charges every half
+its workload power and 1.2 mW more (19.2 mW added), which covers the grid banks' 1.2 mW and the estimate banks' 0.5 mW
+on either half.
+
+Verification of the part
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench runs unchanged on the part's RTL and netlists. Its own benches add to those of the other parts:
+
+=====================  ============================================================================================
+bench                  what it shows
+=====================  ============================================================================================
+``sram_wrapper_tb``    the new wrapper and today's, renamed ``sram_256x64_ref`` by make in the build folder, give
+                       the same read data in every cycle after a read, on random reads, writes and idle cycles to
+                       both halves, back to back across the halves (four seeds, ``make GRADE=ram128 check-wrapper``)
+``sram_clock_tb``      with ``tb/sram_clock_fakeram7_128x64.sv``: each of the 16 halves takes a clock edge exactly
+                       where its own ``ce_in`` (or ``scan_en``) is 1
+``sram_pins_tb``       in every write, the half not written sees the same write pins with ``ce_in`` at 0
+=====================  ============================================================================================
+
+Three faults are planted on the new wrapper. A read select taken one cycle late fails every run of the main bench
+and every seed of the wrapper bench. The outer half of B3 gated one cycle early fails every run of the main bench.
+The outer halves' gates held open are seen only by the 16-macro SRAM clock bench. ``sram_pins_tb`` catches the
+one mutant that the other benches left (bank 1's outer half with ``wd_in`` bit 34 stuck at 0).
+
 
 Power
 =====

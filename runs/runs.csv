@@ -43,3 +43,9 @@ r38,2026-12-24,05e4e2e,eco_spare_finish,6,56260,8594,180.144x110.970,6.0,0,19.0,
 r39,2026-12-24,0b3fef8,signoff,6,56260,8594,180.144x110.970,47.4,0,17.75,0,0,0,compact part: make GRADE=compact part-signoff with --record on the working build; SIGNOFF PASS pucch_rx_compact with 30 checks; die 21266.9 um2; 18.334 mW; IR 1.86% in the workload; SLVT 8.8%
 r41,2026-12-24,0b3fef8,finish,6,56470,8624,190.080x117.180,,,,,,,GDS streams of release 1.4's layout (r32; r36; working build) differ only in the 245 date fields of BGNLIB and BGNSTR; streams from 0b3fef8 clear them; r40's stream equals r36's with dates cleared byte for byte
 r40,2026-12-24,bf9ec03,signoff,6,56260,8594,180.144x110.970,47.4,0,17.75,0,0,0,release 1.6: make release from a clean clone in 72.6 min; SIGNOFF PASS under the release bars for pucch_rx (31 checks) pucch_rx_1200 (31) and pucch_rx_compact (31; +47.4 ps; 18.334 mW; IR at the condition 2.04%); stage DEFs of 1.5's parts equal r36's
+r42,2026-12-24,956cb19,route,6,56470,8624,190.080x117.180,,,,,,,track budget of the 128-word part from release 1.4's finished layout: lane band M6 42.6% to 46.4%; gap 0-1 beside the outer half M3 29.1% to 40.4%; worst mouth 38.2% with the read multiplexer at the mouth; outer half mirrored 0.072 um apart
+r43,2026-12-24,01b92fc,eco_spare_finish,6,56135,8615,180.144x110.970,,,,1,0,0,compact part's static drop traced to the M5 mesh against the row ends east of B1's halo; mesh offset 0.3 to 1.692 um; rebuilt IR 0.99% workload and 1.23% at the condition (was 1.86% and 2.04%)
+r44,2026-12-24,956cb19,route,6,,,190.080x117.180,24.2,,,2,2,0,first trial of the 128-word part: halves alike and abutted; routed clk_core +24.2 ps in the flow's timing; 2 overflow edges on M2 and 2 router violations; least SRAM lead at FF 28.0 ps
+r45,2026-12-24,956cb19,eco_spare_finish,6,57460,8766,190.080x117.180,42.4,0,19.0,1,0,0,second attempt of the 128-word part: outer half mirrored 0.072 um apart; lane band 30.600 um; 1 overflow edge on M6 at the router's final report; 56 swaps and 797 delay cells; 48 spare groups
+r46,2026-12-24,d5a7a78,signoff,6,57460,8766,190.080x117.180,42.6,0,17.5,1,0,0,128-word part: first sign-off with --record; 29 items passed and frozen could not read release 1.4's macro; frozen passed 3 of 3 from the footprint (e796b00); 20.201 mW; IR 0.87% workload and 1.30% at the condition
+r47,2026-12-24,01b92fc,signoff,6,56135,8615,180.144x110.970,58.0,0,17.1,1,0,0,compact part signed off again with its moved mesh from a clean clone: SIGNOFF PASS with 30 checks; 18.440 mW; IR 0.99% workload and 1.23% VDD / 1.32% VSS at the condition; 47 spare groups
