@@ -49,3 +49,4 @@ r44,2026-12-24,956cb19,route,6,,,190.080x117.180,24.2,,,2,2,0,first trial of the
 r45,2026-12-24,956cb19,eco_spare_finish,6,57460,8766,190.080x117.180,42.4,0,19.0,1,0,0,second attempt of the 128-word part: outer half mirrored 0.072 um apart; lane band 30.600 um; 1 overflow edge on M6 at the router's final report; 56 swaps and 797 delay cells; 48 spare groups
 r46,2026-12-24,d5a7a78,signoff,6,57460,8766,190.080x117.180,42.6,0,17.5,1,0,0,128-word part: first sign-off with --record; 29 items passed and frozen could not read release 1.4's macro; frozen passed 3 of 3 from the footprint (e796b00); 20.201 mW; IR 0.87% workload and 1.30% at the condition
 r47,2026-12-24,01b92fc,signoff,6,56135,8615,180.144x110.970,58.0,0,17.1,1,0,0,compact part signed off again with its moved mesh from a clean clone: SIGNOFF PASS with 30 checks; 18.440 mW; IR 0.99% workload and 1.23% VDD / 1.32% VSS at the condition; 47 spare groups
+r48,2026-12-24,57e465d,signoff,6,57460,8766,190.080x117.180,42.6,0,17.5,1,0,0,release 1.7: make release from a clean clone in 119.4 min; SIGNOFF PASS under the release bars for pucch_rx pucch_rx_1200 pucch_rx_compact and pucch_rx_ram128 (31 checks each); four IR runs at the condition pass; stage DEFs of 1.0625 and 1.2 GHz parts equal r40's and the compact part's equal r47's
