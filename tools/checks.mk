@@ -95,8 +95,10 @@ SRAM_CLOCK_TB = $(BENCH_TB)/pucch_rx_port_check.sv $(BENCH_TB)/pucch_rx_tb.sv $(
     $(BENCH_TB)/sram_clock_tb.sv
 SRAM_CLOCK_RUNS = directed full_list reset_core reset_both workload
 # planted on the part's own memory wrapper, the early gate also for the main bench
-SRAM_CLOCK_FAULTS = $(if $(RAM128),ram128_gate_open ram128_gate_early,sram_gate_open sram_gate_early sram_gate_bypass)
+SRAM_CLOCK_FAULTS = $(if $(RAM128),ram128_gate_open ram128_gate_early ram128_half_open,sram_gate_open sram_gate_early sram_gate_bypass)
 SRAM_CLOCK_EARLY = $(if $(RAM128),ram128_gate_early,sram_gate_early)
+# faults planted on a single macro, each with the macro that every violation must name
+SRAM_CLOCK_FAULT_MACROS = $(if $(RAM128),ram128_half_open=u_bank[4].u_sram.u_ram0)
 
 .PHONY: check-sram-clock check-sram-clock-rtl check-sram-clock-fault
 
@@ -143,9 +145,10 @@ check-sram-clock: $(CHECK_DIR)/cells.f $(BENCH_PREREQ)
 	    else echo "FAIL netlist $$test (see $$log)"; status=1; fi; \
 	done; exit $$status
 
-# the bench must fail on each planted fault, with a violation of its own and its verdict last. The early gate
-# loses the access in the last cycle of each run of accesses, so every run of the main bench must fail on that
-# copy as well.
+# the bench must fail on each planted fault, with a violation of its own and its verdict last. A fault planted on a
+# single macro must name that macro in every violation line, which shows that the patch reached one instance only.
+# The early gate loses the access in the last cycle of each run of accesses, so every run of the main bench must
+# fail on that copy as well.
 check-sram-clock-fault: $(BENCH_PREREQ)
 	@mkdir -p $(SRAM_CLOCK_DIR)
 	@status=0; for fault in $(SRAM_CLOCK_FAULTS); do \
@@ -155,9 +158,12 @@ check-sram-clock-fault: $(BENCH_PREREQ)
 	        || { echo "FAIL $$fault does not apply"; status=1; continue; }; \
 	    $(call sram_clock_rtl_list,$$copy/bench.f,$$copy/,$(SRAM_CLOCK_TB)); \
 	    $(call sram_clock_sim,$$copy/bench.f,$$log,directed); \
-	    if $(call sram_clock_caught,$$log); \
-	    then echo "caught $$fault: $$(grep -m 1 '^BENCH FAIL sram clocks, ' $$log | cut -d ' ' -f 5-)"; \
-	    else echo "FAIL $$fault not caught (see $$log)"; status=1; fi; \
+	    macro=$$(printf '%s\n' $(foreach pair,$(SRAM_CLOCK_FAULT_MACROS),'$(pair)') | sed -n "s/^$$fault=//p"); \
+	    named=$$(sed -n 's/^BENCH FAIL sram clocks, cycle [0-9]*: \([^ ]*\) .*/\1/p' $$log | sort -u | tr '\n' ' '); \
+	    if ! $(call sram_clock_caught,$$log); then echo "FAIL $$fault not caught (see $$log)"; status=1; \
+	    elif [ -n "$$macro" ] && [ "$$named" != "$$macro " ]; then \
+	        echo "FAIL $$fault is planted on $$macro, but the violations name $$named(see $$log)"; status=1; \
+	    else echo "caught $$fault$${macro:+ on $$macro alone}: $$(grep -m 1 '^BENCH FAIL sram clocks, ' $$log | cut -d ' ' -f 5-)"; fi; \
 	done; \
 	copy=$(SRAM_CLOCK_DIR)/$(SRAM_CLOCK_EARLY); \
 	$(call sram_clock_rtl_list,$$copy/main.f,$$copy/,$(BENCH_TB)/pucch_rx_port_check.sv $(BENCH_TB)/pucch_rx_tb.sv); \
@@ -175,7 +181,9 @@ check-sram-clock-fault: $(BENCH_PREREQ)
 WRAPPER_DIR = $(CHECK_DIR)/wrapper
 WRAPPER_REF = $(BUILD_DIR)/ref/sram_256x64_ref.sv
 WRAPPER_SEEDS = 1 2 3 4
-WRAPPER_FAULTS = ram128_select_late
+WRAPPER_FAULTS = ram128_select_late ram128_gate_scan
+# faults that only an idle scan edge shows, where every mismatch must follow such an edge
+WRAPPER_SCAN_FAULTS = ram128_gate_scan
 
 .PHONY: check-wrapper check-wrapper-fault
 
@@ -205,7 +213,7 @@ check-wrapper: $(WRAPPER_REF) $(BENCH_PREREQ)
 	    log=$(WRAPPER_DIR)/seed_$$seed.log; \
 	    $(call wrapper_sim,$(WRAPPER_DIR)/rtl.f,$$log,$$seed); rc=$$?; \
 	    if [ $$rc -eq 0 ] && ! grep -q '^BENCH FAIL' $$log && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; \
-	    then echo "PASS seed $$seed: $$(grep -m 1 '^reads after' $$log)"; \
+	    then echo "PASS seed $$seed: $$(grep -m 1 '^reads after' $$log); $$(grep -m 1 '^scan cycles' $$log)"; \
 	    else first=$$(grep -m 1 '^BENCH FAIL' $$log | cut -d ' ' -f 3-); \
 	        echo "FAIL seed $$seed$${first:+: $$first} (see $$log)"; status=1; fi; \
 	done; exit $$status
@@ -225,8 +233,12 @@ check-wrapper-fault: $(WRAPPER_REF) $(BENCH_PREREQ)
 	        $(call wrapper_sim,$$copy/bench.f,$$log,$$seed); \
 	        if grep -q '^BENCH FAIL cycle [0-9]*: new wrapper reads' $$log \
 	            && tail -n 1 $$log | grep -q '^BENCH FAIL [0-9]* read data mismatches'; \
-	        then echo "caught $$fault, seed $$seed: $$(grep -m 1 '^BENCH FAIL cycle' $$log | cut -d ' ' -f 3-)"; \
-	        else echo "FAIL $$fault not caught by seed $$seed (see $$log)"; status=1; fi; \
+	        then :; else echo "FAIL $$fault not caught by seed $$seed (see $$log)"; status=1; continue; fi; \
+	        case " $(WRAPPER_SCAN_FAULTS) " in *" $$fault "*) \
+	            if grep '^BENCH FAIL cycle [0-9]*: new wrapper reads' $$log | grep -qv ' after an idle scan edge '; \
+	            then echo "FAIL $$fault shows outside scan in seed $$seed (see $$log)"; status=1; continue; fi;; \
+	        esac; \
+	        echo "caught $$fault, seed $$seed: $$(grep -m 1 '^BENCH FAIL cycle' $$log | cut -d ' ' -f 3-)"; \
 	    done; \
 	done; exit $$status
 

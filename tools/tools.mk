@@ -88,3 +88,33 @@ path_classes_run = PATH_STAGE=$(1) laypnr -threads 4 -no_splash -log $(BUILD_DIR
 
 gcell_cuts_run = GCELL_DB=$(BUILD_DIR)/route/global_route.odb GCELL_REPORT=$(1) laypnr -threads 4 -no_splash \
     -log $(BUILD_DIR)/route/gcell_cuts.log -exit flow/gcell_cuts.tcl > /dev/null
+
+# the route stage's global route replayed from the tree stage, in a session of its own
+route_trace_run = TRACE_DIR=$(1) laypnr -threads 4 -no_splash -log $(1)/route_trace.log -exit flow/route_trace.tcl > /dev/null
+
+# the grid stage must stop on a planted fault and name the macro: the M4-M5 vias over bank 0's macro (its outer half
+# on the part with 128-word memories) taken out, and that macro's VDD pin taken off its net. Each fault runs in a
+# folder of its own under grid_fault, so pdn stays as it is, and the include comes ahead of the Makefile's first
+# target, so the default goal is kept as it was.
+grid_fault_default_goal := $(.DEFAULT_GOAL)
+GRID_FAULT_DIR = $(BUILD_DIR)/grid_fault
+GRID_FAULT_MACRO = u_bank[0].u_sram.u_ram$(if $(RAM128),1)
+
+.PHONY: check-grid-fault
+check-grid-fault: $(BUILD_DIR)/slice_place/$(DESIGN).odb
+	@for fault in macro_cut pin_off; do \
+	    case $$fault in \
+	        macro_cut) caught='supply grid: $(GRID_FAULT_MACRO) is cut off from VDD' ;; \
+	        pin_off) caught='supply pins: pin VDD of $(GRID_FAULT_MACRO) is not on VDD' ;; \
+	    esac; \
+	    rm -rf $(GRID_FAULT_DIR)/$$fault && mkdir -p $(GRID_FAULT_DIR)/$$fault; \
+	    log=$(GRID_FAULT_DIR)/$$fault/pdn.log; \
+	    if STAGE=pdn STAGE_CHECKS="$(call stage_checks,pdn)" PDN_FAULT=$$fault PDN_FAULT_MACRO='$(GRID_FAULT_MACRO)' \
+	        laypnr --no-guess -threads 8 -no_splash -log $$log -exit tools/stage.tcl > /dev/null 2>&1; then \
+	        echo "FAIL the grid stage passes with the $$fault fault on $(GRID_FAULT_MACRO)"; exit 1; \
+	    fi; \
+	    grep '^Error' $$log | grep -m 1 -F "$$caught" | sed "s/^Error: [^ ]* [0-9]* /caught the $$fault fault: /" | grep . \
+	        || { echo "FAIL the grid stage stops on the $$fault fault without naming $(GRID_FAULT_MACRO) (see $$log)"; exit 1; }; \
+	done
+
+.DEFAULT_GOAL := $(grid_fault_default_goal)
