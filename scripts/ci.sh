@@ -44,7 +44,8 @@ check cases python3 model/pucch_model.py tests/cases
 check copy-model python3 -m pytest -q "$copy/model/test_model.py"
 check copy-cases python3 "$copy/model/pucch_model.py" "$copy/tests/cases"
 check case-compare make BUILD="$build" check-cases check-cases-fault
-check flow make BUILD="$build" ci
+# the flow through detailed placement with its checks, and the grid stage run again with each planted supply fault
+check flow make BUILD="$build" ci check-grid-fault
 check scan make BUILD="$build" check-scan
 # the copy's RTL, and the netlist that the flow above synthesized from the frozen RTL
 check reset-x make BUILD="$build" SYNTH_NETLIST="$build/synth/pucch_rx.v" check-reset-x
@@ -52,33 +53,36 @@ check bench-sim make BUILD="$build" check-bench-sim
 check early signoff run signoff/pucch_rx.toml --early "$build/detail_place/pucch_rx.def" --out "$build/signoff-early"
 
 # the part at 1.2 GHz in a build folder of its own: its flow from the copy's synthesis through global placement to
-# detailed placement, with the stages' checks and the floorplan, density and slice checks, the proof of that netlist
-# against the copy's RTL, the early sign-off of its placement, and the bench at 833 ps
+# detailed placement, with the stages' checks, the floorplan, density and slice checks and the grid stage's planted
+# supply faults, the proof of that netlist against the copy's RTL, the early sign-off of its placement, and the bench
+# at 833 ps
 grade_build=${build}_1200
-check grade-flow make GRADE=1200 BUILD="$grade_build" ci
+check grade-flow make GRADE=1200 BUILD="$grade_build" ci check-grid-fault
 check grade-early signoff run signoff/pucch_rx_1200.toml -D build="$grade_build" --early "$grade_build/detail_place/pucch_rx.def" \
     --out "$grade_build/signoff-early"
 check grade-bench signoff run signoff/pucch_rx_1200.toml -D build="$grade_build" --only design,bench -j 4 \
     --out "$grade_build/signoff-function"
 
 # the compact part in a build folder of its own: its flow from the copy's synthesis through global placement to
-# detailed placement, with the stages' checks and its own floorplan, density, pin order and slice checks, the proof
-# of that netlist against the copy's RTL and the early sign-off of its placement. Its bench is the main one at 941 ps.
+# detailed placement, with the stages' checks, its own floorplan, density, pin order and slice checks and the grid
+# stage's planted supply faults, the proof of that netlist against the copy's RTL and the early sign-off of its
+# placement. Its bench is the main one at 941 ps.
 compact_build=${build}_compact
-check compact-flow make GRADE=compact BUILD="$compact_build" ci check-floorplan-fault
+check compact-flow make GRADE=compact BUILD="$compact_build" ci check-floorplan-fault check-grid-fault
 check compact-early signoff run signoff/pucch_rx_compact.toml -D build="$compact_build" \
     --early "$compact_build/detail_place/pucch_rx.def" --out "$compact_build/signoff-early"
 
 # the part with 128-word memories in a build folder of its own: its flow through detailed placement with the stages'
-# checks and its floorplan checks and faults, the proof of that netlist against its RTL, the early sign-off of its
-# placement, its bench with the new wrapper, and the wrapper bench beside today's wrapper
+# checks, its floorplan checks and faults and the grid stage's supply faults on one half, the proof of that netlist
+# against its RTL, the early sign-off of its placement, its bench with the new wrapper, the wrapper bench beside
+# today's wrapper, in scan too, and the planted faults of the wrapper and SRAM clock benches
 ram128_build=${build}_ram128
-check ram128-flow make GRADE=ram128 BUILD="$ram128_build" ci check-floorplan-fault
+check ram128-flow make GRADE=ram128 BUILD="$ram128_build" ci check-floorplan-fault check-grid-fault
 check ram128-early signoff run signoff/pucch_rx_ram128.toml -D build="$ram128_build" \
     --early "$ram128_build/detail_place/pucch_rx.def" --out "$ram128_build/signoff-early"
 check ram128-bench signoff run signoff/pucch_rx_ram128.toml -D build="$ram128_build" --only design,bench -j 4 \
     --out "$ram128_build/signoff-function"
-check ram128-wrapper make GRADE=ram128 BUILD="$ram128_build" check-wrapper
+check ram128-wrapper make GRADE=ram128 BUILD="$ram128_build" check-wrapper check-wrapper-fault check-sram-clock-fault
 
 echo "== function: signoff run --only lock,design,bench,coverage,mutants"
 if [ -n "$function_pid" ] && wait "$function_pid"; then
