@@ -1082,6 +1082,13 @@ word, which the multiplexer does not select. The gather's arbitration, the pipel
 those of release 1.4, and ``doc/interface.rst`` is unchanged. Each memory adds one scan flop, ``rd_sel_q``, to the
 chains.
 
+In scan (``test_en`` at 1) each half's gate passes every edge of ``clk``, while its ``ce_in`` stays the half's
+access. A half that is not accessed at such an edge takes it without ``ce_in``, and its read data becomes unknown.
+After a scan edge with no access both halves are unknown, so ``rdata`` stays unknown until the next access, as in
+today's wrapper, whose macro takes the same edge. A scan edge that accesses one half leaves the other half unknown,
+which the multiplexer does not select. The wrapper bench compares the two wrappers bit for bit, unknown bits
+included, in those cycles.
+
 The kit's Verilog for ``fakeram7_128x64`` is a port stub. The project's model ``tb/fakeram7_128x64.sv`` has the form
 of its ``fakeram_256x64`` model (a write replaces the word, and the read data goes unknown at an edge without
 ``ce_in``), and it is the macro's ``model`` in the part's configuration and in the project's checks.

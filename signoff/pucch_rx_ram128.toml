@@ -87,6 +87,23 @@ build = "make eco-copy"
 command = "make GRADE=ram128 SRAM_CLOCK_RUNS=directed check-sram-clock-rtl"
 says = "u_ram1 clock rose 1 times with ce_in 0"
 
+# the lower half's gate ignoring test_en keeps that half's read data through an idle scan edge, where both wrappers'
+# macros go unknown, which only the wrapper bench in scan shows
+[[fault]]
+name = "ram128_gate_scan"
+patch = "tests/faults/ram128_gate_scan.patch"
+build = "make eco-copy"
+command = "make GRADE=ram128 check-wrapper"
+says = "after an idle scan edge"
+
+# the lower half of grid bank 4 alone held open, which the SRAM clock bench must name
+[[fault]]
+name = "ram128_half_open"
+patch = "tests/faults/ram128_half_open.patch"
+build = "make eco-copy"
+command = "make GRADE=ram128 SRAM_CLOCK_RUNS=directed check-sram-clock-rtl"
+says = "u_bank[4].u_sram.u_ram0 clock rose 1 times with ce_in 0"
+
 # the floor compare taken at equality as well sets bit 7 where Nocc equals the floor, which only the floor-edge cases
 # of the decisions run hold
 [[fault]]

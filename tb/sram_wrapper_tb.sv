@@ -56,8 +56,9 @@ module sram_wrapper_tb;
   logic [63:0] memory [WORDS];
   bit written [WORDS];
 
-  // the word that both wrappers must show until the next access
+  // the word that both wrappers must show until the next access, or x after an idle edge in scan
   bit expect_valid = 1'b0;
+  bit expect_unknown = 1'b0;
   logic [63:0] expected;
   bit last_read = 1'b0;
   int last_half = -1;
@@ -73,6 +74,10 @@ module sram_wrapper_tb;
   int crossings = 0;
   int read_crossings = 0;
   int idle_after_read = 0;
+  int scan_cycles = 0;
+  int scan_reads [2];
+  int scan_idles [2];
+  int compared_unknown = 0;
 
   function automatic void mismatch(string reason);
     mismatches++;
@@ -84,9 +89,20 @@ module sram_wrapper_tb;
   int segment_kind = 0;
   int segment_half = 0;
 
+  // phases without test_en alternate with phases of test_en in random cycles
+  int phase_left = 0;
+  bit scan_phase = 1'b0;
+
   task automatic next_access();
     bit access;
     int half;
+    if (phase_left == 0) begin
+      phase_left = 300 + below(1500);
+      scan_phase = cycle == 0 ? 1'(below(2)) : !scan_phase;
+    end
+    phase_left--;
+    test_en = scan_phase && below(2) == 0;
+
     if (segment_left == 0) begin
       segment_left = 8 + below(40);
       segment_kind = below(4);
@@ -123,9 +139,11 @@ module sram_wrapper_tb;
 
   // after the rising edge: book the access that the edge took, then drive the next
   task automatic take_edge();
+    if (test_en) scan_cycles++;
     if (ce) begin
       int half = int'(addr[7]);
       expect_valid = written[addr];
+      expect_unknown = 1'b0;
       expected = memory[addr];
       last_word = addr;
       last_write = we;
@@ -139,6 +157,7 @@ module sram_wrapper_tb;
         written[addr] = 1'b1;
       end else begin
         reads[half]++;
+        if (test_en) scan_reads[half]++;
       end
       last_read = !we;
       last_half = half;
@@ -146,12 +165,26 @@ module sram_wrapper_tb;
       idles++;
       if (last_read) idle_after_read++;
       last_read = 1'b0;
+
+      // in scan every gate passes the edge while ce_in stays low, so both models drop their read data to x
+      if (test_en) begin
+        if (last_half >= 0) scan_idles[last_half]++;
+        expect_valid = 1'b0;
+        expect_unknown = 1'b1;
+      end
     end
   endtask
 
-  // read data in every cycle after an access to a written word, at the falling edge
+  // read data at the falling edge, after an access to a written word or, bit for bit, after an idle scan edge
   always @(negedge clk) begin
-    if (expect_valid) begin
+    if (expect_unknown) begin
+      compared_unknown++;
+      if (rdata_ref !== 'x)
+        mismatch($sformatf("today's wrapper reads %h after an idle scan edge, where x is expected", rdata_ref));
+      if (rdata !== rdata_ref)
+        mismatch($sformatf("new wrapper reads %h, today's %h after an idle scan edge that followed a %s of word %0d",
+                           rdata, rdata_ref, last_write ? string'("write") : string'("read"), last_word));
+    end else if (expect_valid) begin
       compared++;
       if (rdata_ref !== expected)
         mismatch($sformatf("today's wrapper reads %h, where word %0d holds %h", rdata_ref, last_word, expected));
@@ -186,11 +219,16 @@ module sram_wrapper_tb;
              reads[0], reads[1], writes[0], writes[1], idles, crossings);
     $display("reads after the other half %0d, idle cycles after a read %0d, cycles compared %0d",
              read_crossings, idle_after_read, compared);
+    $display("scan cycles %0d: reads %0d and %0d, idle %0d and %0d after an access to halves 0 and 1, %0d compared as x",
+             scan_cycles, scan_reads[0], scan_reads[1], scan_idles[0], scan_idles[1], compared_unknown);
     if (mismatches != 0)
       $display("BENCH FAIL %0d read data mismatches in %0d of %0d cycles", mismatches, cycle, cycles);
     else if (cycle != cycles || compared == 0 || reads[0] == 0 || reads[1] == 0 || read_crossings == 0
              || idle_after_read == 0)
       $display("BENCH FAIL the run missed a kind of access that it must hold");
+    else if (scan_reads[0] == 0 || scan_reads[1] == 0 || scan_idles[0] == 0 || scan_idles[1] == 0
+             || compared_unknown == 0)
+      $display("BENCH FAIL the run missed a kind of scan cycle that it must hold");
     else
       $display("BENCH PASS");
     $finish;
