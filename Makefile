@@ -55,7 +55,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan scan_swap slice_place pdn global_place scan_stitch detail_place place cts route finish gds \
         check-floorplan check-floorplan-fault slice-moved check-vt-share clock-report clock-report-fault netlist \
         equivalence ci test picture congestion signoff release views check-views-fault slice-moved-fault pin-table \
-        power-groups ir-condition frozen-pins footprint path-classes gcell-cuts eco_setup eco_hold eco_finish eco eco-timing eco-compare \
+        power-groups ir-condition frozen-pins footprint path-classes gcell-cuts route-trace eco_setup eco_hold eco_finish eco eco-timing eco-compare \
         part-signoff part-ir part-release base-layout views-all late-cones late-cones-fault gds-compare gds-compare-fault \
         eco_spare eco_spare_finish spare spare-hold-list eco_rehearsal rehearsal check-spares check-spares-fault check-scan-fault \
         spare-picture eco-copy eco-synth eco-match check-cases check-cases-fault change-picture FORCE
@@ -581,6 +581,13 @@ path-classes: $(BUILD_DIR)/$(PATH_STAGE)/$(DESIGN).odb
 gcell-cuts: $(BUILD_DIR)/route/$(DESIGN).odb
 	$(call gcell_cuts_run,$(BUILD_DIR)/route/gcell_cuts.txt)
 	@cat $(BUILD_DIR)/route/gcell_cuts.txt
+
+# each gcell edge that the route stage's first global route marks over its adjusted capacity, measured layer by layer
+# in a replay from the tree stage, with what takes the layer there and the nets that cross it
+route-trace: $(BUILD_DIR)/cts/$(DESIGN).odb
+	@rm -rf $(BUILD_DIR)/route_trace && mkdir -p $(BUILD_DIR)/route_trace
+	$(call route_trace_run,$(BUILD_DIR)/route_trace)
+	@cat $(BUILD_DIR)/route_trace/trace.rpt
 
 # equivalence of the last netlist of a stage with the RTL
 EQ_STAGE ?= detail_place
