@@ -94,6 +94,8 @@ set slice_row_step 2
 
 # placement
 set place_density 0.62
+# partial placement blockages, {x0 y0 x1 y1 max_density_percent} in um
+set place_blockages {}
 set place_seed 1
 
 # clock trees

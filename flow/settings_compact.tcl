@@ -80,6 +80,10 @@ set slice_row_step 2
 # release 1.4's five points over the finished figure, and the floorplan check holds the cells over the rows to it
 set place_density 0.73
 set density_basis rows
+# the sounding ingest lies in a strip 12 um tall along the south edge on both sides of B4, and its own nets cross B4
+# on M6, the one free horizontal layer over a macro, seven to a gcell row (runs/r50). The caps push it up both
+# gaps, so that those wires spread over more rows, and the marked edge goes (runs/r52).
+set place_blockages {{37.10 2.18 53.10 14.0 40} {73.82 2.18 89.82 14.0 40}}
 set place_seed 1
 
 # scan
