@@ -50,3 +50,8 @@ r45,2026-12-24,956cb19,eco_spare_finish,6,57460,8766,190.080x117.180,42.4,0,19.0
 r46,2026-12-24,d5a7a78,signoff,6,57460,8766,190.080x117.180,42.6,0,17.5,1,0,0,128-word part: first sign-off with --record; 29 items passed and frozen could not read release 1.4's macro; frozen passed 3 of 3 from the footprint (e796b00); 20.201 mW; IR 0.87% workload and 1.30% at the condition
 r47,2026-12-24,01b92fc,signoff,6,56135,8615,180.144x110.970,58.0,0,17.1,1,0,0,compact part signed off again with its moved mesh from a clean clone: SIGNOFF PASS with 30 checks; 18.440 mW; IR 0.99% workload and 1.23% VDD / 1.32% VSS at the condition; 47 spare groups
 r48,2026-12-24,57e465d,signoff,6,57460,8766,190.080x117.180,42.6,0,17.5,1,0,0,release 1.7: make release from a clean clone in 119.4 min; SIGNOFF PASS under the release bars for pucch_rx pucch_rx_1200 pucch_rx_compact and pucch_rx_ram128 (31 checks each); four IR runs at the condition pass; stage DEFs of 1.0625 and 1.2 GHz parts equal r40's and the compact part's equal r47's
+r49,2026-12-25,b5484a0,route,6,,,190.080x117.180,,,,1,,,128-word part: route stage's global route replayed from release 1.7's tree stage (make route-trace); the marked M6 edge over B3's outer half holds 6 wires on 5 adjusted tracks (9 whole) with a VSS strap in its top edge; the bundle is the sounding ingest's write bus and own nets from gap 1-2
+r50,2026-12-25,b5484a0,route,6,,,180.144x110.970,,,,1,,,compact part: the same replay on release 1.7's tree stage; the marked M6 edge over B4 holds 7 wires on 6 adjusted tracks (9 whole and free) and stays after the incremental route; the sounding ingest straddles B4 in a strip 12 um tall; gcell usage at r37's cuts
+r51,2026-12-25,b5484a0,route,6,,,190.080x117.180,6.2,,,5,0,,third attempt of the 128-word part: global placement capped at 40% in gap 1-2's far half; the sounding ingest moved west and the bundle over B3 grew; 5 marked edges in the first global route and 2 after the incremental; not finished
+r52,2026-12-25,daa7021,route,6,,,180.144x110.970,21.2,,,0,0,,first attempt of the compact part: global placement capped at 40% in the sounding ingest's strips beside B4; no gcell edge over capacity in the router's final report; routed clk_core +21.2 ps in the flow's timing
+r53,2026-12-25,daa7021,signoff,6,56363,8650,180.144x110.970,65.6,0,17.8,0,0,0,compact part signed off with its caps (--record): SIGNOFF PASS with 30 checks; 18.571 mW; IR 1.06% VDD / 1.10% VSS workload and 1.29% / 1.36% at the condition; 47 spare groups; SRAM clock taps moved into the lane band

@@ -28,19 +28,19 @@ pucch_rx_1200,synth_cells,50712
 pucch_rx_1200,timed_endpoints,41864
 pucch_rx_1200,wire_length_um,328606
 pucch_rx_compact,bench_ue_symbol_cycles,24
-pucch_rx_compact,cell_area_um2,8615.28
+pucch_rx_compact,cell_area_um2,8649.79
 pucch_rx_compact,core_area_um2,19990.6
 pucch_rx_compact,die_area_um2,21266.9
 pucch_rx_compact,excepted_endpoints,4367
 pucch_rx_compact,exceptions,12
-pucch_rx_compact,hold_slack_ns,0.017141
+pucch_rx_compact,hold_slack_ns,0.017803
 pucch_rx_compact,max_delays_ns,10.941
 pucch_rx_compact,period_ns,0.941
-pucch_rx_compact,power_mw,18.4399
-pucch_rx_compact,setup_slack_ns,0.057977
+pucch_rx_compact,power_mw,18.5711
+pucch_rx_compact,setup_slack_ns,0.065585
 pucch_rx_compact,synth_cells,50450
 pucch_rx_compact,timed_endpoints,41864
-pucch_rx_compact,wire_length_um,314155
+pucch_rx_compact,wire_length_um,315211
 pucch_rx_ram128,bench_ue_symbol_cycles,24
 pucch_rx_ram128,cell_area_um2,8766.09
 pucch_rx_ram128,core_area_um2,22273.6
