@@ -23,7 +23,9 @@ configurations and their merge rules, run records r02, r05 and r32 to r34), with
 flow run, found cases 64 to 71. A reading of the plan for the part with 128-word memories against the requirements,
 the plan and the sources and records of release 1.6 (memory wrapper, top level, memory model, floorplan and grid
 scripts and settings, sign-off configurations, project checks, runs r37 and r39), the kit's views of both macros and
-the sign-off command's help, with no flow run, found cases 72 to 78. Each row gives the failing case, its
+the sign-off command's help, with no flow run, found cases 72 to 78. A reading of the plan for release 1.7.1 against the requirements and the
+sources and records of release 1.7 (runs r43 to r48, the part configurations and settings, the wrapper and SRAM clock
+benches, the planted faults, the route and grid scripts), with no flow run, found cases 79 to 86. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run or flow check that covers it. The Status section
 below says which of those have been run and what they gave.
 
@@ -565,6 +567,61 @@ below says which of those have been run and what they gave.
      - The exception is stated: if the trace shows a fault of the compact part's grid, that part is rebuilt from its
        grid stage and signed off again, with a record of the changed stages and figures.
      - the trace record; the compact part's sign-off in the release run
+   * - 79
+     - The compact part's overflow would be called missed after one attempt, and the 128-word part's third attempt
+       could repeat its second.
+     - serious
+     - Each part's edge is traced first and the lever chosen after the trace. The compact part gets up to three
+       attempts, and the 128-word part's third uses a lever that r44 and r45 did not.
+     - the trace records (runs r49, r50) and the attempt records (runs r51, r52)
+   * - 80
+     - A change to the layer adjustment would remove the overflow by counting it differently, make the attempts'
+       figures incomparable and reroute the released parts through the shared route script.
+     - serious
+     - The adjustment (0.25 on M2 to M7) is no lever. Every attempt is judged under it, and the trace states where it
+       misstates the capacity.
+     - the attempt records against r45 and r47
+   * - 81
+     - The wrapper bench would fail correct wrappers once it raises ``test_en``: in scan each half's gate passes every
+       edge while ``ce_in`` stays low, so an idle scan edge leaves the read data unknown in both wrappers where the
+       bench expects the last word.
+     - serious
+     - The bench raises ``test_en`` in random cycles in alternate phases. After an idle scan edge it compares the new
+       wrapper with today's bit for bit, unknown bits included, until the next access, and it requires scan reads of
+       each half and idle scan edges. The specification states the read data in scan.
+     - the wrapper bench in CI and in the part's sign-off, and its planted fault (a half gate that ignores ``test_en``)
+   * - 82
+     - CI cannot fail on an unconnected supply: no part's CI flow checks that every supply pin is on VDD or VSS, so a
+       half left off the grid would show only in the release run.
+     - serious
+     - The grid stage stops on any POWER or GROUND pin off VDD or VSS, and on a supply net that the router's power
+       grid check finds in pieces or with a placed instance cut off, naming the instance and the net.
+     - the grid stage of every part, and ``make check-grid-fault`` in CI for all four parts
+   * - 83
+     - An attempt judged on the edge alone could lose the 128-word part its power goal, since a new tree and hold
+       repair can add more than the 0.099 mW left under 20.3 mW.
+     - serious
+     - Attempts are judged on the edge and on the part's setup, hold and power together, and the released database
+       is the one that meets every goal.
+     - the attempt records; the compact part's sign-off with ``--record`` (run r53)
+   * - 84
+     - ``make gcell-cuts`` cannot show the edge: it reads the stored route, which counts whole tracks, and its cuts do
+       not cross the edge.
+     - minor
+     - The route stage's global route is replayed from the tree stage in a session of its own (``make
+       route-trace``), and the edge is measured against both capacities with its nets.
+     - the trace records (runs r49, r50)
+   * - 85
+     - The halves' shared edge as a lever would move a macro.
+     - minor
+     - The lever is dropped.
+     - none needed
+   * - 86
+     - A new clock tree can move the SRAM clock taps to a row end, which doubled the compact part's drop once.
+     - minor
+     - Where a tree is rebuilt, the record gives the taps' places and the rail to their first stack, and the IR run at
+       the condition judges the drop.
+     - the compact part's record and IR run at the condition (run r53)
 
 Status
 ======

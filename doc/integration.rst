@@ -443,7 +443,8 @@ Its ports, behaviour, reports, resets, clocks, port budgets and scan chains' len
 and its pins stand on the same edges, on the same layers and in the same order along each edge as release 1.0's.
 Everything that depends on the outline is its own: die and core, pin positions, M7 bands, supply straps, netlist,
 trees, wiring, spare groups and views. Release 1.7 moves its M5 mesh (specification, The compact part), which
-changes its layout from the grid on. Its figures below come from its sign-off again, run r47, which passed.
+changes its layout from the grid on, and release 1.7.1 caps global placement beside B4 (runs r50, r52), which
+changes it from global placement on. Its figures below come from its sign-off of run r53, which passed.
 
 Views
 -----
@@ -483,9 +484,9 @@ The pins keep release 1.0's order along each edge, so the top level's wiring of 
 but every position differs: a pin in a gap or in the lane band stays in it, and the rest are spaced for the shorter
 edges (specification, The compact part). Nothing of the block lies on M7 in the bands. Sign-off's frozen check found
 the pin order unchanged against release 1.4's layout, and the floorplan check found the 257 pins in release 1.0's
-order with 61.33 um of free M7, a third of the core width and 16 tracks (runs r39 and r47).
+order with 61.33 um of free M7, a third of the core width and 16 tracks (runs r39, r47 and r53).
 
-The scan chains have the lengths of `Test`_ and even inversion counts on every chain (r47's final netlist), so each
+The scan chains have the lengths of `Test`_ and even inversion counts on every chain (r53's final netlist), so each
 passes its data to ``scan_out`` uninverted. The part's 94 spare flops are on ``clk_core`` leaves and on no chain.
 
 Timing
@@ -494,25 +495,27 @@ Timing
 ==============  =======  ===============================================================================
 clock           period   mean insertion delay at the registers, from the pin
 ==============  =======  ===============================================================================
-``clk_core``    941 ps   257.6 ps at SS, 188.3 ps at TT, 149.4 ps at FF
-``clk_ring``    10 ns    149.9 ps at SS, 109.2 ps at TT, 86.4 ps at FF, asynchronous to ``clk_core``
+``clk_core``    941 ps   270.3 ps at SS, 198.2 ps at TT, 157.7 ps at FF
+``clk_ring``    10 ns    134.1 ps at SS, 97.3 ps at TT, 77.0 ps at FF, asynchronous to ``clk_core``
 ==============  =======  ===============================================================================
 
-The port registers lie within 5.4 ps of the mean at SS, the spread of register arrivals is 12.4 ps on ``clk_core``,
-and the worst clock-pin slew is 30.7 ps. The clock report of the finished layout clocks each SRAM 42.0 to 60.7 ps
-ahead of its address and data registers at SS and at least 28.1 ps ahead at FF, with no hold buffer at an SRAM input.
+The port registers lie within 9.3 ps of the mean at SS, the spread of register arrivals is 14.3 ps on ``clk_core``,
+and the worst clock-pin slew is 38.7 ps. The clock report of the finished layout clocks each SRAM 45.6 to 67.2 ps
+ahead of its address and data registers at SS and at least 33.7 ps ahead at FF, with no hold buffer at an SRAM input.
+Against release 1.7 the mean insertion delay of ``clk_core`` is 12.7 ps longer at SS, which the top level's tree
+must allow for.
 
 =====  ======  ===================  ===================
 mode   corner  setup, sign-off      hold, sign-off
 =====  ======  ===================  ===================
-func   SS      +58.0 ps             +42.7 ps
-func   FF      +251.2 ps            +17.1 ps
-shift  SS      +5,401.2 ps          +42.7 ps
-shift  FF      +5,683.9 ps          +17.1 ps
+func   SS      +65.6 ps             +39.8 ps
+func   FF      +249.2 ps            +17.8 ps
+shift  SS      +5,500.3 ps          +39.8 ps
+shift  FF      +5,743.7 ps          +17.8 ps
 =====  ======  ===================  ===================
 
-In the workload at TT the part draws 18.440 mW over release 1.4's window, 6.638 mW of it in the SRAMs. Its static
-drop is 0.99% on ``VDD`` and 1.07% on ``VSS`` in the workload and 1.23% and 1.32% at the IR condition (run r47),
+In the workload at TT the part draws 18.571 mW over release 1.4's window, 6.635 mW of it in the SRAMs. Its static
+drop is 1.06% on ``VDD`` and 1.10% on ``VSS`` in the workload and 1.29% and 1.36% at the IR condition (run r53),
 against 1.86% and 2.04% on ``VDD`` before its mesh moved, so the top level keeps about as much of the 3% for its own
 grid to this part's M9 pins as for the other parts'.
 

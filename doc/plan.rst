@@ -1043,6 +1043,15 @@ and 1.32% at the condition, setup +58.0 ps at SS, hold +17.1 ps at FF and 18.440
 report then has one gcell edge on M6 over its adjusted capacity by one track, with no violation after detailed
 routing. This is the one change to release 1.6's parts.
 
+The replay of its global route (run r50) put that edge over B4, where seven nets of the sounding ingest cross the
+macro on M6 in a gcell with 9 free tracks that the layer adjustment counts as 6. The unit lay in a strip about 12 um
+tall along the south core edge on both sides of B4, so its own nets and write bus crossed the macro six or seven to a
+row. Release 1.7.1 caps global placement at 40% in that strip on both sides of B4 (``place_blockages``, taken off
+before legalisation), which lifts the unit in the gaps (run r52). The router's final report then has no gcell edge
+over capacity, and the part's sign-off again (run r53) gave setup +65.6 ps at SS, hold +17.8 ps at FF, 18.571 mW,
+1.06% ``VDD`` and 1.10% ``VSS`` in the workload and 1.29% and 1.36% at the condition. The new tree moved the SRAM
+clock taps into rows that span the lane band, 0.4 to 2.5 um of rail from their first stack.
+
 The part with 128-word memories
 -------------------------------
 
@@ -1208,16 +1217,34 @@ bench                  what it shows
 =====================  ============================================================================================
 ``sram_wrapper_tb``    the new wrapper and today's, renamed ``sram_256x64_ref`` by make in the build folder, give
                        the same read data in every cycle after a read, on random reads, writes and idle cycles to
-                       both halves, back to back across the halves (four seeds, ``make GRADE=ram128 check-wrapper``)
+                       both halves, back to back across the halves, and in phases with ``test_en`` raised in random
+                       cycles the same four-state read data after an idle scan edge (four seeds, ``make
+                       GRADE=ram128 check-wrapper``)
 ``sram_clock_tb``      with ``tb/sram_clock_fakeram7_128x64.sv``: each of the 16 halves takes a clock edge exactly
                        where its own ``ce_in`` (or ``scan_en``) is 1
 ``sram_pins_tb``       in every write, the half not written sees the same write pins with ``ce_in`` at 0
 =====================  ============================================================================================
 
-Three faults are planted on the new wrapper. A read select taken one cycle late fails every run of the main bench
+Five faults are planted on the new wrapper. A read select taken one cycle late fails every run of the main bench
 and every seed of the wrapper bench. The outer half of B3 gated one cycle early fails every run of the main bench.
-The outer halves' gates held open are seen only by the 16-macro SRAM clock bench. ``sram_pins_tb`` catches the
-one mutant that the other benches left (bank 1's outer half with ``wd_in`` bit 34 stuck at 0).
+The outer halves' gates held open are seen only by the 16-macro SRAM clock bench, and so is the lower half of B4
+alone held open, which that bench names as the only macro in its violations. A lower half's gate that ignores
+``test_en`` fails every seed of the wrapper bench after an idle scan edge. ``sram_pins_tb`` catches the one mutant
+that the other benches left (bank 1's outer half with ``wd_in`` bit 34 stuck at 0).
+
+Global route
+~~~~~~~~~~~~
+
+The router's final global-route report of the part's layout has one gcell edge on M6 over its adjusted capacity, by
+one track, over B3's outer half at its west edge (runs r45, r46, r48). A replay of the route stage's global route
+from the tree stage (``make route-trace``, run r49) shows six wires in a gcell with 9 whole tracks, of which the layer
+adjustment leaves 6 and a VSS strap reaching 0.081 um into the gcell one more. The wires are the sounding ingest's
+write bus and own nets, from cells that the placer packs into the far half of gap 1-2, and over a macro M6 is the one
+free horizontal layer, so every M6 row of the bundle stands at its adjusted capacity. The repair's incremental route
+leaves no gcell over capacity, and detailed routing finishes with no violation. The third attempt (run r51) capped
+global placement at 40% where those cells cluster. The unit moved west instead of up the gap, its bus then crossed
+two columns, and the first route marked five edges, so the attempt was not finished. The edge stays missed after
+three attempts (r44, r45, r51) with release 1.7's figure, one edge by one track.
 
 
 Power
@@ -1225,6 +1252,14 @@ Power
 
 Static IR drop is at most 3% of the supply on each rail, at a condition in which each grid bank draws 1.2 mW and
 each estimate bank 0.5 mW, 8.2 mW for the eight.
+
+The grid stage of every part stops on a supply fault, so that CI's flow fails on it. Every POWER and GROUND pin of
+every cell and macro, placed or not, the 16 halves' M4 pins included, must be on ``VDD`` or ``VSS``, and the router's
+power grid check must find each supply net in one piece from its M9 pins with every placed instance (macros, taps and
+the placed slice registers) on it. ``make check-grid-fault`` runs the stage again with the M4-M5 vias over one macro
+taken out and with that macro's ``VDD`` pin off its net, and requires the stage to stop naming the macro. The check
+changes nothing in the database. Cells that are still unplaced at the grid stage are checked by their pins only;
+their rails are judged by sign-off's grid check on the finished layout.
 
 The SRAM's Liberty charges about 1.345 pJ at each edge of its clock pin, accessed or not, about 2.86 mW at
 1.0625 GHz, so the SRAM clocks are gated by access (`SRAM clocks`_). In the workload at TT a grid bank then draws

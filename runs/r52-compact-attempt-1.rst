@@ -41,7 +41,7 @@ SLVT share, routed                         9.8%                    12.1%
 =========================================  ======================  ======================
 
 The routed setup in the flow's timing fell by 26 ps. The ECO's setup stage, whose aim is 42 ps at sign-off, swapped
-11 cells on 9 endpoints (none in r47), and its hold stage placed 548 delay cells (595 in r47). Sign-off of the
+11 cells (none in r47), and its hold stage placed 548 delay cells (595 in r47). Sign-off of the
 finished layout (r53) then read +65.6 ps of setup, +17.8 ps of hold at FF and 18.571 mW, so the attempt meets every
 goal of the part and no second attempt was needed.
 
