@@ -754,3 +754,20 @@ netlists stayed byte-equal to run r40's (run r46, case 77). The compact part's g
 mesh moved, and the part rebuilt from its grid stage on and signed off again, with the changed stages and figures
 before and after in its record (run r47, case 78). The mutants check of run r46 left mutant 14 (a half's write-data
 pin stuck), which no output shows; ``sram_pins_tb`` catches it in a run with that bench.
+
+For release 1.7.1 (runs r49 to r53, CI on a clean clone of ``5b925dc``, and the release run r54), both parts' marked
+edges were replayed from the tree stage and measured against whole and adjusted tracks, with their nets and units:
+six wires of the sounding ingest on 5 adjusted tracks of 9 over B3's outer half in the 128-word part, seven on 6 of 9
+over B4 in the compact part (runs r49, r50, case 84). The levers followed the traces: the compact part's first attempt
+capped global placement where the unit straddled B4 and removed its edge, and the 128-word part's third, a cap in gap
+1-2, marked five edges and was not finished (runs r51, r52, case 79). Every attempt ran under the layer adjustment of
+0.25, which the traces show counting 2 to 3 tracks fewer than detailed routing can use over a macro (case 80). The
+compact part's sign-off with ``--record`` passed with setup +65.6 ps, hold +17.8 ps at FF and 18.571 mW, its IR run
+at the condition with 1.36% (run r53, case 83), and its record gives the SRAM clock taps' new places, 0.4 to 2.5 um of
+rail from their first stack (case 86). The wrapper bench passed its four seeds with 4,278 to 5,758 scan cycles each
+and failed every seed on a half gate that ignores ``test_en``, only after idle scan edges; the SRAM clock bench named
+``u_bank[4].u_sram.u_ram0`` alone on that half held open; both are faults of the part's sign-off (faults 6 of 6) and
+ran in CI (case 81). Every part's grid stage passed its supply check, and CI's flow of each part caught both planted
+supply faults, naming the macro (case 82). Case 85 needed no run. The release run r54 repeated each of these on a clean checkout of ``5b925dc`` under the
+release bars, with all four parts signed off, all four IR runs at the condition passing, every part's views read
+back, the three unchanged parts' stage DEFs equal to r48's and the compact part's equal to r53's.
