@@ -304,8 +304,8 @@ Spare cells
 
 The rows hold 48 groups of spare cells, 768 cells in all, for fixes after tape-out that change only metal and vias.
 A group stands on two or three adjacent rows within 8 um, and every logic cell of the block lies within 18.6 um of
-a group's centre. ``doc/pictures/spares.png`` marks the groups over the layout, and ``pucch_rx_spares.tsv`` in the
-views lists every spare with its cell, threshold voltage, place, group and input nets.
+a group's centre. A figure of the specification (Spare cells) marks the groups over the layout, and
+``pucch_rx_spares.tsv`` in the views lists every spare with its cell, threshold voltage, place, group and input nets.
 
 ==============  =====  ======  ==================================================================================
 cell            LVT    SLVT    use

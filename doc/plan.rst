@@ -549,9 +549,23 @@ between the macro rows is only about 33 um high, and the six lanes with the gath
 density, so the band runs the whole width of the core. Each lane's slice registers stand in front of its bank, and its
 multipliers and accumulators spread along the band. The region east of the bank columns holds the estimator, the
 detector, the report FIFO, the sequencer, the UE list and the ring, with ``u_est_bank`` and ``u_snd_bank`` flush with
-the core's east edge, one in each row. The longest crossbar wire spans two bank columns and the band. The placed
-layout is drawn in ``doc/pictures/placed.png``, by ``make picture PICTURE_STAGE=detail_place
-PICTURE_RESOLUTION=0.2`` from release 1.1's detailed placement, whose cells the ECO leaves in place.
+the core's east edge, one in each row. The longest crossbar wire spans two bank columns and the band. The first
+figure below shows release 1.1's detailed placement, whose cells the ECO leaves in place, and the second the
+congestion of its clock-tree stage.
+
+.. figure:: pictures/placed.png
+   :width: 720
+
+   Release 1.1's detailed placement of the part at 1.0625 GHz. Drawn by ``make PICTURE_STAGE=detail_place
+   PICTURE_RESOLUTION=0.2 PICTURE_FILE=doc/pictures/placed.png picture`` on the build folder of run r54.
+
+.. figure:: pictures/congestion.png
+   :width: 360
+
+   Routing congestion of the clock-tree stage of the part at 1.0625 GHz, from OpenROAD's own global router, which
+   ends with no overflow at 21.72% usage. The lane band between the west bank columns is the busiest region, where
+   the crossbar wires cross two columns. Drawn by ``make congestion`` (``build/pucch_rx/cts/congestion.png``) on the
+   build folder of run r54.
 
 Each lane's crossbar output and lane input registers are placed by the project's slice-placement script in
 bit-ordered columns in front of its bank and fixed before global placement. The number of them that moved between
@@ -602,8 +616,14 @@ Every spare input is tied low through a tie cell of its group: ``spare_gNN_lo0``
 is clocked, because a register clock pin without a clock fails the constraints, so its clock pin is on a ``clk_core``
 leaf (`Timing closure`_). Every spare cell and net is named ``spare_gNN_KIND`` or ``spare_gNN_loN`` after its group
 ``NN``, so that checks and a later change can find them. The hand-off's spare list gives each one's name, cell,
-threshold voltage, place, group and input nets (``doc/integration.rst``), and ``doc/pictures/spares.png`` shows
-the groups over the layout.
+threshold voltage, place, group and input nets (integration notes, Spare cells), and the figure below shows the
+groups over the layout.
+
+.. figure:: pictures/spares.png
+   :width: 720
+
+   The 48 spare groups over release 1.3's finished layout of the part at 1.0625 GHz. Drawn by ``make spare-picture``
+   (``build/pucch_rx/eco_spare_finish/spares.png``) on the build folder of run r54.
 
 Timing
 ======
@@ -681,7 +701,7 @@ The GDS, the views, the project's final checks and sign-off all read release 1.3
 while ``eco_finish`` keeps release 1.2's and ``route`` and ``finish`` release 1.1's. ``make eco_finish`` rebuilds
 release 1.2's finished layout alone and ``make finish`` release 1.1's, and ``make FINAL_STAGE=eco_finish gds views``
 streams release 1.2's layout and writes its views. The sign-off of each earlier release is that of its own commit
-(README).
+(release notes, Rebuilding a release).
 
 Release 1.3 adds the spare cells (`Spare cells`_) to release 1.2's layout before fill, in two stages of their own,
 with release 1.2's targets kept. ``eco_finish`` still finishes ``eco_hold``, so release 1.2 rebuilds unchanged.
@@ -785,6 +805,13 @@ the old gate's inputs, which are removed, lie on M1 to M5 themselves, so these n
 wiring uses. The M1 changes are via landings inside the cells' pins. The stage's log gives the spares used and left
 by type (``AOI22x1``, ``NAND2x1`` and ``OAI22x1`` one each, 47 of each left).
 
+.. figure:: pictures/n_floor.png
+   :width: 450
+
+   Release 1.4's change: the 10 rerouted nets and the four changed cells (the three spares and the tied ``AO32``)
+   over the cells around them. Drawn by ``make change-picture`` (``build/pucch_rx/eco_n_floor_finish/change.png``)
+   on the build folder of run r54.
+
 The part at 1.2 GHz
 -------------------
 
@@ -794,6 +821,13 @@ eco-copy`` writes) from synthesis on, with ``clk_core`` at 833 ps in functional 
 bench, model and cases, and the same die, core, pins, M7 bands and power grid, so that it drops into the same slot of
 the top level. Its netlist, clock trees, wiring, spare groups and views are its own. ``make GRADE=1200`` builds it in
 ``build/pucch_rx_1200``, and sign-off judges it as ``pucch_rx_1200`` with ``signoff/pucch_rx_1200.toml``.
+
+.. figure:: pictures/routed_1200.png
+   :width: 360
+
+   The part at 1.2 GHz after routing and fill (``eco_spare_finish``, the layout of run r34). Drawn by ``make
+   GRADE=1200 PICTURE_STAGE=eco_spare_finish PICTURE_FILE=doc/pictures/routed_1200.png picture`` on the build folder
+   of run r54.
 
 Of the timing budget, only the functional core period changes. The corners, uncertainty, derates, port delays,
 drive and load of the table above hold, so the time left inside the block at each port shrinks by 108 ps. That time
@@ -989,6 +1023,19 @@ The cells fill about 63% of the rows at the start and 68% finished, against 53% 
 placement density is 0.73, release 1.4's five points over its finished figure, and the floorplan check holds the
 cells over the rows to it (0.62 over the core less macros in the other parts).
 
+.. figure:: pictures/floorplan_compact.png
+   :width: 360
+
+   The compact part's floorplan with its power grid (``pdn``). Drawn by ``make GRADE=compact PICTURE_STAGE=pdn
+   PICTURE_FILE=doc/pictures/floorplan_compact.png picture`` on the build folder of run r54.
+
+.. figure:: pictures/routed_compact.png
+   :width: 360
+
+   The compact part after routing and fill (``eco_spare_finish``, the layout of run r53). Drawn by ``make
+   GRADE=compact PICTURE_STAGE=eco_spare_finish PICTURE_FILE=doc/pictures/routed_compact.png picture`` on the build
+   folder of run r54.
+
 Pins
 ~~~~
 
@@ -1143,6 +1190,20 @@ The power grid is release 1.4's (rails, M5 and M6 mesh, M7 straps outside the ba
 pins), with the M4 supply stripes of all 16 halves reached from the M5 mesh. The clock root and the SRAM clock taps
 stand mid-row in the lane band, as in release 1.4, so the row-end drop of the compact part (run r43) does not arise at
 them, and the grid keeps release 1.4's M5 offset.
+
+.. figure:: pictures/floorplan_ram128.png
+   :width: 360
+
+   The floorplan of the part with 128-word memories with its power grid (``pdn``), each memory's two halves stacked
+   in its column. Drawn by ``make GRADE=ram128 PICTURE_STAGE=pdn PICTURE_FILE=doc/pictures/floorplan_ram128.png
+   picture`` on the build folder of run r54.
+
+.. figure:: pictures/routed_ram128.png
+   :width: 360
+
+   The part with 128-word memories after routing and fill (``eco_spare_finish``, the layout of run r46). Drawn by
+   ``make GRADE=ram128 PICTURE_STAGE=eco_spare_finish PICTURE_FILE=doc/pictures/routed_ram128.png picture`` on the
+   build folder of run r54.
 
 Clocks
 ~~~~~~
