@@ -185,8 +185,9 @@ below says which of those have been run and what they gave.
        in every cycle, while the specification's condition is 8.2 mW (1.2 mW a grid bank, 0.5 mW an estimate bank).
        No document said that the figure belonged to another condition.
      - minor
-     - The specification and the README give the SRAM power that the drop was computed with, and state that it
-       bounds the drop at the specified condition, because a static drop grows with every current drawn.
+     - The specification and the README give the SRAM power that the drop was computed with. Release 1.0's SRAMs
+       drew more than the condition, so its workload drop bounded the drop at the condition. From release 1.1 the
+       gated SRAMs draw less, so a sign-off run of its own charges every SRAM 1.2 mW more (``make ir-condition``).
      - sign-off power and IR checks
    * - 24
      - Two surviving mutants held the clock gates of lanes 4 and 5 open. A lane clock that never stops costs power in

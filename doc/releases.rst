@@ -142,7 +142,7 @@ Unchecked or estimated
   ``test_en`` tied off at the top would be caught by no check, while the wrapper bench catches a half's gate that
   ignores it. The wrapper's read data after an idle scan edge is unknown in the project's macro model, and the kit
   ships no model of its own.
-- Sign-off counts only the main bench for mutants at a release, so a release run lists that part's mutant 14 (bank 1's
+- Sign-off counts only the main bench for mutants at a release, so a release run lists the part's mutant 14 (bank 1's
   outer half with ``wd_in`` bit 34 stuck at 0), which only ``sram_pins_tb`` catches, as a survivor (29 of 30, run
   r54).
 - ``u_snd_bank.u_ram0`` is accessed only in the ``directed`` run.
@@ -169,7 +169,8 @@ The part misses no goal (run r53).
 Unchecked or estimated
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The part has no item of this kind beyond those that every part shares.
+The part's power window is that of the part at 1.0625 GHz (run r29), and the part has no other item of this kind
+beyond those that every part shares.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -231,17 +232,12 @@ Unchecked or estimated
   keep the kit's spacing to them only, which has not been checked apart from sign-off's DRC.
 - The copy's workload run appends a floor case after the locked part, so sign-off's power window ends where the locked
   run ended (19,520.1 ns). In its last 377 ns the copy shifts the appended list into the ring where release 1.3's run
-  waited, which the 0.002 mW between the two releases bounds (run r29).
+  waited, which the 0.002 mW between the two releases bounds (run r29). The compact part and the part with 128-word
+  memories have the same window.
 - On every landing the four-state reset check runs the copy's RTL with the netlist that the landing flow synthesized
   from the frozen RTL, since CI does not synthesize the copy. ``make signoff`` runs it with the copy's own synthesis.
 - ``make eco-match`` evaluates the netlists on 1,024 random samples and leaves out the SRAMs' inputs, which are buses.
   The proof is sign-off's equivalence check.
-- Sign-off's comparison of the final netlist with the RTL (its ``rtl`` check) proves all but 1,084 of its 31,041
-  compare points and leaves those, the lanes' ``product`` registers, on 20,000 random cycles. The project's own proof
-  (``make equivalence``, on every landing) proves the placed netlist equal to the RTL at every compare point, lane
-  products included, with ``scan_en`` held at 0 and from a reset of both domains. It does not cover the clock trees,
-  hold buffers and routing that follow, where sign-off's ``equiv`` check proves the final netlist equal to the
-  synthesized one.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -281,10 +277,16 @@ Unchecked or estimated
 - CI's grid stage checks the supply pins of every instance and the grid's connection to the placed instances only,
   because at that stage most cells are unplaced, so their rails are judged by sign-off's grid check on the finished
   layout. The grid fault cuts one macro, whose vias are removed only where they lie wholly inside the macro's outline.
-- Sign-off counts only the main bench for mutants at a release. Every part's release run also leaves control mutants
-  91 and 104 (lane stuck-ats) uncaught by the main bench, within the 70% bar (18 of 20, run r54).
+- Sign-off counts only the main bench for mutants at a release. Every part's release run leaves control mutants 91 and
+  104 (lane stuck-ats) uncaught by the main bench, within the 70% bar (18 of 20, run r54).
 - The SRAMs have typical views only. Their timing is derated by 10% at SS and FF, their power comes from the typical
   Liberty, and the GDS and LVS carry them as black boxes of their LEF.
+- Sign-off's comparison of the final netlist with the RTL (its ``rtl`` check) proves all but 1,084 of its 31,041
+  compare points on the part at 1.0625 GHz and leaves those, the lanes' ``product`` registers, on 20,000 random
+  cycles. The same check runs on every part. The project's own proof (``make equivalence``, on every landing) proves
+  each part's placed netlist equal to the RTL at every compare point, lane products included, with ``scan_en`` held at
+  0 and from a reset of both domains. It does not cover the clock trees, hold buffers and routing that follow, where
+  sign-off's ``equiv`` check proves the final netlist equal to the synthesized one.
 - ``lane_clock_tb`` and ``sram_clock_tb`` catch clock-gate mutants that the main bench cannot see (a gate held open
   costs only power), but sign-off counts them in every run except a release, so a release run lists such mutants as
   survivors. ``lane_clock_tb`` cannot see which interlace a UE-symbol is on, nor the start pulse. ``sram_clock_tb``
@@ -403,7 +405,9 @@ Checks
      - folder it writes
    * - ``test``
      - the checks of every landing (``scripts/ci.sh``), a line as each check starts and one with its result, then
-       the totals. The layout runs on 8 threads beside the sign-off command on 4.
+       the totals. Besides each part's flow and early sign-off, it runs the model's tests on the frozen model and
+       on the copy, the bench of the part at 1.2 GHz at 833 ps and that of the part with 128-word memories
+       (``--only design,bench``), and that part's wrapper bench with its faults and the SRAM clock bench's faults. The layout runs on 8 threads beside the sign-off command on 4.
      - those of the targets it runs
      - ``BUILD`` of every part
    * - ``ci``
@@ -517,8 +521,9 @@ Sign-off, analysis and generated files
      - the power check's figures by group, by SRAM with its access duty and by unit, from a sign-off run
      - none (printed)
    * - ``eco-timing``, ``eco-compare``
-     - a stage's own timing (``TIMING_STAGE``) in each mode at SS and FF, as the ECO times it, and that timing
-       beside a sign-off run's (``SIGNOFF_TIMING``), endpoint by endpoint
+     - a stage's own timing (``TIMING_STAGE``, the final stage by default) in each mode at SS and FF, as the ECO times
+       it, and that timing beside a sign-off run's (``SIGNOFF_TIMING``, such as ``build/pucch_rx/signoff/timing``),
+       endpoint by endpoint
      - ``BUILD/TIMING_STAGE/timing``
    * - ``path-classes``
      - a stage's worst paths by class (into and out of each SRAM, and by unit)
@@ -551,6 +556,7 @@ Sign-off, analysis and generated files
      - ``BUILD/eco_spare_finish/spares.png``
    * - ``change-picture``
      - release 1.4's rerouted nets, used spares and tied gate over the cells around them
+       (``flow/change_picture.tcl`` with ``scripts/change_shapes.py``)
      - ``BUILD/eco_n_floor_finish/change.png``
 
 Generated and per-part files
@@ -602,7 +608,7 @@ runs/r37/                 the track budget's output, generated by ``scripts/trac
 runs/r42/, r43/, r44/,    the outputs of the track budget (``scripts/stack_budget.py``), the grid trace
 r45/                      (``runs/r43/grid_geometry.py``, ``stage_compare.py``) and the gcell cuts
                           (``make gcell-cuts``) of those runs
-runs/r49/ to r53/         the route traces (``make route-trace``) and gcell cuts of runs r49 to r52, and
+runs/r49/ to r53/         the route traces (``make route-trace``) and gcell cuts of runs r49, r50 and r52,
                           the SRAM clock taps' rails of run r53 (``runs/r53/tap_rails.sh``)
 ========================  ==============================================================================
 
