@@ -146,6 +146,9 @@ Unchecked or estimated
   outer half with ``wd_in`` bit 34 stuck at 0), which only ``sram_pins_tb`` catches, as a survivor (29 of 30, run
   r54).
 - ``u_snd_bank.u_ram0`` is accessed only in the ``directed`` run.
+- The README's mutant figure of the part (28 of 30, control 20 of 20) is that of run r46's sign-off report, whose
+  survivors are mutant 14 and mutant 22 (the detector's ``capture[2]``). Run r46's record does not give the count and
+  names mutant 14 alone.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -169,8 +172,9 @@ The part misses no goal (run r53).
 Unchecked or estimated
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The part's power window is that of the part at 1.0625 GHz (run r29), and the part has no other item of this kind
-beyond those that every part shares.
+- The part's power window is that of the part at 1.0625 GHz (run r29).
+- The README's mutant figure of the part (30 of 30, control 20 of 20) is that of run r53's sign-off report, which set
+  mutant 22 aside by rule and drew another in its place. Run r53's record does not give the count.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
