@@ -112,10 +112,32 @@ In the workload the worst point is a cell at (37.395, 22.95) um, at the row end 
 1.4, so the row-end cause of the compact part's drop (r43) is not at the taps here; the part keeps release 1.4's grid.
 At the condition the worst points are the supply pins of the outer halves of B4 and B1 (9.07 and 8.97 mV).
 
+Mutants
+=======
+
+The mutants check of this run counted the main, lane clock, SRAM clock and wrapper benches. Its result line, its two
+items and its notes in the run's sign-off report (``report.json`` of the part's ``signoff`` folder in the working
+build, written at 21:17 UTC, with file paths cut to the patched copy's folder)::
+
+    PASS  mutants      2 of 2 items passed, 990 s
+      all      93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+      control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+      note: all: 93.3% by the design's own bench alone, which is what binds at a release
+      note: survivor 14 (all): eco_copy/rtl/ram128/sram_256x64.sv:47: u_bank[1].u_sram.wdata[34] stuck at 0 at pin
+        wd_in of u_bank[1].u_sram.u_ram1
+      note: survivor 22 (all): eco_copy/rtl/detector.sv:528: u_detector.capture[2] stuck at 1 in 'CAPTURE_OCC:
+        occupied <= resolved[WIDTH-1];', in the logic of u_detector.occupied (Yosys's $eq, pin A, bit 2 of 3)
+      note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+Two mutants survived. Mutant 14 holds bit 34 of the write data at 0 at the pin of bank 1's outer half, which no
+bench of this run saw, so ``sram_pins_tb`` was added after the run (commit ``e796b00``) to catch it. Mutant 22 is
+the detector's ``capture[2]`` stuck at 1, which changes no output (specification, Verification). This run's
+sign-off neither proved it equivalent nor set it aside, so it stays a survivor. The two lane stuck-ats of the control
+draw (mutants 91 and 104) were caught by ``lane_clock_tb``, which a release run does not count.
+
 Not checked
 ===========
 
 The router's final global-route report has one gcell edge over its adjusted capacity (r45), which stands against the
-target of no overflow. The mutants check of this run counted the main, lane clock, SRAM clock and wrapper benches;
-``sram_pins_tb`` was added after it (commit ``e796b00``) for the one survivor, mutant 14, and the release run r48
-counts the main bench alone.
+target of no overflow. The release run r48 counts the main bench alone for mutants, so its figures differ from the
+ones above.

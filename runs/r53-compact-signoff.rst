@@ -1,6 +1,6 @@
-=============================================
+==============================================
 r53: the compact part signed off with its caps
-=============================================
+==============================================
 
 The first attempt (r52) was finished in the working tree of commit ``b5484a0`` with the caps of ``daa7021``: its
 ECO, its spares with the floor list taken again from its own layout before fill, and its GDS, then its sign-off
@@ -32,7 +32,8 @@ Before and after
 =====================================  ===============================  ===============================
 figure                                 release 1.7 (r47, r48)           r53
 =====================================  ===============================  ===============================
-global route, router's final report    1 gcell edge on M6, by one track no gcell edge over capacity
+global route, router's final report    1 gcell edge on M6, by one       no gcell edge over capacity
+                                       track
 setup at SS, func mode                 +58.0 ps                         +65.6 ps
 hold at SS / FF, both modes            +42.7 / +17.1 ps                 +39.8 / +17.8 ps
 setup at SS, shift mode                +5,401.2 ps                      +5,500.3 ps
@@ -48,7 +49,7 @@ signal wire                            314,155 um                       315,211 
 ECO setup swaps, hold delay cells      0, 595                           11, 548
 spare groups                           47 (752 cells)                   47 (752 cells), farthest logic
                                                                         cell 18.90 um
-SRAM lead at SS (mean) / least at FF  42.0 to 60.7 ps / 28.1 ps        45.6 to 67.2 ps / 33.7 ps
+SRAM lead at SS (mean), least at FF    42.0 to 60.7 ps / 28.1 ps        45.6 to 67.2 ps / 33.7 ps
 hold buffers at SRAM inputs            0                                0
 slice registers moved                  0 of 600                         0 of 600
 router violations, DRC, LVS            0, pass, pass                    0, pass, pass
@@ -75,6 +76,28 @@ worst tap drop                         7.34 mV ``VDD`` (B2, sounding)   5.85 mV 
 rail from a tap to its first stack     0.006 to 0.738 um                0.396 to 2.478 um
 clock root drop, rail to stack         7.49 mV, 1.25 um                 4.84 mV, 1.78 um
 =====================================  ===============================  ===============================
+
+Mutants and planted faults
+==========================
+
+The mutants check of this run counted the main, lane clock and SRAM clock benches. Its result line, its two items
+and its notes in the run's sign-off report (``report.json`` of the part's ``signoff`` folder in the working build,
+written at 02:54 UTC), and the faults check's line with its two items, cut after the failing report word::
+
+    PASS  mutants      2 of 2 items passed, 847 s
+      all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+      control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+      note: all: set aside by rule, without proof, and redrawn: 22. Each changes only a RAM's idle pins, unused reads
+        or order of words, or scan mode
+      note: all: 100.0% by the design's own bench alone, which is what binds at a release
+      note: control: 90.0% by the design's own bench alone, which is what binds at a release
+    PASS  faults       2 of 2 items passed, 85 s
+      n_floor_equal    caught by bench:run/test=decisions: BENCH FAIL report word 88 ...
+      sram_gate_early  caught by bench:run/test=directed: BENCH FAIL report word 0 ...
+
+Mutant 22 is the detector's ``capture[2]`` stuck at 1, which changes no output (specification, Verification); this
+run set it aside and drew another in its place. The two lane stuck-ats of the control draw (mutants 91 and 104) were
+caught by ``lane_clock_tb``, which a release run does not count, so the release run r54 gives 18 of 20 in control.
 
 Not checked
 ===========
