@@ -1439,12 +1439,13 @@ fails on it as well.
 
 The sign-off mutant draw has two mutants in ``rtl/lane.sv`` that only hold a lane clock on: ``end_pipe[4]`` stuck at
 1 in lane 4 and ``lane_y_end`` stuck at 1 in the busy term of lane 5. Every lane register that moves while idle is
-cleared or refilled before it reaches the L4 result, so the main bench cannot see them, and ``lane_clock_tb`` catches
-both. Sign-off counts that second bench in every run but a release, where the main bench alone binds, so a release
-run lists both as survivors. One more mutant, ``capture[2]`` stuck at 1 in ``rtl/detector.sv``, changes no output: it
-loads the occupancy flag at an earlier step too, but a detected entry always reaches the occupancy step, which
-overwrites the flag before the report word is built, and the flag is reported as 0 for every other status. Sign-off's
-prover sets it aside in some runs and runs out of time in others, when it stays a survivor.
+cleared or refilled before it reaches the L4 result, so the main bench cannot see them, and ``lane_clock_tb``
+catches both. Sign-off counts that second bench in every run but a release, where the main bench alone binds, so a
+release run lists both as survivors. One more mutant, ``capture[2]`` stuck at 1 in ``rtl/detector.sv``, changes no
+output: it loads the occupancy flag at an earlier step too, but a detected entry always reaches the occupancy step,
+which overwrites the flag before the report word is built, and the flag is reported as 0 for every other status.
+Sign-off proves it equivalent in some runs, sets it aside by rule in others and lists it as a survivor in the rest
+(release notes, Open items, Every part).
 
 Assertions in the RTL check that bank address to lane input register is at most five cycles and that each
 accumulator clears on the first subcarrier of a PRB with no bubble. The project's own scripts check the scan shift

@@ -146,9 +146,6 @@ Unchecked or estimated
   outer half with ``wd_in`` bit 34 stuck at 0), which only ``sram_pins_tb`` catches, as a survivor (29 of 30, run
   r54).
 - ``u_snd_bank.u_ram0`` is accessed only in the ``directed`` run.
-- The README's mutant figure of the part (28 of 30, control 20 of 20) is that of run r46's sign-off report, whose
-  survivors are mutant 14 and mutant 22 (the detector's ``capture[2]``). Run r46's record does not give the count and
-  names mutant 14 alone.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -173,8 +170,6 @@ Unchecked or estimated
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - The part's power window is that of the part at 1.0625 GHz (run r29).
-- The README's mutant figure of the part (30 of 30, control 20 of 20) is that of run r53's sign-off report, which set
-  mutant 22 aside by rule and drew another in its place. Run r53's record does not give the count.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -296,8 +291,10 @@ Unchecked or estimated
   survivors. ``lane_clock_tb`` cannot see which interlace a UE-symbol is on, nor the start pulse. ``sram_clock_tb``
   judges the scan rule on one edge a run, does not check scan capture, and shows that each SRAM edge comes with its
   enable, not that the access is the right one.
-- The detector mutant ``capture[2]`` stuck at 1 changes no output (specification, Verification). Sign-off's prover
-  sets it aside in some runs and times out in others.
+- The detector mutant ``capture[2]`` stuck at 1 (mutant 22) changes no output (specification, Verification).
+  Sign-off's verdict on it varies from run to run: proved equivalent (r54's parts at 1.0625 GHz and compact), set
+  aside by rule without proof (r53, and r54's parts at 1.2 GHz and with 128-word memories) or a survivor (r31, r46),
+  so a part's mutant count can differ by one between its runs (run r54's record, Figures).
 - Mirrored placement of the block has not been checked.
 - Sign-off's DRC deck runs on the windows it draws, 52 of the die's 260 a run. Its draws are clean on release 1.1
   (three, run r19), on release 1.2 (runs r21, r22 and r23), on release 1.3 (runs r25 and r26) and on release 1.4 (runs

@@ -20,7 +20,7 @@ the release bars, with the record check comparing every figure with r10's ``runs
 
 Under the release bars the main testbench alone counts for coverage and mutants, so the two lane clock-gate mutants
 that ``lane_clock_tb`` catches in r10 are listed as survivors here, as the specification says. Coverage is 100% of
-lines and 98.7% of branches by that bench alone. Every figure equals r10's to the digits that sign-off prints, and
+lines and 98.7% of branches by that bench alone. Every other figure equals r10's to the digits that sign-off prints, and
 the views read back as in r10 (hand-off setup and hold slack 50.8 and 25.7 ps at SS, 270.2 and 9.5 ps at FF in the
 func mode).
 

@@ -68,7 +68,8 @@ the reference of the SRAM clock lead. The sounding ingest (0.51 mW in 399 regist
 the sequencer (0.31 mW in 248) hold their values for most of the workload. Gating them would save at most their
 register power and their share of the tree, about 1.5 mW (8%), and was not done in this release: the block is 2.3 mW
 under the 21.0 mW target, and each such gate is another RTL change after freeze whose stuck-open mutant only a bench
-beside the main one can see, while a release run counts the main bench alone. It is listed as open in the README.
+beside the main one can see, while a release run counts the main bench alone. It is listed in the release
+notes (Open items, Every part, Known limitations).
 
 Static IR drop
 ==============

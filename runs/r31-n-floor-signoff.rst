@@ -38,8 +38,9 @@ changes, and 10 nets rerouted, the ten that the stage touched. The equivalence c
 69 outputs and 600 macro inputs of the final netlist equal to the copy's synthesis, and the RTL check 9,037
 registers, with the lanes' products on 64 random runs of 20,000 cycles. The bench, every gate-level run (the copy's
 synthesis and the final netlist, from three random starts and all ones), coverage (100% of lines, 98.7% of branches)
-and both extra benches ran on the copy. Of the 30 drawn mutants, ``capture[2]`` stuck at 1 in the detector survived,
-as listed in the README (r30's prover set it aside): it changes no output.
+and both extra benches ran on the copy. Of the 30 drawn mutants, ``capture[2]`` stuck at 1 in the detector (mutant
+22) survived, where r30's sign-off set it aside. It changes no output, and the release notes list it (Open items,
+Every part, Unchecked or estimated).
 
 The faults check planted each fault in a copy of the project, remade the patched copy with ``make eco-copy``, and
 ran the bench. The floor compare taken at equality failed the decisions run at report word 88 (``...788`` where
