@@ -1,6 +1,6 @@
-==================================================
+====================================================
 r42: track budget of the part with 128-word memories
-==================================================
+====================================================
 
 The part with 128-word memories keeps release 1.4's die, core, columns, gaps and M7 bands, and builds each 256x64
 memory from two ``fakeram7_128x64`` halves (16.72 x 21.6 um) stacked in its column. This budget was made before the

@@ -1,6 +1,6 @@
-=================================================
+===================================================
 r44: first trial of the part with 128-word memories
-=================================================
+===================================================
 
 The first trial built the part from its synthesis (16 ``fakeram7_128x64`` halves, 8,102.3 um2 of cells after the scan
 swap) to the routed layout with the floorplan of the track budget (r42) as first drawn: each memory's halves stacked
@@ -11,25 +11,25 @@ GRADE=ram128 route``, 8 threads a stage. It was judged at placement and global r
 Figures
 =======
 
-=========================================  ======================  ======================
-figure                                     release 1.4 (r40)       trial
-=========================================  ======================  ======================
-utilization of the core less macros        48.1%                   49.1%
-cells over the rows, floorplan             53%                     54.3%
-lane band                                  33.144 um               30.744 um
-setup at SS, detailed placement            +15.9 ps                +8.4 ps
-endpoints within 47 ps, detailed placement 43                      232
-``clk_core`` setup at SS, global route     +0.7 ps                 +12.7 ps
-``clk_core`` setup at SS, routed           +12.4 ps                +24.2 ps
-flow's ``path delay`` group, routed        -5.8 ps                 -14.4 ps
-``clk_core`` hold at FF, routed            (before the ECO)        +9.8 ps
-hold buffers at global route               586                     717
-global route overflow (router's total)     0                       2 (M2)
-router violations                          0                       2
-SLVT share, routed                         11.0%                   8.1%
-SRAM lead at SS, mean by half              46.9 to 64.6 ps         33.2 to 67.3 ps
-least SRAM lead at FF                      at least 30 ps          28.0 ps (two halves)
-=========================================  ======================  ======================
+===========================================  ======================  ======================
+figure                                       release 1.4 (r40)       trial
+===========================================  ======================  ======================
+utilization of the core less macros          48.1%                   49.1%
+cells over the rows, floorplan               53%                     54.3%
+lane band                                    33.144 um               30.744 um
+setup at SS, detailed placement              +15.9 ps                +8.4 ps
+endpoints within 47 ps, detailed placement   43                      232
+``clk_core`` setup at SS, global route       +0.7 ps                 +12.7 ps
+``clk_core`` setup at SS, routed             +12.4 ps                +24.2 ps
+flow's ``path delay`` group, routed          -5.8 ps                 -14.4 ps
+``clk_core`` hold at FF, routed              (before the ECO)        +9.8 ps
+hold buffers at global route                 586                     717
+global route overflow (router's total)       0                       2 (M2)
+router violations                            0                       2
+SLVT share, routed                           11.0%                   8.1%
+SRAM lead at SS, mean by half                46.9 to 64.6 ps         33.2 to 67.3 ps
+least SRAM lead at FF                        at least 30 ps          28.0 ps (two halves)
+===========================================  ======================  ======================
 
 Global route
 ============

@@ -1,6 +1,6 @@
-==================================================
+======================================================
 r45: second attempt of the part with 128-word memories
-==================================================
+======================================================
 
 The second attempt changes what the first trial (r44) showed to be the cause: the edge that a column's two halves
 share. The outer half is mirrored across it (``flow/settings_ram128.tcl``, ``half_order``), so that the control pins

@@ -1,6 +1,6 @@
-===============================================================
+=================================================================
 r49: the global-route overflow of the part with 128-word memories
-===============================================================
+=================================================================
 
 The router's final global-route report of release 1.7's layout of the part (r45, r46, r48) gives one gcell edge over
 its adjusted capacity, by one track, on M6. The route stage stores the global route after its repair and incremental
@@ -47,8 +47,8 @@ its 2,075 cells between 2.16 and 16 um, 670 more up to 30 um, x 75.65 to 93.47 u
 ==========================  ============================================================  =========================
 net                         joins                                                         span
 ==========================  ============================================================  =========================
-``_0408_``                  ``u_snd_ingest.snd_wr_data[61]`` QN to ``snd_wr_data[53]`` SI   87.7 to 114.6 um
-                            and a buffer at 114.6 um
+``_0408_``                  ``u_snd_ingest.snd_wr_data[61]`` QN to ``snd_wr_data[53]``      87.7 to 114.6 um
+                            SI and a buffer at 114.6 um
 ``_3661_``                  ``u_snd_ingest`` to ``u_snd_bank._039_``                      91.1 to 159.5 um
 ``_4459_``                  ``u_gather`` to ``wd_in[36]`` of both halves of B3            79.7 to 95.5 um
 ``net55``                   write data to ``wd_in[49]`` of both sounding halves           91.9 to 175.5 um

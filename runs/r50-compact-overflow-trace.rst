@@ -1,6 +1,6 @@
-=============================================
+==================================================
 r50: the global-route overflow of the compact part
-=============================================
+==================================================
 
 Since its M5 mesh moved (r47), the compact part's layout has one gcell edge over the router's adjusted capacity, by
 one track, on M6, in the router's final global-route report, where r38's layout had none. The replay of r49 was run

@@ -1,6 +1,6 @@
-=================================================
+=====================================================
 r51: third attempt of the part with 128-word memories
-=================================================
+=====================================================
 
 The trace (r49) puts the part's one marked edge in a bundle of the sounding ingest's nets that cross B3's outer half
 on M6, from cells that the placer packs into the far half of gap 1-2 (807 of the unit's cells below 16 um, at 0.53 of

@@ -1,6 +1,6 @@
-==================================
+======================================
 r52: first attempt of the compact part
-==================================
+======================================
 
 The trace (r50) puts the compact part's one marked edge over B4, in the bundle of the sounding ingest's own nets and
 write bus, which cross the macro on M6 because the unit lies in a strip about 12 um tall along the south core edge
@@ -22,23 +22,23 @@ replay (``runs/r52/route_trace.txt``) finds no marker and no gcell over its whol
     M6              331616        105629           31.85%             0 /  0 /  0
     Total          2366884        546530           23.09%             0 /  0 /  0
 
-=========================================  ======================  ======================
-figure (flow's own timing, SS)             release 1.7 (r47, r48)  first attempt
-=========================================  ======================  ======================
-marked edges, first global route           1 (M6, by one track)    0
-gcells over capacity after the incremental 1 (M6)                  0
+===========================================  ======================  ======================
+figure (flow's own timing, SS)               release 1.7 (r47, r48)  first attempt
+===========================================  ======================  ======================
+marked edges, first global route             1 (M6, by one track)    0
+gcells over capacity after the incremental   1 (M6)                  0
 route (replay)
-``clk_core`` setup, global route before    -16.97 ps               +17.05 ps
+``clk_core`` setup, global route before      -16.97 ps               +17.05 ps
 repair
-``clk_core`` setup, global route           +30.98 ps               +12.61 ps
-``clk_core`` setup, routed                 +47.61 ps               +21.22 ps
-flow's ``path delay`` group, routed        -17.43 ps               -2.15 ps
-``clk_core`` hold at FF, routed            +8.71 ps                +9.97 ps
-hold buffers at global route               715                     812
-router violations                          0                       0
-global-route wire length                   420,235 um              421,731 um
-SLVT share, routed                         9.8%                    12.1%
-=========================================  ======================  ======================
+``clk_core`` setup, global route             +30.98 ps               +12.61 ps
+``clk_core`` setup, routed                   +47.61 ps               +21.22 ps
+flow's ``path delay`` group, routed          -17.43 ps               -2.15 ps
+``clk_core`` hold at FF, routed              +8.71 ps                +9.97 ps
+hold buffers at global route                 715                     812
+router violations                            0                       0
+global-route wire length                     420,235 um              421,731 um
+SLVT share, routed                           9.8%                    12.1%
+===========================================  ======================  ======================
 
 The routed setup in the flow's timing fell by 26 ps. The ECO's setup stage, whose aim is 42 ps at sign-off, swapped
 11 cells (none in r47), and its hold stage placed 548 delay cells (595 in r47). Sign-off of the
