@@ -16,7 +16,8 @@ layout_run = STAGE=$(1) STAGE_CHECKS="$(call stage_checks,$(1))" laypnr --no-gue
 # the ECO's stages run as the layout stages do, with the same checks at their end; $(2) sets the script of eco/
 # and its input stage where the stage name does not give them
 eco_checks = $(strip clocked timed $(if $(filter eco_hold eco_spare,$(1)),routed) $(if $(filter eco_finish eco_spare_finish \
-    eco_rehearsal eco_rehearsal_finish eco_n_floor eco_n_floor_finish,$(1)),placement routed))
+    eco_rehearsal eco_rehearsal_finish eco_n_floor eco_n_floor_finish \
+    eco_capture eco_capture_finish,$(1)),placement routed))
 
 eco_run = $(if $(2),$(2) )STAGE=$(1) STAGE_CHECKS="$(call eco_checks,$(1))" laypnr --no-guess -threads 8 -no_splash \
     -log $(BUILD_DIR)/$(1)/$(1).log -exit tools/eco_stage.tcl > /dev/null
