@@ -4,7 +4,7 @@ DESIGN := pucch_rx
 # implemented from release 1.4's sources with the core period at 833 ps, and compact for the compact part, the same
 # sources at 941 ps in an outline of its own, and ram128 for the part with 128-word memories, the same sources with
 # another memory wrapper at 941 ps in release 1.4's footprint. Each of the three is built from synthesis on in a build
-# folder of its own.
+# folder of its own. Every part then takes release 1.8's change of the capture handshake in metal only.
 # Targets that serve every part (signoff, release, views-all) run this Makefile once for each.
 GRADE ?=
 BASE_BUILD ?= build/$(DESIGN)
@@ -45,10 +45,16 @@ RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard 
 RAM128_WRAPPER := rtl/ram128/sram_256x64.sv
 PART_RTL := $(if $(RAM128),$(patsubst rtl/sram_256x64.sv,$(RAM128_WRAPPER),$(RTL)),$(RTL))
 
-# release 1.4's sources: the frozen ones with the patches of eco/, in a copy that make eco-copy writes below
+# release 1.8's sources: the frozen ones with the patches of eco/, in a copy that make eco-copy writes below
 ECO_COPY := build/$(DESIGN)/eco_copy
-ECO_SOURCE_PATCHES := eco/rtl.patch eco/model.patch eco/cases.patch eco/tb.patch
+ECO_SOURCE_PATCHES := eco/rtl.patch eco/capture.patch eco/model.patch eco/cases.patch eco/tb.patch
 ECO_RTL := $(addprefix $(ECO_COPY)/,$(PART_RTL))
+
+# release 1.4's RTL, from which the parts at 1.2 GHz, compact and with 128-word memories were laid out before
+# release 1.8's metal change
+BASE_COPY := build/$(DESIGN)/base_copy
+BASE_SOURCE_PATCHES := eco/rtl.patch
+BASE_RTL := $(addprefix $(BASE_COPY)/,$(PART_RTL))
 
 include tools/tools.mk
 
@@ -73,9 +79,9 @@ define stamp
 endef
 
 # synthesis
-# the part at 1.2 GHz synthesizes release 1.4's sources, the patched copy below, with the same script
-SYNTH_RTL = $(if $(GRADE),$(ECO_RTL),$(RTL))
-SYNTH_PREREQ = $(if $(GRADE),$(ECO_COPY)/design.json)
+# the parts after the first synthesize release 1.4's RTL, the base copy above, with the same script
+SYNTH_RTL = $(if $(GRADE),$(BASE_RTL),$(RTL))
+SYNTH_PREREQ = $(if $(GRADE),$(BASE_COPY)/copied)
 
 $(BUILD_DIR)/synth/inputs.sha: $(SYNTH_PREREQ) FORCE
 	$(call stamp,$(SYNTH_RTL) tools/synth.tcl constraints/pucch_rx.sdc,$(synth_run)$(GRADE_TAG))
@@ -161,23 +167,29 @@ $(eval $(call eco_stage,eco_spare_finish,$(BUILD_DIR)/eco_spare/$(DESIGN).odb,fi
 
 spare: eco_spare_finish
 
-# a metal-only change: a patch of eco/patches on release 1.3's finished layout, in a stage of its own that routes
-# only the nets whose pins change and holds every other net's wiring, M6 to M9 and the vias above M5, then a stage
-# that finishes it for sign-off and the views, its GDS, and the sign-off items of a metal change (frozen base
-# layers, equivalence and timing) in a run of their own
-METAL_BASE_FILES := $(addprefix $(BUILD_DIR)/eco_spare_finish/$(DESIGN),.odb .def)
+# a metal-only change: a patch of eco/patches on a finished layout, in a stage of its own that routes only the nets
+# whose pins change and holds every other net's wiring, M6 to M9 and the vias above M5, then a stage that finishes it
+# for sign-off and the views, its GDS, and the sign-off items of a metal change (frozen base layers, equivalence and
+# timing) in a run of their own
 METAL_SCRIPTS := eco/metal_settings.tcl eco/metal_patch.tcl eco/metal_route.tcl scripts/metal_def.py scripts/metal_diff.py
 
-# $(1) stage, $(2) patch
+# $(1) stage, $(2) patch, $(3) the finished stage that it changes
 define metal_stages
-$(call eco_stage,$(1),$(METAL_BASE_FILES) $(METAL_SCRIPTS) $(2),metal,METAL_BASE=eco_spare_finish METAL_PATCH=$(2))
+$(call eco_stage,$(1),$(addprefix $(BUILD_DIR)/$(3)/$(DESIGN),.odb .def) $(METAL_SCRIPTS) $(2),metal,METAL_BASE=$(3) METAL_PATCH=$(2))
 $(call eco_stage,$(1)_finish,$(BUILD_DIR)/$(1)/$(DESIGN).odb,metal_finish,FINISH_INPUT=$(1))
 endef
 
-$(eval $(call metal_stages,eco_rehearsal,eco/patches/rehearsal.eco))
+$(eval $(call metal_stages,eco_rehearsal,eco/patches/rehearsal.eco,eco_spare_finish))
 
 # release 1.4's change of report word 0 bit 7, in metal only
-$(eval $(call metal_stages,eco_n_floor,eco/patches/n_floor.eco))
+$(eval $(call metal_stages,eco_n_floor,eco/patches/n_floor.eco,eco_spare_finish))
+
+# release 1.8's change of the capture handshake, in metal only on each part's finished layout: release 1.4's for the
+# part at 1.0625 GHz and the spare stage's for the others. Each part's netlist has its own names, so each has its own
+# patch.
+CAPTURE_BASE := $(if $(GRADE),eco_spare_finish,eco_n_floor_finish)
+CAPTURE_PATCH := eco/patches/capture$(GRADE_SUFFIX).eco
+$(eval $(call metal_stages,eco_capture,$(CAPTURE_PATCH),$(CAPTURE_BASE)))
 
 REHEARSAL_OUT ?= $(BUILD_DIR)/signoff_rehearsal
 
@@ -185,11 +197,11 @@ rehearsal: eco_rehearsal_finish
 	$(MAKE) --no-print-directory BUILD=$(BUILD) FINAL_STAGE=eco_rehearsal_finish gds
 	signoff run signoff/pucch_rx_rehearsal.toml -D build=$(BUILD_DIR) --only frozen,equiv,timing -j 8 --out $(REHEARSAL_OUT)
 
-.PHONY: eco_rehearsal_finish metal-diff-fault eco_n_floor eco_n_floor_finish
+.PHONY: eco_rehearsal_finish metal-diff-fault eco_n_floor eco_n_floor_finish eco_capture eco_capture_finish base-copy
 
-# release 1.4 sets report word 0 bit 7 in metal only. The frozen RTL, bench, model and cases stay as they are, so
+# releases 1.4 and 1.8 change the function in metal only. The frozen RTL, bench, model and cases stay as they are, so
 # that release 1.3 still rebuilds; the patches of eco/ go onto a copy, whose cases the patched model generates again
-# and whose design file release 1.4's sign-off reads. The patched bench names the copy's cases from the project's
+# and whose design file every part's sign-off reads. The patched bench names the copy's cases from the project's
 # root, so the copy always stands in the default build folder, whatever BUILD is.
 
 $(ECO_COPY)/inputs.sha: FORCE
@@ -209,6 +221,18 @@ $(ECO_COPY)/design.json: $(ECO_COPY)/inputs.sha
 	    --macro fakeram7_128x64 -o $(ECO_COPY)/design_ram128.json
 
 eco-copy: $(ECO_COPY)/design.json
+
+$(BASE_COPY)/inputs.sha: FORCE
+	$(call stamp,$(RTL) $(RAM128_WRAPPER) $(BASE_SOURCE_PATCHES),copy)
+
+$(BASE_COPY)/copied: $(BASE_COPY)/inputs.sha
+	rm -rf $(BASE_COPY)/rtl && cp -r rtl $(BASE_COPY)/
+	for patch in $(BASE_SOURCE_PATCHES); do \
+	    patch -p1 --quiet --fuzz=0 --no-backup-if-mismatch -d $(BASE_COPY) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+base-copy: $(BASE_COPY)/copied
 
 # the copy's cases against the locked ones: the locked stimulus a prefix of the copy's, the locked reports the same
 # but for report word 0 bit 7, and bit 7 both 1 and 0 in every run
@@ -239,15 +263,15 @@ $(BUILD_DIR)/eco_synth/$(DESIGN).v: $(BUILD_DIR)/eco_synth/inputs.sha
 
 eco-synth: $(BUILD_DIR)/eco_synth/$(DESIGN).v
 
-# the netlist patch's own check ahead of sign-off's proof: release 1.3's final netlist with the patch applied,
-# against the copy's synthesis, register input by register input on the same random register values, with Nocc's
-# upper bits held at 0 in half of them so that the floor compare goes both ways. Without the patch it must fail.
-ECO_PATCH := eco/patches/n_floor.eco
-eco_match = python3 scripts/netlist_match.py $(BUILD_DIR)/eco_spare_finish/$(DESIGN).v $(BUILD_DIR)/eco_synth/$(DESIGN).v \
+# the netlist patch's own check ahead of sign-off's proof: the part's finished netlist before release 1.8's change
+# with the patch applied, against the copy's synthesis, register input by register input on the same random
+# register values, with Nocc's upper bits held at 0 in half of them so that the floor compare goes both ways.
+# Without the patch it must fail.
+eco_match = python3 scripts/netlist_match.py $(BUILD_DIR)/$(CAPTURE_BASE)/$(DESIGN).v $(BUILD_DIR)/eco_synth/$(DESIGN).v \
     --zero u_detector.nocc:32:8-31
 
-eco-match: $(BUILD_DIR)/eco_synth/$(DESIGN).v $(BUILD_DIR)/eco_spare_finish/$(DESIGN).odb
-	$(eco_match) --patch $(ECO_PATCH)
+eco-match: $(BUILD_DIR)/eco_synth/$(DESIGN).v $(BUILD_DIR)/$(CAPTURE_BASE)/$(DESIGN).odb
+	$(eco_match) --patch $(CAPTURE_PATCH)
 	@if $(eco_match) > $(BUILD_DIR)/eco_synth/match_unpatched.log; then echo "FAIL the match passes without the patch"; exit 1; fi
 	@grep -m 1 '^FAIL' $(BUILD_DIR)/eco_synth/match_unpatched.log | sed 's/^FAIL/without the patch: FAIL/'
 
@@ -284,17 +308,14 @@ late-cones-fault:
 	    && grep -m 1 '^FAIL endpoint .*_renamed/D: no instance ' $(BUILD_DIR)/checks/late_cones_fault.log \
 	    || { echo "FAIL the cone count does not fail on an endpoint missing from the netlist"; exit 1; }
 
-# the layout that is streamed, checked, signed off and handed over
-# release 1.4's metal change for the part at 1.0625 GHz, and the spare stage's finished layout for the part at 1.2 GHz,
-# which is built from release 1.4's sources and so needs no metal change
-FINAL_STAGE ?= $(if $(GRADE),eco_spare_finish,eco_n_floor_finish)
+# the layout that is streamed, checked, signed off and handed over: release 1.8's metal change on every part
+FINAL_STAGE ?= eco_capture_finish
 export FINAL_STAGE
 FINAL_DIR := $(BUILD_DIR)/$(FINAL_STAGE)
 
-# release 1.4's layout is simulated and signed off with the patched copy: its RTL, bench and cases, and its
+# a layout with a metal change is simulated and signed off with the patched copy: its RTL, bench and cases, and its
 # synthesized netlist
-# The part at 1.2 GHz is built from the copy's RTL and simulated with its bench and cases as well.
-ECO_FINAL := $(filter eco_n_floor%,$(FINAL_STAGE))
+ECO_FINAL := $(filter eco_n_floor% eco_capture%,$(FINAL_STAGE))
 COPY_SOURCES := $(or $(ECO_FINAL),$(GRADE))
 BENCH_SOURCES := $(if $(COPY_SOURCES),$(ECO_COPY)/)
 BENCH_PREREQ := $(if $(COPY_SOURCES),$(ECO_COPY)/design.json)
@@ -304,12 +325,13 @@ SIGNOFF_SOURCES := $(if $(ECO_FINAL),eco-copy eco-synth,$(if $(GRADE),eco-copy))
 BENCH_PERIOD_NS := $(CORE_PERIOD_NS)
 
 # the comparison with the base must fail on a metal stage's layout with one segment of a held net moved
-METAL_STAGE ?= $(if $(ECO_FINAL),eco_n_floor,eco_rehearsal)
+METAL_STAGE ?= $(if $(ECO_FINAL),eco_capture,eco_rehearsal)
+METAL_STAGE_BASE := $(if $(filter eco_capture,$(METAL_STAGE)),$(CAPTURE_BASE),eco_spare_finish)
 METAL_HELD = $(or $(shell sed -n 's/^set held_layers {\(.*\)}$$/\1/p' eco/metal_settings.tcl),$(error no held_layers in eco/metal_settings.tcl))
 
 metal-diff-fault: $(BUILD_DIR)/$(METAL_STAGE)/$(DESIGN).odb
 	@mkdir -p $(BUILD_DIR)/checks/metal
-	@python3 scripts/metal_diff.py $(BUILD_DIR)/eco_spare_finish/$(DESIGN).def $(BUILD_DIR)/$(METAL_STAGE)/$(DESIGN).def \
+	@python3 scripts/metal_diff.py $(BUILD_DIR)/$(METAL_STAGE_BASE)/$(DESIGN).def $(BUILD_DIR)/$(METAL_STAGE)/$(DESIGN).def \
 	    $(BUILD_DIR)/$(METAL_STAGE)/touched.txt --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --hold "$(METAL_HELD)" \
 	    --fault segment_moved > $(BUILD_DIR)/checks/metal/segment_moved.log; test $$? -eq 1 \
 	    && grep -q '^FAIL held nets with other wiring' $(BUILD_DIR)/checks/metal/segment_moved.log \
@@ -545,15 +567,19 @@ spare-picture: $(BUILD_DIR)/eco_spare_finish/$(DESIGN).odb flow/spare_picture.tc
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 4 -exit flow/spare_picture.tcl > $(BUILD_DIR)/spare_picture.log 2>&1
 	@test -s $(BUILD_DIR)/eco_spare_finish/spares.png || { echo "no picture written"; exit 1; }
 
-# release 1.4's changed nets, used spares and tied gate over the cells around them, drawn by OpenROAD
-change-picture: $(BUILD_DIR)/eco_n_floor_finish/$(DESIGN).odb flow/change_picture.tcl scripts/change_shapes.py
-	@rm -f $(BUILD_DIR)/eco_n_floor_finish/change.png
-	python3 scripts/change_shapes.py $(BUILD_DIR)/eco_n_floor_finish/$(DESIGN).def $(BUILD_DIR)/eco_n_floor/touched.txt \
-	    $(BUILD_DIR)/eco_n_floor/eco.rpt --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef -o $(BUILD_DIR)/eco_n_floor_finish/change.tcl
-	PICTURE_STAGE=eco_n_floor_finish PICTURE_SHAPES=$(BUILD_DIR)/eco_n_floor_finish/change.tcl \
-	    PICTURE_FILE=$(BUILD_DIR)/eco_n_floor_finish/change.png QT_QPA_PLATFORM=offscreen \
+# a metal change's changed nets, used spares and tied gates over the cells around them, drawn by OpenROAD: release
+# 1.8's by default, release 1.4's with CHANGE_STAGE=eco_n_floor
+CHANGE_STAGE ?= eco_capture
+CHANGE_DIR = $(BUILD_DIR)/$(CHANGE_STAGE)_finish
+
+change-picture: $(CHANGE_DIR)/$(DESIGN).odb flow/change_picture.tcl scripts/change_shapes.py
+	@rm -f $(CHANGE_DIR)/change.png
+	python3 scripts/change_shapes.py $(CHANGE_DIR)/$(DESIGN).def $(BUILD_DIR)/$(CHANGE_STAGE)/touched.txt \
+	    $(BUILD_DIR)/$(CHANGE_STAGE)/eco.rpt --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef -o $(CHANGE_DIR)/change.tcl
+	PICTURE_STAGE=$(CHANGE_STAGE)_finish PICTURE_SHAPES=$(CHANGE_DIR)/change.tcl \
+	    PICTURE_FILE=$(CHANGE_DIR)/change.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -threads 4 -exit flow/change_picture.tcl > $(BUILD_DIR)/change_picture.log 2>&1
-	@test -s $(BUILD_DIR)/eco_n_floor_finish/change.png || { echo "no picture written"; exit 1; }
+	@test -s $(CHANGE_DIR)/change.png || { echo "no picture written"; exit 1; }
 
 # insertion delay, skew and SRAM leads of a stage with clock trees, and a report that must fail on a stage without
 CLOCK_STAGE ?= cts
@@ -641,12 +667,18 @@ footprint: base-layout
 	python3 scripts/footprint_def.py $(BASE_BUILD_DIR)/eco_n_floor_finish/$(DESIGN).def -o $(FOOTPRINT_DEF)
 	! python3 scripts/footprint_def.py $(FOOTPRINT_DEF) -o $(FOOTPRINT_DEF).fault
 
+# the parts after the first hold their footprint to release 1.4's in their whole run, so release 1.8's metal change
+# is held to the part's own layout before it in a run of the frozen check alone
+METAL_SIGNOFF := $(if $(and $(GRADE),$(filter eco_capture_finish,$(FINAL_STAGE))),signoff/$(DESIGN)$(GRADE_SUFFIX)_metal.toml)
+METAL_OUT ?= $(BUILD_DIR)/signoff_metal
+
 part-signoff: gds $(SIGNOFF_SOURCES) $(BASE_LAYOUT) $(if $(RAM128),footprint)
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \
 	    $(MAKE) --no-print-directory BUILD=$(BUILD) CHECK_STAGE=$(FINAL_STAGE) EQ_STAGE=$(FINAL_STAGE) CLOCK_STAGE=$(FINAL_STAGE) $$check \
 	        || { echo "FAIL $$check"; status=1; }; \
 	done; \
+	$(if $(METAL_SIGNOFF),signoff run $(METAL_SIGNOFF) -D build=$(BUILD_DIR) --only frozen -j 8 --out $(METAL_OUT) || status=1;) \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -111,8 +111,9 @@ set reset_ports [get_ports {smp_ready srs_ready rpt_valid}]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to $reset_ports
 
 # ring and core crossings
-# every signal between the domains is a four-phase request or acknowledge through sync_2ff, or a shadow or
-# holding register that stays still while its handshake is open; the bound keeps each within one core period
+# every signal between the domains is a four-phase request or acknowledge through sync_2ff, or the shadow or the
+# status holding register, each loaded once for a request and then still until the ring side has seen the
+# acknowledge low again; the bound keeps each within one core period
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]

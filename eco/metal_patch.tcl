@@ -22,8 +22,8 @@ while {[gets $channel line] >= 0} {
     if {$text eq ""} continue
     set words [regexp -all -inline {\S+} $text]
     switch -- [lindex $words 0] {
-        disconnect {
-            if {[llength $words] != 2} { error "$patch:$number: disconnect takes one instance" }
+        disconnect - open {
+            if {[llength $words] != 2} { error "$patch:$number: [lindex $words 0] takes one instance" }
         }
         gate {
             if {[llength $words] < 3} { error "$patch:$number: gate takes a cell and its pins" }
@@ -151,12 +151,14 @@ foreach change $changes {
     lassign $change number text words
     puts $log "\nline $number: $text"
 
-    if {[lindex $words 0] eq "disconnect"} {
+    # an opened gate keeps its inputs on their nets, so that those nets keep their wiring
+    set kind [lindex $words 0]
+    if {$kind in {disconnect open}} {
         set name [lindex $words 1]
         set inst [find_object Inst $name]
         if {$inst eq "NULL"} { error "$patch:$number: no instance $name" }
         if {![$inst isCore] || [[$inst getMaster] isBlock]} {
-            error "$patch:$number: $name is not a gate that a patch may disconnect"
+            error "$patch:$number: $name is not a gate that a patch may $kind"
         }
         # data inputs onto the nearest group's tie net and outputs open, clock and scan pins kept
         set box [$inst getBBox]
@@ -177,7 +179,7 @@ foreach change $changes {
             set pin [pin_name $iterm]
             set net [$iterm getNet]
             if {[$iterm isInputSignal]} {
-                if {[get_property [get_lib_pins */$master/$pin] is_clock] || ($sequential && $pin in {SI SE})} {
+                if {$kind eq "open" || [get_property [get_lib_pins */$master/$pin] is_clock] || ($sequential && $pin in {SI SE})} {
                     lappend kept "$pin ([net_name $net])"
                     continue
                 }
@@ -200,7 +202,7 @@ foreach change $changes {
             }
         }
         puts $log "  [$inst getName] $master at ([microns [lindex [$inst getLocation] 0]], [microns [lindex [$inst getLocation] 1]]) um"
-        puts $log "  tied to [$tie getName], [microns $distance] um from its group: [join $tied {, }]"
+        if {[llength $tied]} { puts $log "  tied to [$tie getName], [microns $distance] um from its group: [join $tied {, }]" }
         puts $log "  left open: [expr {[llength $opened] ? [join $opened {, }] : {none}}]"
         if {[llength $kept]} { puts $log "  kept: [join $kept {, }]" }
         continue

@@ -178,10 +178,10 @@ proc load_libraries {{corners slow}} {
 
 # stages that read a database with clock trees, the ECO's among them
 set tree_stages {cts route finish eco_setup eco_hold eco_finish eco_spare eco_spare_finish eco_rehearsal eco_rehearsal_finish \
-    eco_n_floor eco_n_floor_finish}
+    eco_n_floor eco_n_floor_finish eco_capture eco_capture_finish}
 
 # the stage whose layout is handed over, which FINAL_STAGE can name
-set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "eco_n_floor_finish"}]
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "eco_capture_finish"}]
 
 # the port budgets count from the mean clock arrival once the trees stand, so the SDC is read with the flag set
 proc load_stage {stage {corners slow}} {

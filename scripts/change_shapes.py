@@ -23,7 +23,8 @@ def main():
     names = read_touched(args.touched)
     with open(args.report) as handle:
         text = handle.read()
-    cells = re.findall(r"^  (spare_g\d\d_\w+) \S+ at ", text, re.M) + re.findall(r"^line \d+: disconnect (\S+)", text, re.M)
+    cells = re.findall(r"^  (spare_g\d\d_\w+) \S+ at ", text, re.M)
+    cells += re.findall(r"^line \d+: (?:disconnect|open) (\S+)", text, re.M)
     if not cells:
         raise CannotRun("%s names no spare used and no gate disconnected" % args.report)
 

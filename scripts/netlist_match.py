@@ -20,6 +20,13 @@ WORDS = 16
 ALL_ONES = np.uint64(2**64 - 1)
 STATE = re.compile(r"^(SDF|DFF|ICG|DHL|DLL|ASYNC|fakeram)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+# synthesis names a register after its RTL name and its kind, such as $_SDFF_PP0_ for one with a synchronous reset,
+# so a register that loses its reset keeps its name without the kind
+KIND = re.compile(r"\$_[A-Z0-9]+_[A-Z0-9]*_?$")
+
+
+def register_name(name):
+    return KIND.sub("", name)
 
 
 def cell_functions(lib_dir):
@@ -98,7 +105,7 @@ class Netlist:
             name, pin = self.drivers[current]
             cell, pins = self.cells[name]
             if self.is_source(name, cell, pin):
-                self.values[current] = random_words(name + "/" + pin, any(z.match(name) for z in self.zero))
+                self.values[current] = random_words(register_name(name) + "/" + pin, any(z.match(name) for z in self.zero))
                 stack.pop()
                 continue
             code = self.functions[FLAVOUR.sub("", cell)][pin]
@@ -119,7 +126,7 @@ class Netlist:
             words = re.sub(r"#.*", "", line).split()
             if not words:
                 continue
-            if words[0] == "disconnect":
+            if words[0] in ("disconnect", "open"):
                 if words[1] not in self.cells:
                     sys.exit(f"{patch}:{number}: no instance {words[1]}")
                 cell, pins = self.cells[words[1]]
@@ -179,16 +186,18 @@ def main():
 
     compared = 0
     differing = []
+    first_registers = {register_name(name): name for name, (cell, _) in first.cells.items() if STATE.match(cell)}
     for name, (cell, pins) in second.cells.items():
         if not STATE.match(cell) or cell.startswith("fakeram"):
             continue
-        if name not in first.cells:
+        if register_name(name) not in first_registers:
             differing.append(f"{name} is not in {arguments.first}")
             continue
+        first_name = first_registers[register_name(name)]
         for pin, net in pins.items():
             if pin in OUTPUT_PINS or pin == "CLK":
                 continue
-            other = first.cells[name][1].get(pin)
+            other = first.cells[first_name][1].get(pin)
             if other is None:
                 differing.append(f"{name}/{pin} is open in {arguments.first}")
                 continue

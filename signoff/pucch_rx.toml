@@ -1,8 +1,9 @@
 include = ["signoff/pucch_rx.limits.toml", "signoff/pucch_rx_design.toml"]
 
-# release 1.4: report word 0 bit 7 set in metal only on release 1.3's layout. The design is the patched copy that
-# make eco-copy writes, whose bench reads the copy's cases, and the netlist of the equivalence proof is the copy
-# synthesized as the frozen design is.
+# releases 1.4 and 1.8: report word 0 bit 7 and the capture handshake without the core reset, each set in metal only,
+# on release 1.3's layout and then on release 1.4's. The design is the patched copy that make eco-copy writes, whose
+# bench reads the copy's cases, and the netlist of the equivalence proof is the copy synthesized as the frozen design
+# is.
 design = "build/pucch_rx/eco_copy/design.json"
 
 [[macro]]
@@ -24,14 +25,14 @@ sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "$build/eco_synth/pucch_rx.v"
-def = "$build/eco_n_floor_finish/pucch_rx.def"
-gds = "$build/eco_n_floor_finish/pucch_rx.gds"
+def = "$build/eco_capture_finish/pucch_rx.def"
+gds = "$build/eco_capture_finish/pucch_rx.gds"
 
 [frozen]
 start = "$build/eco_spare_finish/pucch_rx.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
-reason = "a metal-only change: the new gates are spare cells of release 1.3 and the gate that no longer serves stays in place, disconnected and tied, so every cell, fill included, keeps its place; only the changed nets are routed again, below M6, and M6 to M9 with every via above M5 keep release 1.3's shapes"
+reason = "two metal-only changes: the new gates are spare cells of release 1.3 and the gates that no longer serve stay in place, disconnected and tied, so every cell, fill included, keeps its place; only the changed nets are routed again, below M6, and M6 to M9 with every via above M5 keep release 1.3's shapes"
 
 # the power window ends where the locked workload run ended (19,520.1 ns), so that the figure covers the workload
 # of the earlier releases: the copy's workload run appends a floor case after the locked run's last capture

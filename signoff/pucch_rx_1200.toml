@@ -1,9 +1,10 @@
 include = ["signoff/pucch_rx.limits.toml", "signoff/pucch_rx_design.toml"]
 
-# the part at 1.2 GHz: release 1.4's function, from the patched copy that make eco-copy writes, implemented from
-# synthesis with the core clock at 833 ps in the same footprint. The copy's design file for this part gives clk_core
-# 0.833 ns, so that every run of the bench, the extra benches, gate simulation and the power run take
-# +period_ns=0.833.
+# the part at 1.2 GHz: release 1.4's RTL implemented from synthesis with the core clock at 833 ps in the same
+# footprint, and release 1.8's change of the capture handshake made in metal only. The design is the patched copy that
+# make eco-copy writes, whose design file for this part gives clk_core 0.833 ns, so that every run of the bench, the
+# extra benches, gate simulation and the power run take +period_ns=0.833. The netlist of the equivalence proof is the
+# copy synthesized for this part.
 design = "build/pucch_rx/eco_copy/design_1200.json"
 
 [[macro]]
@@ -25,9 +26,9 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [files]
-synth = "$build/synth/pucch_rx.v"
-def = "$build/eco_spare_finish/pucch_rx.def"
-gds = "$build/eco_spare_finish/pucch_rx.gds"
+synth = "$build/eco_synth/pucch_rx.v"
+def = "$build/eco_capture_finish/pucch_rx.def"
+gds = "$build/eco_capture_finish/pucch_rx.gds"
 
 # the same footprint as the part at 1.0625 GHz: die and core, the pins' shapes and their order along each edge
 [frozen]

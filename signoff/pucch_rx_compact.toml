@@ -1,7 +1,9 @@
 include = ["signoff/pucch_rx_compact.limits.toml", "signoff/pucch_rx_design.toml"]
 
-# the compact part: release 1.4's function at 941 ps, from the patched copy that make eco-copy writes, implemented
-# from synthesis in an outline of its own, 1.6:1 at 56% starting utilization
+# the compact part: release 1.4's RTL at 941 ps implemented from synthesis in an outline of its own, 1.6:1 at 56%
+# starting utilization, and release 1.8's change of the capture handshake made in metal only. The design is the
+# patched copy that make eco-copy writes, and the netlist of the equivalence proof is the copy synthesized for this
+# part.
 design = "build/pucch_rx/eco_copy/design.json"
 
 [[macro]]
@@ -22,9 +24,9 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [files]
-synth = "$build/synth/pucch_rx.v"
-def = "$build/eco_spare_finish/pucch_rx.def"
-gds = "$build/eco_spare_finish/pucch_rx.gds"
+synth = "$build/eco_synth/pucch_rx.v"
+def = "$build/eco_capture_finish/pucch_rx.def"
+gds = "$build/eco_capture_finish/pucch_rx.gds"
 
 # the pins stand on release 1.0's edges in its order along each edge, spaced for the smaller die
 [frozen]

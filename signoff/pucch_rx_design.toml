@@ -75,7 +75,7 @@ reason = "the shadow does not change while the update request is open, and the c
 scheme = "qualified"
 from = ["u_ue_list.status_hold"]
 to = ["u_ring.sr"]
-reason = "the status word does not change while the capture acknowledge is open, and sr loads it only on the synchronized acknowledge"
+reason = "the core loads the status word only when it takes a capture request, and takes the next one only after the ring side has loaded sr on the synchronized acknowledge and lowered the request, since no core reset clears the acknowledge; the word therefore stands still from the acknowledge to the load"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,8 +1,9 @@
 include = ["signoff/pucch_rx_ram128.limits.toml", "signoff/pucch_rx_design.toml"]
 
-# the part with 128-word memories: release 1.4's function at 941 ps, from the patched copy that make eco-copy writes,
-# with each 256x64 memory built from two fakeram7_128x64 halves by the wrapper of rtl/ram128, implemented from
-# synthesis in release 1.4's footprint
+# the part with 128-word memories: release 1.4's RTL at 941 ps, with each 256x64 memory built from two fakeram7_128x64
+# halves by the wrapper of rtl/ram128, implemented from synthesis in release 1.4's footprint, and release 1.8's change
+# of the capture handshake made in metal only. The design is the patched copy that make eco-copy writes, and the
+# netlist of the equivalence proof is the copy synthesized for this part.
 design = "build/pucch_rx/eco_copy/design_ram128.json"
 
 # the kit ships only a port stub of this macro, so the project's model stands in for it everywhere
@@ -25,9 +26,9 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [files]
-synth = "$build/synth/pucch_rx.v"
-def = "$build/eco_spare_finish/pucch_rx.def"
-gds = "$build/eco_spare_finish/pucch_rx.gds"
+synth = "$build/eco_synth/pucch_rx.v"
+def = "$build/eco_capture_finish/pucch_rx.def"
+gds = "$build/eco_capture_finish/pucch_rx.gds"
 
 # the same footprint as the part at 1.0625 GHz: die and core, the pins' shapes and their order along each edge. The
 # check reads its start with this part's macro views, which cannot read release 1.4's macro, so it starts from
