@@ -242,4 +242,49 @@ check-wrapper-fault: $(WRAPPER_REF) $(BENCH_PREREQ)
 	    done; \
 	done; exit $$status
 
+# the capture bench with the status hold checker bound into the design, on the copy's RTL at the part's period. A run
+# passes on exit 0 with the bench's pass line last and no failure line.
+CAPTURE_DIR = $(CHECK_DIR)/capture
+CAPTURE_RUNS = in_reset before_ack after_ack
+
+.PHONY: check-capture check-capture-fault
+
+# $(1) file list, $(2) folder of the rtl copy
+capture_list = printf '%s\n' $(addprefix $(2),$(PART_RTL)) $(SRAM_MODEL) \
+    -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(CELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+    $(BENCH_TB)/capture_reset_tb.sv $(BENCH_TB)/capture_hold_check.sv > $(1)
+
+# $(1) file list, $(2) log, $(3) test
+capture_sim = poppy sim -f $(1) --top capture_reset_tb --seed $(CHECK_SEED) --threads 2 --build-threads 2 \
+    +test=$(3) +period_ns=$(BENCH_PERIOD_NS) > $(2) 2>&1
+
+check-capture: $(BENCH_PREREQ)
+	@mkdir -p $(CAPTURE_DIR)
+	@$(call capture_list,$(CAPTURE_DIR)/rtl.f,$(BENCH_SOURCES))
+	@status=0; for test in $(CAPTURE_RUNS); do \
+	    log=$(CAPTURE_DIR)/rtl_$$test.log; \
+	    $(call capture_sim,$(CAPTURE_DIR)/rtl.f,$$log,$$test); rc=$$?; \
+	    if [ $$rc -eq 0 ] && ! grep -q '^BENCH FAIL' $$log && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	        echo "PASS $$(grep -m 1 '^[a-z_]*: [0-9]* scenarios' $$log)"; \
+	    else first=$$(grep -m 1 '^BENCH FAIL' $$log | cut -d ' ' -f 3-); \
+	        echo "FAIL $$test$${first:+: $$first} (see $$log)"; status=1; fi; \
+	done; exit $$status
+
+# and must fail on release 1.4's RTL, whose core reset clears the core half of the handshake: the bench alone in the
+# runs that reset the core before the acknowledge, and with the hold checker in the run that resets it after. A
+# crash is no catch, so each failing run must end on a failure line of the bench or the checker.
+CAPTURE_FAULT_RUNS = in_reset:bench before_ack:bench after_ack:hold
+
+check-capture-fault: $(BENCH_PREREQ) $(BASE_COPY)/copied
+	@mkdir -p $(CAPTURE_DIR)/release_1.4
+	@$(call capture_list,$(CAPTURE_DIR)/release_1.4/rtl.f,$(BASE_COPY)/)
+	@status=0; for run in $(CAPTURE_FAULT_RUNS); do \
+	    test=$${run%%:*}; by=$${run##*:}; log=$(CAPTURE_DIR)/release_1.4/$$test.log; \
+	    $(call capture_sim,$(CAPTURE_DIR)/release_1.4/rtl.f,$$log,$$test); rc=$$?; \
+	    case $$by in bench) pattern='^BENCH FAIL scenario';; hold) pattern='^BENCH FAIL capture hold';; esac; \
+	    if [ $$rc -ne 0 ] && grep -q "$$pattern" $$log; then \
+	        echo "caught release 1.4 in $$test: $$(grep -m 1 "$$pattern" $$log | cut -d ' ' -f 3-)"; \
+	    else echo "FAIL the capture bench passes release 1.4 in $$test, or stops without a $$by failure (see $$log)"; status=1; fi; \
+	done; exit $$status
+
 .DEFAULT_GOAL := $(checks_default_goal)
