@@ -647,7 +647,7 @@ SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(GRADE_SUFFIX).toml
 FINAL_CHECKS := check-floorplan slice-moved check-vt-share clock-report check-reset-x check-scan check-sram-clock \
-    check-spares check-spares-fault check-scan-fault gds-compare-fault $(if $(ECO_FINAL),eco-match check-cases check-cases-fault metal-diff-fault) \
+    check-capture check-capture-fault check-spares check-spares-fault check-scan-fault gds-compare-fault $(if $(ECO_FINAL),eco-match check-cases check-cases-fault metal-diff-fault) \
     $(if $(RAM128),check-wrapper check-wrapper-fault)
 
 # the part at 1.2 GHz keeps the footprint of release 1.4's layout, which sign-off compares it with

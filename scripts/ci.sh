@@ -23,8 +23,8 @@ check() {
     fi
 }
 
-# the sign-off configuration names the patched copy of release 1.4 as its design, so the copy comes first: the
-# patches of eco/ on the frozen sources, and the copy's cases from its model
+# the sign-off configuration names the patched copy as its design, so the copy comes first: the patches of eco/ on
+# the frozen sources, and the copy's cases from its model
 copy=build/pucch_rx/eco_copy
 check copy make BUILD="$build" eco-copy
 
@@ -50,6 +50,8 @@ check scan make BUILD="$build" check-scan
 # the copy's RTL, and the netlist that the flow above synthesized from the frozen RTL
 check reset-x make BUILD="$build" SYNTH_NETLIST="$build/synth/pucch_rx.v" check-reset-x
 check bench-sim make BUILD="$build" check-bench-sim
+# the capture bench with the status hold checker on the copy's RTL, and on release 1.4's RTL, where it must fail
+check capture make BUILD="$build" check-capture check-capture-fault
 check early signoff run signoff/pucch_rx.toml --early "$build/detail_place/pucch_rx.def" --out "$build/signoff-early"
 
 # the part at 1.2 GHz in a build folder of its own: its flow from the copy's synthesis through global placement to

@@ -52,6 +52,22 @@ top = "sram_clock_tb"
 files = ["build/pucch_rx/eco_copy/tb/pucch_rx_port_check.sv", "build/pucch_rx/eco_copy/tb/pucch_rx_tb.sv", "build/pucch_rx/eco_copy/tb/sram_clock_fakeram_256x64.sv", "build/pucch_rx/eco_copy/tb/sram_clock_tb.sv"]
 plusargs = ["+test=directed", "+test=full_list", "+test=reset_core", "+test=reset_both", "+test=workload"]
 
+# captures made during a core reset and just before it, at the minimum reset length and longer, each followed by a
+# list shifted in and read back, at the ports alone
+[[extra_bench]]
+top = "capture_reset_tb"
+files = ["build/pucch_rx/eco_copy/tb/capture_reset_tb.sv"]
+plusargs = ["+test=in_reset", "+test=before_ack", "+test=after_ack"]
+
+# the acknowledge still cleared by the core reset: a capture made during the reset is loaded only after it ends, in the
+# middle of the next shift, which the capture bench must see
+[[fault]]
+name = "capture_ack_reset"
+patch = "tests/faults/capture_ack_reset.patch"
+build = "make eco-copy"
+command = "make check-capture"
+says = "FAIL in_reset: scenario"
+
 # a grid bank's gate enabled one cycle early loses the last access of each run, which the main bench must see. The
 # fault patches the frozen RTL, from which make eco-copy remakes the copy that the bench runs.
 [[fault]]

@@ -68,6 +68,22 @@ top = "sram_pins_tb"
 files = ["build/pucch_rx/eco_copy/tb/pucch_rx_port_check.sv", "build/pucch_rx/eco_copy/tb/pucch_rx_tb.sv", "build/pucch_rx/eco_copy/tb/sram_pins_tb.sv"]
 plusargs = ["+test=directed", "+test=full_list", "+test=workload", "+test=decisions"]
 
+# captures made during a core reset and just before it, at the minimum reset length and longer, each followed by a
+# list shifted in and read back, at the ports alone
+[[extra_bench]]
+top = "capture_reset_tb"
+files = ["build/pucch_rx/eco_copy/tb/capture_reset_tb.sv"]
+plusargs = ["+test=in_reset", "+test=before_ack", "+test=after_ack"]
+
+# the acknowledge still cleared by the core reset: a capture made during the reset is loaded only after it ends, in the
+# middle of the next shift, which the capture bench must see
+[[fault]]
+name = "capture_ack_reset"
+patch = "tests/faults/capture_ack_reset.patch"
+build = "make eco-copy"
+command = "make GRADE=ram128 check-capture"
+says = "FAIL in_reset: scenario"
+
 # the read data select taken one cycle late returns the other half's word after every change of half
 [[fault]]
 patch = "tests/faults/ram128_select_late.patch"
