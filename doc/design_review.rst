@@ -3,31 +3,32 @@ Design review
 =============
 
 The plan was reviewed against the requirements alone, before any design work, by reading concrete cases through it and
-recomputing its budgets. A second reading of the plan found cases 12 to 16, and the review of the change to six
-lanes found cases 17 to 21. A reading of the signed-off block (its pictures, constraints, floorplan, slice and views
-scripts, run records and tables, with no flow run) found cases 22 to 24, and a reading of the views for hand-off found
-cases 25 and 26. A reading of the SRAM clock gates of release 1.1 against the sources of release 1.0, with no flow
-run, found cases 27 to 30, and a reading of that release's first build (run r16) found case 31. A reading of the plan for the timing-margin
-ECO of release 1.2 against the released sources and the reports of a rebuild, with no flow run, found cases 32 to
-38. A reading of the plan for the spare cells of release 1.3 against the released sources of release 1.2 and a
-rebuild's reports, with no flow run, found cases 39 to 46, and the first spare stage found case 47. A reading of
-the plan for the metal-only change of release 1.4 against the sources of release 1.3 and the sign-off command's
-description, with no flow run, found cases 48 to 55, and named two risks without a failing case: holding M6 to M9
-depends on the router, which moves neighbouring wiring unless the held nets are made special in a session of their
-own, and the proof between two separate syntheses may leave the lanes' products undecided. A reading of the plan
-for the part at 1.2 GHz against release 1.4's sources (constraints, sign-off configurations, the bench's period
-plusarg, the check and power scripts, the floorplan check and the run records r21 and r29 to r31), with the sign-off
-command's help and no flow run, found cases 56 to 63. A reading of the plan for the compact part against the
-requirements and the sources of release 1.5 (floorplan script and settings, the floorplan check, the sign-off
-configurations and their merge rules, run records r02, r05 and r32 to r34), with the sign-off command's help and no
-flow run, found cases 64 to 71. A reading of the plan for the part with 128-word memories against the requirements,
-the plan and the sources and records of release 1.6 (memory wrapper, top level, memory model, floorplan and grid
-scripts and settings, sign-off configurations, project checks, runs r37 and r39), the kit's views of both macros and
-the sign-off command's help, with no flow run, found cases 72 to 78. A reading of the plan for release 1.7.1 against the requirements and the
-sources and records of release 1.7 (runs r43 to r48, the part configurations and settings, the wrapper and SRAM clock
-benches, the planted faults, the route and grid scripts), with no flow run, found cases 79 to 86. Each row gives the failing case, its
-severity, the fix now in the specification, and the testbench run or flow check that covers it. The Status section
-below says which of those have been run and what they gave.
+recomputing its budgets. A second reading of the plan found cases 12 to 16, and the review of the change to six lanes
+found cases 17 to 21. A reading of the signed-off block (its pictures, constraints, floorplan, slice and views scripts,
+run records and tables, with no flow run) found cases 22 to 24, and a reading of the views for hand-off found cases 25
+and 26. A reading of the SRAM clock gates of release 1.1 against the sources of release 1.0, with no flow run, found
+cases 27 to 30, and a reading of that release's first build (run r16) found case 31. A reading of the plan for the
+timing-margin ECO of release 1.2 against the released sources and the reports of a rebuild, with no flow run, found
+cases 32 to 38. A reading of the plan for the spare cells of release 1.3 against the released sources of release 1.2 and
+a rebuild's reports, with no flow run, found cases 39 to 46, and the first spare stage found case 47. A reading of the
+plan for the metal-only change of release 1.4 against the sources of release 1.3 and the sign-off command's description,
+with no flow run, found cases 48 to 55, and named two risks without a failing case: holding M6 to M9 depends on the
+router, which moves neighbouring wiring unless the held nets are made special in a session of their own, and the proof
+between two separate syntheses may leave the lanes' products undecided. A reading of the plan for the part at 1.2 GHz
+against release 1.4's sources (constraints, sign-off configurations, the bench's period plusarg, the check and power
+scripts, the floorplan check and the run records r21 and r29 to r31), with the sign-off command's help and no flow run,
+found cases 56 to 63. A reading of the plan for the compact part against the requirements and the sources of release 1.5
+(floorplan script and settings, the floorplan check, the sign-off configurations and their merge rules, run records r02,
+r05 and r32 to r34), with the sign-off command's help and no flow run, found cases 64 to 71. A reading of the plan for
+the part with 128-word memories against the requirements, the plan and the sources and records of release 1.6 (memory
+wrapper, top level, memory model, floorplan and grid scripts and settings, sign-off configurations, project checks, runs
+r37 and r39), the kit's views of both macros and the sign-off command's help, with no flow run, found cases 72 to 78. A
+reading of the plan for release 1.7.1 against the requirements and the sources and records of release 1.7 (runs r43 to
+r48, the part configurations and settings, the wrapper and SRAM clock benches, the planted faults, the route and grid
+scripts), with no flow run, found cases 79 to 86. Case 87 was found after release 1.7.1 in a simulation of the capture
+handshake with a core reset inside it, which the capture bench repeats on release 1.4's RTL. Each row gives the failing
+case, its severity, the fix now in the specification, and the testbench run or flow check that covers it. The Status
+section below says which of those have been run and what they gave.
 
 .. list-table::
    :header-rows: 1
@@ -623,6 +624,15 @@ below says which of those have been run and what they gave.
      - Where a tree is rebuilt, the record gives the taps' places and the rail to their first stack, and the IR run at
        the condition judges the drop.
      - the compact part's record and IR run at the condition (run r53)
+   * - 87
+     - A core reset inside a capture cleared the core half of the handshake while the ring half stayed open. The ring
+       loaded ``sr[63:0]`` two ring edges after the reset ended, in the middle of the controller's next shift, and the
+       core took the open request again and rewrote ``status_hold`` while the ring could be loading it.
+     - major
+     - The core half of the capture handshake takes no core reset and follows the ring's request alone (release 1.8,
+       in metal only on every part).
+     - ``capture_reset_tb`` in sign-off and CI, ``make check-capture`` with the status hold checker, and ``make
+       check-capture-fault`` on release 1.4's RTL
 
 Status
 ======

@@ -185,14 +185,16 @@ Resets
 ==============  ======================  ========================================================================
 reset           minimum length          effect
 ==============  ======================  ========================================================================
-``rst_core_n``  4 ``clk_core`` cycles   clears every ``clk_core`` register but the bank read data: ingest,
-                with the clock running  symbols, sequencer, core list, priors, detector, report FIFO, status
-                                        counters and the core halves of both handshakes. ``smp_ready``,
+``rst_core_n``  4 ``clk_core`` cycles   clears every ``clk_core`` register but the bank read data, the status
+                with the clock running  holding register and the core half of the capture handshake: ingest,
+                                        symbols, sequencer, core list, priors, detector, report FIFO, status
+                                        counters and the core half of the update handshake. ``smp_ready``,
                                         ``srs_ready`` and ``rpt_valid`` fall at once, and ``smp_ready`` and
                                         ``srs_ready`` rise no earlier than the third ``clk_core`` edge after
-                                        release
+                                        release. A capture completes through it
 ``rst_ring_n``  4 ``clk_ring`` cycles   clears the ring shift register and the ring halves of the handshakes.
-                with the clock running  ``ring_so`` is 0. The shadow register keeps its value
+                with the clock running  ``ring_so`` is 0 from the first ``clk_ring`` edge after assertion. The
+                                        shadow register keeps its value
 ==============  ======================  ========================================================================
 
 Both are asynchronous active-low inputs, asserted at any time and released through a synchronizer of their own

@@ -52,10 +52,11 @@ A word moves at a rising edge of ``clk_core`` at which ``valid`` and ``ready`` a
 rise and fall in any cycle. ``rpt_valid`` stays 1 and ``rpt_data`` and ``rpt_last`` stay unchanged until the word is
 taken, except that the core reset drops ``rpt_valid`` at once and the word is lost.
 
-``smp_ready`` and ``srs_ready`` fall only when their input buffers are full, or during a core reset. The ingest's
-buffer fills when the target half of a new symbol has not been released, when the gather holds the bank of the next
-word, or when the sequencer waits for the report FIFO. The sounding ingest's buffer fills only while the estimator keeps
-``u_snd_bank`` busy.
+``smp_ready`` and ``srs_ready`` fall only when their input buffers are full, or during a core reset. The ingest's buffer
+fills when the target half of a new symbol has not been released, when the gather holds the bank of the next word, or
+when the sequencer waits for the report FIFO. The sounding ingest's buffer fills because the ingest takes no word in the
+cycle after each prior that it writes or in the two cycles after an update's last word, and none while a prior waits for
+``u_snd_bank``.
 
 Shared resources
 ================
@@ -82,8 +83,9 @@ pending half or an update in progress              to its ``srs_last`` word
 ``ring_capture`` while a capture is open           ignored
 ``ring_update`` and ``ring_shift`` at one edge     the shadow takes ``sr`` as it was before the edge, and ``sr`` shifts
 ``ring_update`` and ``ring_capture`` at one edge   both requests open and complete independently
-capture load and ``ring_shift`` at one edge        the load wins, and the shift is lost. The controller must not shift for 8
-                                                   ``clk_ring`` cycles after ``ring_capture``
+capture load and ``ring_shift`` at one edge        the load wins, and the shift is lost. The status is in ``sr`` by the 8th rising
+                                                   edge of ``clk_ring`` after the ``ring_capture`` edge, and the controller must
+                                                   not shift at any of those 8 edges
 a full report FIFO                                 the detector waits with the symbol's reports, the sequencer waits for the
                                                    detector, and the ingest fills its buffer and drops ``smp_ready``. No report is
                                                    dropped
@@ -134,13 +136,16 @@ bits           field                  layout
 the update request, unless a request is already open, in which case it is ignored. The core side sees the request
 through ``sync_2ff`` and applies the shadow to the core list before the next symbol with ``s`` = 0 is sequenced (the
 specification's Sequencing section), then raises its acknowledge. The ring side lowers the request when it sees the
-acknowledge, and the core side lowers the acknowledge when it sees the request fall. The shadow register does not
-change while the request is open.
+acknowledge, and the core side lowers the acknowledge when it sees the request fall. A request is open from the edge
+that raises it until the ring side has seen the acknowledge low again, two ``clk_ring`` edges after the core lowers it.
+The shadow register does not change while the request is open.
 
 ``ring_capture`` = 1 at a rising edge raises the capture request, unless one is open. The core side copies its status
 word into a holding register and raises its acknowledge. When the ring side sees the acknowledge it loads ``sr[63:0]``
 with the holding register and lowers its request. That load takes precedence over a shift at the same edge. The status
-is in ``sr`` 8 ``clk_ring`` cycles after ``ring_capture`` at most, and the controller must not shift in that time.
+is in ``sr`` by the 8th rising edge of ``clk_ring`` after the ``ring_capture`` edge, and the controller must not shift
+at any of those 8 edges. At the rated clocks a new ``ring_capture`` is taken from the 6th rising edge after the one that
+opened the capture.
 
 ====== ========================================================================================================
 bits   status word field
@@ -162,13 +167,15 @@ event                     what the ports show
 ========================  ==========================================================================================
 ``rst_core_n`` falls      ``smp_ready``, ``srs_ready`` and ``rpt_valid`` are 0 from that moment, before the next edge,
                           so no word moves at the edge where the reset takes effect. A report word offered at that
-                          moment is lost, and every word held inside is dropped
+                          moment is lost, and every word held inside is dropped. A capture completes as at any other
+                          time
 ``rst_core_n`` rises      ``smp_ready`` and ``srs_ready`` stay 0 until at least the third rising edge of ``clk_core``.
                           A sender may hold ``valid`` from the first cycle, and its word is then taken normally
-``rst_ring_n`` falls      ``ring_so`` is 0. The core ports keep running. An update request still open is withdrawn,
-                          and the core may or may not have applied the list. An open capture is withdrawn
-``rst_ring_n`` rises      shifting may start at the first rising edge of ``clk_ring`` after the reset synchronizer
-                          releases, two edges after ``rst_ring_n`` rises
+``rst_ring_n`` falls      ``ring_so`` is 0 from the first rising edge of ``clk_ring`` after ``rst_ring_n`` falls. The
+                          core ports keep running. An update request still open is withdrawn, and the core may or
+                          may not have applied the list. An open capture is withdrawn
+``rst_ring_n`` rises      ``sr`` shifts from the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises. A shift
+                          at the first two is lost
 ========================  ==========================================================================================
 
 The minimum length of each reset and what it clears are given in the specification's Resets section.

@@ -48,7 +48,7 @@ clock           period    runs
 ==============  ========  =================================================================================
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer (``reset_sync``) of its own
-clock. All other registers have synchronous resets driven from that synchronizer's output. The enable of every
+clock. The registers that a reset clears (`Resets`_) take it synchronously from that synchronizer's output. The enable of every
 logic clock gate is ORed with its domain's reset, so that the logic behind it sees clock edges while its reset is
 asserted.
 
@@ -80,13 +80,13 @@ Sample ingest
 A sample word is accepted when ``smp_valid`` and ``smp_ready`` are both 1 at a rising edge of ``clk_core``. Its
 layout, from bit 0 up, is antenna 0 I, antenna 0 Q, antenna 1 I, antenna 1 Q, each a signed 16-bit value.
 
-A word with ``smp_first`` = 1 starts a symbol, with the symbol number taken from its ``smp_symbol``. The following
-words are subcarriers 1, 2 and so on of that symbol. When 612 words have been accepted the symbol is complete and is
-passed to the sequencer. A word with ``smp_first`` = 1 that arrives before the symbol is complete starts a new symbol
-and the incomplete one is dropped. Words accepted while no symbol is open (after a complete symbol and before the next
-``smp_first``, or after a reset) are dropped. Each dropped word increments the dropped-word counter of the status
-word. A symbol number above 13 is taken modulo 16 as given and matches no occasion, so such a symbol is written and
-released without any UE-symbol.
+A word with ``smp_first`` = 1 starts a symbol, with the symbol number taken from its ``smp_symbol``. The following words
+are subcarriers 1, 2 and so on of that symbol. When 612 words have been accepted the symbol is complete and is passed to
+the sequencer. A word with ``smp_first`` = 1 that arrives before the symbol is complete starts a new symbol, and the
+incomplete one is dropped without counting its words. Words accepted while no symbol is open (after a complete symbol
+and before the next ``smp_first``, or after a reset) are dropped. Each dropped word increments the dropped-word counter
+of the status word. A symbol number above 13 is taken modulo 16 as given and matches no occasion, so such a symbol is
+written and released without any UE-symbol.
 
 Subcarrier ``sc`` of symbol ``s`` is written to grid bank ``b = p mod LANES`` at word address
 ``{h, slot * 12 + k}`` with ``h = s mod 2`` (bit 7) and ``slot = p div LANES``. ``LANES`` is the number of lanes and
@@ -283,8 +283,10 @@ reset.
 - When a list update changes any field of a UE entry, that entry's ``pending`` and ``prior_valid`` clear, and the rest
   of an update for it that is in progress is discarded up to and including its ``srs_last`` word.
 
-``srs_ready`` never waits for a pending half. It falls only when the sounding ingest's input buffer is full, because its
-writes take only the cycles in which the estimator leaves ``u_snd_bank`` idle, and during the core reset.
+``srs_ready`` never waits for a pending half. The sounding ingest handles one word a cycle from its two-word input
+buffer, but none in the cycle after each prior that it writes, none in the two cycles after an update's last word, and
+none while a prior waits for the estimator to leave ``u_snd_bank`` idle. ``srs_ready`` falls when that buffer is full,
+and during the core reset.
 
 Detector
 --------
@@ -318,9 +320,9 @@ Reports
 -------
 
 A report is two words on ``rpt_``, the second with ``rpt_last`` = 1. A word is taken when ``rpt_valid`` and
-``rpt_ready`` are both 1. The report FIFO holds 16 words. When it cannot take the reports of a symbol's end, the
-sequencer waits, which in turn stops the ingest through ``smp_ready``. No report is dropped. The words are laid out as
-the interface description's Report words section gives.
+``rpt_ready`` are both 1. The report FIFO holds 16 words, the one offered on ``rpt_data`` included. When it cannot take
+the reports of a symbol's end, the sequencer waits, which in turn stops the ingest through ``smp_ready``. No report is
+dropped. The words are laid out as the interface description's Report words section gives.
 
 The noise field carries ``usat(floor(N / 256), 24)``, which reads 0 for every ``N`` under 256, and the floor is 80
 to 176. Report word 0 bit 7 therefore carries ``n_floor`` from release 1.4 on, for every status as the noise field
@@ -343,25 +345,29 @@ Resets
 reset      clears                                        minimum length        ports while asserted
 ========== ============================================= ===================== ====================================
 rst_core_n every ``clk_core`` register but the bank read 4 ``clk_core`` cycles ``smp_ready``, ``srs_ready`` and
-           data paths: ingest, open and queued symbols,                        ``rpt_valid`` are 0 from the
-           sequencer, core list (every entry invalid),                         moment of assertion
-           ``cur``, ``pending``, ``prior_valid``,
-           detector sums, report FIFO, status counters,
-           core halves of both handshakes
-rst_ring_n ``sr``, both ring-side request flops and      4 ``clk_ring`` cycles ``ring_so`` is 0
-           their synchronizers. The shadow register
-           keeps its value
+           data paths, the status holding register and                         ``rpt_valid`` are 0 from the
+           the core half of the capture handshake:                             moment of assertion
+           ingest, open and queued symbols, sequencer,
+           core list (every entry invalid), ``cur``,
+           ``pending``, ``prior_valid``, detector sums,
+           report FIFO, status counters, core half of
+           the update handshake
+rst_ring_n ``sr``, both ring-side request flops and      4 ``clk_ring`` cycles ``ring_so`` is 0 from the first
+           their synchronizers. The shadow register                            rising edge of ``clk_ring`` after
+           keeps its value                                                     assertion
 ========== ============================================= ===================== ====================================
 
 Memory contents are not cleared by either reset. The grid banks are always written before they are read, and
 ``u_snd_bank`` is read only for an entry whose ``prior_valid`` is set.
 
 A reset of one domain alone leaves the other domain running. An update request that the ring side raised before a core
-reset is seen again after it and applied at the next symbol 0. A core reset while the core acknowledges a capture ends
-the capture, and ``sr`` may or may not have been loaded. A ring reset while the core acknowledges an update lets the core
-side drop its acknowledge, and the list may or may not have been applied. In no case does a partly loaded list or
-status word appear, because the shadow and holding registers are not reset and do not change while their request or
-acknowledge is open.
+reset is seen again after it and applied at the next symbol 0. The core half of the capture handshake takes no reset
+and follows the ring's request alone, so a capture completes through a core reset as at any other time. ``sr[63:0]``
+then holds the status word that the core took, which is the reset state's if it took the request during the reset. A
+ring reset withdraws an open request of either handshake and the core side drops its acknowledge, so the list may or
+may not have been applied and ``sr`` is cleared. In no case does a partly loaded list or status word appear. The shadow
+is loaded only at the edge that raises an update request, and the holding register only when the core takes a capture
+request, and neither changes again until the ring side has seen the acknowledge low.
 
 After ``rst_core_n`` rises, ``smp_ready`` and ``srs_ready`` rise no earlier than the third rising edge of
 ``clk_core``. With ``scan_mode`` = 1 the synchronizer is bypassed and the reset ends with the port, so the ready
@@ -697,11 +703,11 @@ LVT) and added 729 delay cells: 724 on scan-in pins, three on the ring inputs' f
 inputs of the sounding ingest and the gather. Sign-off then read setup +46.9 ps at SS (+20.1 ps before), hold
 +40.4 ps at SS and +17.2 ps at FF (+26.6 and +9.5 ps), 1,461 nets rerouted, no start cell moved, and 18.80 mW.
 
-The GDS, the views, the project's final checks and sign-off all read release 1.3's layout (``eco_spare_finish``),
-while ``eco_finish`` keeps release 1.2's and ``route`` and ``finish`` release 1.1's. ``make eco_finish`` rebuilds
-release 1.2's finished layout alone and ``make finish`` release 1.1's, and ``make FINAL_STAGE=eco_finish gds views``
-streams release 1.2's layout and writes its views. The sign-off of each earlier release is that of its own commit
-(release notes, Rebuilding a release).
+The GDS, the views, the project's final checks and sign-off read the layout of the last metal change
+(``eco_capture_finish``, `Metal-only changes`_), while ``eco_spare_finish`` keeps release 1.3's, ``eco_finish`` release
+1.2's and ``route`` and ``finish`` release 1.1's. ``make eco_finish`` rebuilds release 1.2's finished layout alone and
+``make finish`` release 1.1's, and ``make FINAL_STAGE=eco_finish gds views`` streams release 1.2's layout and writes its
+views. The sign-off of each earlier release is that of its own commit (release notes, Rebuilding a release).
 
 Release 1.3 adds the spare cells (`Spare cells`_) to release 1.2's layout before fill, in two stages of their own,
 with release 1.2's targets kept. ``eco_finish`` still finishes ``eco_hold``, so release 1.2 rebuilds unchanged.
@@ -746,6 +752,8 @@ line                       effect
 ``disconnect INSTANCE``    the gate's data inputs move to the tie net ``spare_gNN_lo0`` of the nearest group and
                            its outputs are left open. A flop keeps its clock, ``SI`` and ``SE``, and its ``QN``
                            where that reaches a scan-in or a scan output, so it stays clocked and on its chain.
+``open INSTANCE``          as ``disconnect``, but every input stays on its net, so that a net the gate reads keeps
+                           its pins and wiring.
 ``gate CELL PIN=NET ...``  the nearest free spare of the cell's type takes the named nets, and its other inputs stay
                            tied. A net that does not exist yet must begin with ``spare`` and is created.
 =========================  ==================================================================================
@@ -812,15 +820,34 @@ by type (``AOI22x1``, ``NAND2x1`` and ``OAI22x1`` one each, 47 of each left).
    over the cells around them. Drawn by ``make change-picture`` (``build/pucch_rx/eco_n_floor_finish/change.png``)
    on the build folder of run r54.
 
+Release 1.8's change
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8 takes the core half of the capture handshake, ``u_ue_list.u_cap_req_sync`` and ``cap_ack``, out of the
+core reset (`Resets`_), in metal only on every part's finished layout: release 1.4's for the part at 1.0625 GHz
+and the spare stage's for the others (``eco/capture.patch``, and a netlist patch of each part,
+``eco/patches/capture.eco`` and ``capture_1200.eco``, ``capture_compact.eco`` and ``capture_ram128.eco``). Without the
+reset, ``meta`` takes ``cap_req``, ``q`` takes ``meta`` and ``cap_ack`` takes ``q``, since ``cap_ack``'s next state is
+``cap_req_sync`` whenever the reset is low. In every part's netlist the reset enters these three ``D`` inputs through
+an ``AND2`` and two ``NOR2`` gates, and each new ``D`` is ``cap_req`` or one inversion of a ``QN`` already there.
+
+Each patch opens the three gates, which keep their inputs so that the reset nets keep their pins and wiring, and
+builds the new inputs from three spares of the nearest group: its ``AND2x2`` with both inputs on ``cap_req``, and its
+two ``INVx2``. Each stage routes 7 nets again (the three ``D`` nets, the three nets that the spares read and the
+group's tie net) on M2 to M5, with no router violation, and changes the masks M1 to M5 and V1 to V4. No cell moves
+and no register, clock or port changes. ``make eco-match`` shows that each part's patched netlist agrees with the
+copy's synthesis at every register input on 1,024 random samples, with three register inputs differing without the
+patch, and sign-off's equivalence check proves it.
+
 The part at 1.2 GHz
 -------------------
 
 Release 1.5 signs off two parts of the block from one commit. Release 1.4's layout stays the part at 1.0625 GHz. The
-part at 1.2 GHz implements release 1.4's sources (the frozen RTL with ``eco/rtl.patch``, in the copy that ``make
-eco-copy`` writes) from synthesis on, with ``clk_core`` at 833 ps in functional mode. It has the same function,
-bench, model and cases, and the same die, core, pins, M7 bands and power grid, so that it drops into the same slot of
-the top level. Its netlist, clock trees, wiring, spare groups and views are its own. ``make GRADE=1200`` builds it in
-``build/pucch_rx_1200``, and sign-off judges it as ``pucch_rx_1200`` with ``signoff/pucch_rx_1200.toml``.
+part at 1.2 GHz implements release 1.4's RTL (the frozen RTL with ``eco/rtl.patch``, in the base copy) from synthesis
+on, with ``clk_core`` at 833 ps in functional mode, and takes release 1.8's change in metal only. It has the same
+function, bench, model and cases, and the same die, core, pins, M7 bands and power grid, so that it drops into the same
+slot of the top level. Its netlist, clock trees, wiring, spare groups and views are its own. ``make GRADE=1200`` builds
+it in ``build/pucch_rx_1200``, and sign-off judges it as ``pucch_rx_1200`` with ``signoff/pucch_rx_1200.toml``.
 
 .. figure:: pictures/routed_1200.png
    :width: 360
@@ -877,13 +904,14 @@ No unit misses by more than 61 ps, and every cone still holds RVT and LVT cells.
 threshold voltage first, with synthesis and placement at the new period, and by cell sizing last. An RTL change is
 kept for a later attempt, with the reason that `Size and outline`_ asks for.
 
-The copy is synthesized by the frozen script against the constraints at 833 ps: 50,720 cells with 10.9% SLVT,
-against 50,458 and 8.7% at 941 ps. The layout then runs the stages of releases 1.1 to 1.3 with their scripts: the
-same floorplan script, on which the macros land on the same places with the bank gap and release 1.0's pins kept,
-slice placement, placement, trees and routing with the flow's settings, the timing ECO (``eco_setup``, ``eco_hold``)
-and the spare stages (``eco_spare``, ``eco_spare_finish``). The GDS and views are streamed and written from
-``eco_spare_finish``. The part's settings stand in ``flow/settings_1200.tcl`` and ``eco/settings_1200.tcl``, read
-after ``flow/settings.tcl`` and ``eco/settings.tcl``, whose values hold where they set none:
+The copy is synthesized by the frozen script against the constraints at 833 ps: 50,720 cells with 10.9% SLVT, against
+50,458 and 8.7% at 941 ps. The layout then runs the stages of releases 1.1 to 1.3 with their scripts: the same floorplan
+script, on which the macros land on the same places with the bank gap and release 1.0's pins kept, slice placement,
+placement, trees and routing with the flow's settings, the timing ECO (``eco_setup``, ``eco_hold``) and the spare stages
+(``eco_spare``, ``eco_spare_finish``). Release 1.8's metal change follows on ``eco_spare_finish`` (``eco_capture``,
+``eco_capture_finish``), from which the GDS and views are streamed and written. The part's settings stand in
+``flow/settings_1200.tcl`` and ``eco/settings_1200.tcl``, read after ``flow/settings.tcl`` and ``eco/settings.tcl``,
+whose values hold where they set none:
 
 ========================  ===========================  ==============================================================
 setting                   part (frozen)                reason
@@ -1050,12 +1078,13 @@ Implementation
 ~~~~~~~~~~~~~~
 
 The part runs the stages of the part at 1.2 GHz from its synthesis: floorplan, scan swap, slice placement, grid,
-placement, chains, trees, routing, the ECO of release 1.2 with the goal of +40 ps (aims +42 ps setup, +19 ps hold,
-in ``eco/settings_compact.tcl``), the spare stages of release 1.3 and the GDS, finished at ``eco_spare_finish``. The
-flow leaves ``scan_mode`` free, as the part at 1.0625 GHz does. The spare planner's window search reaches 14 um in
-this part (10 um in the others), since at 10 um the west strip had no free window near its south-west corner; the
-rules are unchanged: 46 groups (736 cells, 1.31% of the cells), every logic cell within 18.98 um of a group. The
-spare clocks' floor list, ``eco/spare_hold_compact.tsv``, comes from the part's own layout before fill (run r38).
+placement, chains, trees, routing, the ECO of release 1.2 with the goal of +40 ps (aims +42 ps setup, +19 ps hold, in
+``eco/settings_compact.tcl``), the spare stages of release 1.3, finished at ``eco_spare_finish``, release 1.8's metal
+change and the GDS. The flow leaves ``scan_mode`` free, as the part at 1.0625 GHz does. The spare planner's window
+search reaches 14 um in this part (10 um in the others), since at 10 um the west strip had no free window near its
+south-west corner; the rules are unchanged: 46 groups (736 cells, 1.31% of the cells), every logic cell within 18.98 um
+of a group. The spare clocks' floor list, ``eco/spare_hold_compact.tsv``, comes from the part's own layout before fill
+(run r38).
 
 Sign-off
 ~~~~~~~~
@@ -1217,11 +1246,11 @@ ungated tree, as the G0 registers are.
 Implementation and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The part runs the compact part's stages from its synthesis (the copy with the new wrapper at 941 ps, 51,276 cells)
-with its own settings, ECO aims (``eco/settings_ram128.tcl``) and spare clocks' floor list
-(``eco/spare_hold_ram128.tsv``), finished at ``eco_spare_finish``. The first trial (run r44), with both halves
-alike and abutted, routed with two violations at the shared edges; the second (run r45) mirrored the outer half and
-is the one signed off. Its first sign-off (run r46) gave:
+The part runs the compact part's stages from its synthesis (the copy with the new wrapper at 941 ps, 51,276 cells) with
+its own settings, ECO aims (``eco/settings_ram128.tcl``) and spare clocks' floor list (``eco/spare_hold_ram128.tsv``),
+finished at ``eco_spare_finish`` before release 1.8's metal change. The first trial (run r44), with both halves alike
+and abutted, routed with two violations at the shared edges; the second (run r45) mirrored the outer half and is the one
+signed off. Its first sign-off (run r46) gave:
 
 ===================================  ================================  ================================
 figure                               run r46                           goal
@@ -1437,6 +1466,19 @@ enabled from the D input of its enable register, one cycle early, and a gate byp
 the early gate the macro takes no edge in the last cycle of each run of accesses, and every run of the main bench
 fails on it as well.
 
+A fourth testbench, ``capture_reset_tb``, drives the ports alone and places a core reset around a capture in three
+runs of six scenarios: in ``in_reset`` the reset falls two ring cycles or three core cycles ahead of the capture edge
+E0, in ``before_ack`` at the first core edge after E0 and a few cycles later, and in ``after_ack`` one to ten core
+cycles after E1. The reset lasts from the minimum of 4 core cycles to 30 ring cycles. Before each scenario the bench
+measures the status word by an undisturbed capture before the reset and another after it, made to differ through
+dropped words and a counted symbol. With ``sr`` holding a random pattern it shifts nothing at E1 to E8 and shifts a
+random list in from E9 while the reset ends. It requires that ``sr[265:64]`` comes out as it was, that ``sr[63:0]``
+is its old value or one of the two status words, and that the list reads back whole. ``make check-capture`` runs it
+with ``capture_hold_check`` bound into the design, which requires ``u_ue_list.status_hold`` to stand still from the
+core's acknowledge to the ring's load, and ``make check-capture-fault`` requires the bench to fail release 1.4's RTL
+in ``in_reset`` and ``before_ack`` and the checker to fail it in ``after_ack``. A torn status word needs wire delays
+to appear at the ports, so the zero-delay runs show that fault only through the checker, on the RTL.
+
 The sign-off mutant draw has two mutants in ``rtl/lane.sv`` that only hold a lane clock on: ``end_pipe[4]`` stuck at
 1 in lane 4 and ``lane_y_end`` stuck at 1 in the busy term of lane 5. Every lane register that moves while idle is
 cleared or refilled before it reaches the L4 result, so the main bench cannot see them, and ``lane_clock_tb``
@@ -1453,17 +1495,18 @@ through every chain, control outputs known after reset in a four-state simulatio
 the SLVT share, the free M7 width and the slice registers, and, from release 1.3 on, the spare groups against the
 spare stage's plan and release 1.2's layout (``scripts/spare_check.py``).
 
-Release 1.4's sources
----------------------
+The patched sources
+-------------------
 
-Release 1.4 is a metal-only change of a frozen design, so the RTL, testbench, model and cases of release 1.3 stay
-as they are and release 1.3 still rebuilds. The change is four patches in ``eco/``, which ``make eco-copy`` applies,
-with no fuzz, to a copy in ``build/pucch_rx/eco_copy``:
+Releases 1.4 and 1.8 are metal-only changes of a frozen design, so the RTL, testbench, model and cases of release 1.3
+stay as they are and release 1.3 still rebuilds. The changes are five patches in ``eco/``, which ``make eco-copy``
+applies, with no fuzz, to a copy in ``build/pucch_rx/eco_copy``:
 
 ===================  ==========================================================================================
 patch                change
 ===================  ==========================================================================================
-``rtl.patch``        the detector loads ``n_floor`` into report word 0 bit 7
+``rtl.patch``        the detector loads ``n_floor`` into report word 0 bit 7 (release 1.4)
+``capture.patch``    the capture handshake's core half takes no core reset (release 1.8)
 ``model.patch``      the model sets the bit, and its tests cover both floors' edges, every status and bits 15:12
 ``cases.patch``      the decisions run ends with eight floor-edge decisions (``Nocc`` equal to the floor and one
                      under it, for both cover lengths and both interlace widths), and each run whose decisions never
@@ -1471,17 +1514,19 @@ patch                change
 ``tb.patch``         the bench reads the copy's cases in place of ``tests/cases``
 ===================  ==========================================================================================
 
-The copy's cases are then generated from the patched model, and ``scripts/eco_design.py`` writes the copy's design
-file, which sign-off reads. The patched bench names its cases from the project's root, so the copy always stands in
-the default build folder. The added cases come after each run's locked part. ``make check-cases``
-(``scripts/compare_cases.py``) shows that the locked stimulus is a prefix of the copy's and that the locked reports
-come out the same but for bit 7 of report word 0, that the bit equals the floor compare, and that every run has
-reports with the bit both 1 and 0. It fails on a copied word with another bit changed and on a run whose bit is
-never set. The bench, the gate-level runs, coverage, mutants, both extra benches and the project's simulation
-checks run on the copy, and sign-off's power window ends where the locked workload run ended (19,520.1 ns), so that
-the power figure covers the workload of the earlier releases. Two planted faults remake the copy: the SRAM gate
-enabled one cycle early (``tests/faults/sram_gate_early.patch`` on the frozen RTL) and the floor compare taken at
-equality (``tests/faults/n_floor_equal.patch`` on ``eco/rtl.patch``), which only the floor-edge cases catch.
+The copy's cases are then generated from the patched model, and ``scripts/eco_design.py`` writes the copy's design file,
+which sign-off reads. The patched bench names its cases from the project's root, so the copy always stands in the
+default build folder. The added cases come after each run's locked part. ``make check-cases``
+(``scripts/compare_cases.py``) shows that the locked stimulus is a prefix of the copy's and that the locked reports come
+out the same but for bit 7 of report word 0, that the bit equals the floor compare, and that every run has reports with
+the bit both 1 and 0. It fails on a copied word with another bit changed and on a run whose bit is never set. The bench,
+the gate-level runs, coverage, mutants, both extra benches and the project's simulation checks run on the copy, and
+sign-off's power window ends where the locked workload run ended (19,520.1 ns), so that the power figure covers the
+workload of the earlier releases. Two planted faults remake the copy: the SRAM gate enabled one cycle early
+(``tests/faults/sram_gate_early.patch`` on the frozen RTL) and the floor compare taken at equality
+(``tests/faults/n_floor_equal.patch`` on ``eco/rtl.patch``), which only the floor-edge cases catch. The parts at 1.2
+GHz, compact and with 128-word memories are laid out from release 1.4's RTL, the frozen RTL with ``rtl.patch`` alone in
+a copy of its own (``make base-copy``, ``build/pucch_rx/base_copy``), before release 1.8's metal change.
 
 The part at 1.2 GHz runs the same copy, bench, model and cases. The copy's design file for the part,
 ``design_1200.json``, gives ``clk_core`` 0.833 ns, so sign-off adds ``+period_ns=0.833`` to every bench run, both

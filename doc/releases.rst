@@ -348,7 +348,8 @@ Stages and views
      - what it builds
      - folder it writes
    * - ``synth``
-     - the part's synthesis, from the frozen RTL for the part at 1.0625 GHz and from the patched copy for the others
+     - the part's synthesis, from the frozen RTL for the part at 1.0625 GHz and from the base copy (release 1.4's
+       RTL) for the others
      - ``BUILD/synth``
    * - ``floorplan``, ``scan_swap``, ``slice_place``, ``pdn``, ``global_place``, ``scan_stitch``, ``detail_place``
        (``place``), ``cts``, ``route``, ``finish``
@@ -359,12 +360,16 @@ Stages and views
      - release 1.2's timing-margin ECO on the routed layout
      - ``BUILD/STAGE``
    * - ``eco_spare``, ``eco_spare_finish`` (``spare``)
-     - release 1.3's spare groups on release 1.2's layout before fill, and its finish, the final stage of the parts at
-       1.2 GHz, compact and with 128-word memories
+     - release 1.3's spare groups on release 1.2's layout before fill, and its finish, the base of release 1.8's
+       change in the parts at 1.2 GHz, compact and with 128-word memories
      - ``BUILD/STAGE``
    * - ``eco_n_floor``, ``eco_n_floor_finish``
-     - release 1.4's metal-only change (``eco/patches/n_floor.eco``) and its finish, the final stage of the part at
-       1.0625 GHz
+     - release 1.4's metal-only change (``eco/patches/n_floor.eco``) and its finish, the base of release 1.8's change
+       in the part at 1.0625 GHz
+     - ``BUILD/STAGE``
+   * - ``eco_capture``, ``eco_capture_finish``
+     - release 1.8's metal-only change (``eco/patches/capture.eco``, or ``capture_GRADE.eco``) and its finish, the
+       final stage of every part
      - ``BUILD/STAGE``
    * - ``eco_rehearsal``, ``eco_rehearsal_finish``, ``rehearsal``
      - ``eco/patches/rehearsal.eco`` as a metal-only change on a copy of the finished layout, its GDS, and sign-off's
@@ -379,9 +384,13 @@ Stages and views
        ``views-all`` does it for every part.
      - ``BUILD/views``, ``BUILD/views_work``
    * - ``eco-copy``
-     - release 1.4's sources, the frozen RTL, model, cases and bench with the patches of ``eco/``, and the copy's
+     - release 1.8's sources, the frozen RTL, model, cases and bench with the patches of ``eco/``, and the copy's
        cases from its model
      - ``build/pucch_rx/eco_copy``
+   * - ``base-copy``
+     - release 1.4's RTL, the frozen RTL with ``eco/rtl.patch``, which the parts at 1.2 GHz, compact and with
+       128-word memories synthesize
+     - ``build/pucch_rx/base_copy``
    * - ``eco-synth``
      - the copy synthesized by the same script with the same settings
      - ``BUILD/eco_synth``
@@ -464,6 +473,10 @@ Checks
      - a gate held open, an early gate, the estimate bank's gate bypassed, and on the part with 128-word memories
        one half's gate held open in every memory, an early gate and one half of B4 held open (``tests/faults/``)
      - ``BUILD/checks/sram_clock``
+   * - ``check-capture``, ``check-capture-fault``
+     - the capture bench with the status hold checker bound in, on the copy's RTL at the part's period
+     - release 1.4's RTL, which it must fail, in each run by the failure it names
+     - ``BUILD/checks/capture``
    * - ``check-wrapper``, ``check-wrapper-fault``
      - the memory wrapper of the part with 128-word memories beside today's, on four seeds, in scan too
      - the read select a cycle late, a half's gate that ignores ``test_en``
@@ -477,7 +490,8 @@ Checks
      - a copied word with another bit changed, a run whose bit 7 is always 0
      - ``BUILD/checks/cases``
    * - ``eco-match``
-     - release 1.3's final netlist with the netlist patch against the copy's synthesis
+     - the part's finished netlist before release 1.8's change, with its netlist patch, against the copy's
+       synthesis
      - the same netlist without the patch
      - ``BUILD/eco_synth``
    * - ``metal-diff-fault``
@@ -506,12 +520,13 @@ Sign-off, analysis and generated files
    * - ``signoff``, ``part-signoff``
      - each part's layout to the GDS, ECOs included, the project's checks on its finished layout and the whole
        sign-off run. The checks are the floorplan and scan targets, slice registers, SLVT share, clock report,
-       four-state reset check, scan shift, SRAM clocks on the final netlist, the spare check, and the spare, scan
-       and stream checks failing on their faults. The part at 1.0625 GHz adds the netlist patch's match, the case
-       comparison with its faults and the metal comparison's fault, and the part with 128-word memories the wrapper
-       bench with its faults. ``signoff`` runs every part, release 1.4's layout first, and ``part-signoff`` the one
-       that ``GRADE`` names.
-     - ``BUILD/signoff``
+       four-state reset check, scan shift, SRAM clocks on the final netlist, the capture bench with its fault, the
+       spare check, the spare, scan and stream checks failing on their faults, the netlist patch's match, the case
+       comparison with its faults and the metal comparison's fault, and on the part with 128-word memories the
+       wrapper bench with its faults. The parts at 1.2 GHz, compact and with 128-word memories add sign-off's frozen
+       check of release 1.8's change against their layouts before it (``signoff/*_metal.toml``). ``signoff`` runs
+       every part, release 1.4's layout first, and ``part-signoff`` the one that ``GRADE`` names.
+     - ``BUILD/signoff``, ``BUILD/signoff_metal``
    * - ``ir-condition``, ``part-ir``
      - sign-off's power and IR checks with every SRAM charged 1.2 mW more, from ``signoff/*_ir.toml``
      - ``BUILD/signoff_ir``
@@ -556,9 +571,10 @@ Sign-off, analysis and generated files
      - the spare groups over release 1.3's finished layout
      - ``BUILD/eco_spare_finish/spares.png``
    * - ``change-picture``
-     - release 1.4's rerouted nets, used spares and tied gate over the cells around them
-       (``flow/change_picture.tcl`` with ``scripts/change_shapes.py``)
-     - ``BUILD/eco_n_floor_finish/change.png``
+     - a metal change's rerouted nets, used spares and tied or opened gates over the cells around them
+       (``flow/change_picture.tcl`` with ``scripts/change_shapes.py``), release 1.8's, or release 1.4's with
+       ``CHANGE_STAGE=eco_n_floor``
+     - ``BUILD/CHANGE_STAGE_finish/change.png``
 
 Generated and per-part files
 ============================
@@ -568,14 +584,15 @@ file                      contents
 ========================  ==============================================================================
 tests/cases/              the testbench's cases, generated by ``model/gen_cases.py``
 tests/faults/             faults planted in copies of the RTL by ``make check-sram-clock-fault``,
-                          ``make check-wrapper-fault`` and sign-off's faults check, and one in release
-                          1.4's RTL patch
+                          ``make check-wrapper-fault`` and sign-off's faults check, one in release 1.4's
+                          RTL patch and one in release 1.8's
 flow/pins_1.0.tcl         release 1.0's pins, which the floorplan keeps, generated by
                           ``make frozen-pins`` (``scripts/frozen_pins.py``)
 eco/                      the timing-margin ECO's stages on release 1.1's routed layout and its own timing,
                           the spare stages of release 1.3, the metal-only stage and its netlist patches
-                          (``eco/patches``), and release 1.4's patches of the RTL, model, cases and
-                          testbench (specification, Timing closure, Metal-only changes and Verification)
+                          (``eco/patches``), and the patches of releases 1.4 and 1.8 of the RTL, model,
+                          cases and testbench (specification, Timing closure, Metal-only changes and
+                          Verification)
 eco/spare_hold.tsv        registers under the spare clocks' hold floor in release 1.2's sign-off, generated
                           by ``make spare-hold-list`` (``scripts/spare_hold_list.py``) from run r23
 eco/spare_hold_1200.tsv   the same for the part at 1.2 GHz, from its own layout before fill, generated by
