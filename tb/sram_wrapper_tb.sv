@@ -59,6 +59,11 @@ module sram_wrapper_tb;
   // the word that both wrappers must show until the next access, or x after an idle edge in scan
   bit expect_valid = 1'b0;
   bit expect_unknown = 1'b0;
+
+  // a two-state simulator holds no x, so it cannot judge the read data after an idle scan edge
+  logic unknown_probe = 'x;
+  bit four_state;
+  initial four_state = (unknown_probe === 1'bx);
   logic [63:0] expected;
   bit last_read = 1'b0;
   int last_half = -1;
@@ -178,12 +183,14 @@ module sram_wrapper_tb;
   // read data at the falling edge, after an access to a written word or, bit for bit, after an idle scan edge
   always @(negedge clk) begin
     if (expect_unknown) begin
-      compared_unknown++;
-      if (rdata_ref !== 'x)
-        mismatch($sformatf("today's wrapper reads %h after an idle scan edge, where x is expected", rdata_ref));
-      if (rdata !== rdata_ref)
-        mismatch($sformatf("new wrapper reads %h, today's %h after an idle scan edge that followed a %s of word %0d",
-                           rdata, rdata_ref, last_write ? string'("write") : string'("read"), last_word));
+      if (four_state) begin
+        compared_unknown++;
+        if (rdata_ref !== 'x)
+          mismatch($sformatf("today's wrapper reads %h after an idle scan edge, where x is expected", rdata_ref));
+        if (rdata !== rdata_ref)
+          mismatch($sformatf("new wrapper reads %h, today's %h after an idle scan edge that followed a %s of word %0d",
+                             rdata, rdata_ref, last_write ? string'("write") : string'("read"), last_word));
+      end
     end else if (expect_valid) begin
       compared++;
       if (rdata_ref !== expected)
@@ -221,13 +228,14 @@ module sram_wrapper_tb;
              read_crossings, idle_after_read, compared);
     $display("scan cycles %0d: reads %0d and %0d, idle %0d and %0d after an access to halves 0 and 1, %0d compared as x",
              scan_cycles, scan_reads[0], scan_reads[1], scan_idles[0], scan_idles[1], compared_unknown);
+    if (!four_state) $display("two-state simulation: the read data after idle scan edges was not compared");
     if (mismatches != 0)
       $display("BENCH FAIL %0d read data mismatches in %0d of %0d cycles", mismatches, cycle, cycles);
     else if (cycle != cycles || compared == 0 || reads[0] == 0 || reads[1] == 0 || read_crossings == 0
              || idle_after_read == 0)
       $display("BENCH FAIL the run missed a kind of access that it must hold");
     else if (scan_reads[0] == 0 || scan_reads[1] == 0 || scan_idles[0] == 0 || scan_idles[1] == 0
-             || compared_unknown == 0)
+             || (four_state && compared_unknown == 0))
       $display("BENCH FAIL the run missed a kind of scan cycle that it must hold");
     else
       $display("BENCH PASS");
