@@ -5,8 +5,8 @@ Integration notes
 pucch_rx is delivered as a hard block for the chip's top level, which places it four times, once for each 20 MHz LBT
 subband of the 80 MHz carrier. The four instances are the same layout with the same views, and each has its own ports,
 clocks, resets and scan chains. This document gives what the top level needs to place, connect, power and time them,
-for release 1.7. The behaviour at the ports is given in the interface description, and the processing in the
-specification. Release 1.7 holds four parts of the block, signed off from one commit: release 1.4's layout, the part
+for release 1.8. The behaviour at the ports is given in the interface description, and the processing in the
+specification. Release 1.8 holds four parts of the block, signed off from one commit: release 1.4's layout, the part
 at 1.0625 GHz, which every section but the last three describes, the part at 1.2 GHz, which has the same function,
 footprint and pins with its own layout, views and timing (`The part at 1.2 GHz`_), the compact part, with the
 same function and clock in a smaller outline of its own (`The compact part`_), and the part with 128-word memories,
@@ -19,7 +19,24 @@ floor. Every cell, fill included, keeps its master and place, and the ports, pin
 clock trees and timing figures are those of release 1.3: setup +46.9 ps at SS and hold +17.2 ps at FF. Release 1.3
 was release 1.2's layout with 48 groups of spare cells in its base layers (`Spare cells`_), release 1.2 was release
 1.1's routed layout with a timing-margin ECO (specification, Timing closure), and release 1.1 gated each SRAM clock
-by the macro's enable, so the block draws half the power of release 1.0.
+by the macro's enable, so the block draws half the power of release 1.0. Release 1.8 changes every part in metal only
+(`Changes in release 1.8`_).
+
+Changes in release 1.8
+======================
+
+The core half of the capture handshake no longer takes the core reset, so a capture completes through a core reset
+with the status word that the core took, and the status is in ``sr`` by the 8th rising edge of ``clk_ring`` after the
+``ring_capture`` edge whatever the core reset does (interface description, Configuration ring and Resets against
+ports). Before, a core reset inside a capture could load ``sr[63:0]`` after those 8 edges, in the middle of the
+controller's next shift. No other behaviour at the ports changes, and an update request open at a core reset is still
+seen again after it.
+
+Each part takes the change on its finished layout through three spares of one group, an ``AND2x2`` and two ``INVx2``,
+and leaves the three gates that applied the reset in place with their outputs open. Seven nets are routed again on
+M2 to M5, so the change needs new masks for M1 to M5 and V1 to V4 only, and M6 to M9 with V5 to V9 are unchanged. The
+top level takes each part's new GDS, final netlist, SPEF and timing models, and the spare list, which marks the three
+spares as used.
 
 Changes in release 1.4
 ======================
@@ -40,10 +57,10 @@ Deliverables
 ============
 
 ``make release`` signs the layout off and then writes every view into ``build/pucch_rx/views``. ``make views``
-writes the views alone, from release 1.4's finished layout (``eco_n_floor_finish``), which make rebuilds from the
-repository first if it is missing. ``make eco_spare_finish``, ``make eco_finish`` and ``make finish`` rebuild the
-finished layouts of releases 1.3, 1.2 and 1.1 alone, and ``make FINAL_STAGE=eco_spare_finish views`` writes release
-1.3's views into the same folder.
+writes the views alone, from release 1.8's finished layout (``eco_capture_finish``), which make rebuilds from the
+repository first if it is missing. ``make eco_n_floor_finish``, ``make eco_spare_finish``, ``make eco_finish`` and
+``make finish`` rebuild the finished layouts of releases 1.4, 1.3, 1.2 and 1.1 alone, and ``make
+FINAL_STAGE=eco_n_floor_finish views`` writes release 1.4's views into the same folder.
 
 ================================  ============================  ===============================================
 view                              contents                      checked by
@@ -342,8 +359,9 @@ net differs from the base, so that only metal and via masks change. Sign-off the
 ``[frozen]`` table that keeps the base layers of the released layout and the held layers, the equivalence of the new
 netlist with the resynthesized RTL, and every other check. The rehearsal of run r27 re-implemented one gate of the
 sequencer so, and release 1.4 uses three spares of group 24 (``spare_g24_aoi22``, ``spare_g24_nand2`` and
-``spare_g24_oai22``), which the spare list marks as used. 765 spares remain, and of ``AOI22x1``, ``NAND2x1`` and
-``OAI22x1`` 47 each, none of them in group 24.
+``spare_g24_oai22``), which the spare list marks as used. Release 1.8 uses ``spare_g04_and2``, ``spare_g04_inv0`` and
+``spare_g04_inv1``. 762 spares remain, and of ``AOI22x1``, ``NAND2x1``, ``OAI22x1`` and ``AND2x2`` 47 each, none of
+the first three in group 24 and no ``AND2x2`` in group 4.
 
 The part at 1.2 GHz
 ===================
