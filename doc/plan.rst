@@ -839,6 +839,13 @@ and no register, clock or port changes. ``make eco-match`` shows that each part'
 copy's synthesis at every register input on 1,024 random samples, with three register inputs differing without the
 patch, and sign-off's equivalence check proves it.
 
+.. figure:: pictures/capture.png
+   :width: 450
+
+   Release 1.8's change in the part at 1.0625 GHz: the 7 rerouted nets, the three spares of group 4 and the three
+   opened gates over the cells around them. Drawn by ``make change-picture``
+   (``build/pucch_rx/eco_capture_finish/change.png``) on the build folder of run r55.
+
 The part at 1.2 GHz
 -------------------
 
