@@ -6,40 +6,39 @@ Each release of pucch_rx is one commit, signed off by ``make release`` from a cl
 limits beside it. The figures of each release are those of the runs named with them, whose records stand in
 ``runs/``.
 
-Release 1.7.1
-=============
+Release 1.8
+===========
 
-Release 1.7.1 is commit ``5b925dc``. ``make release`` from a clean checkout of it, with the lock beside it, signs off
-all four parts under the release bars, each in its own build folder with its IR run at the condition, its views and
-its power split. ``pucch_rx``, ``pucch_rx_1200``, ``pucch_rx_compact`` and ``pucch_rx_ram128`` gave ``SIGNOFF PASS``
-with 31 checks, all four IR runs at the condition passed, and every part's views read back (run r54, 112.0 minutes).
-The stage DEFs of the parts at 1.0625 GHz, at 1.2 GHz and with 128-word memories equal those of release 1.7's release
-run r48 (15 of 15, 13 of 13 and 14 of 14), and the compact part's equal its sign-off r53 on every stage (13 of 13).
-The commits after it add the release record and documents and name the release in the README. It closes release 1.7's
-open items and changes nothing else of the function, the RTL, the locked files, the die, pins, pin order, M7 bands or
-macro places:
+Release 1.8 is commit ``f419b89``. ``make release`` from a clean checkout of it, with the lock beside it, signs off all
+four parts under the release bars, each in its own build folder with its IR run at the condition, its views and its
+power split. ``pucch_rx``, ``pucch_rx_1200``, ``pucch_rx_compact`` and ``pucch_rx_ram128`` gave ``SIGNOFF PASS`` with 31
+checks, all four IR runs at the condition passed, and every part's views read back (run r56, 123 minutes). The commits
+after it add the release record and documents and name the release in the README. It changes one behaviour of the
+function and nothing of the die, pins, pin order, M7 bands or macro places:
 
-- The router's one gcell edge over its adjusted capacity, by one track on M6, was traced in both parts that had it,
-  by a replay of the route stage's global route from the tree stage (``make route-trace``, runs r49 and r50). In
-  both the edge lies over a south-row macro, where M6 is the one free horizontal layer, in a bundle of the sounding
-  ingest's write bus and own nets, and in both the layer adjustment counts fewer tracks there than detailed routing
-  can use (5 or 6 of 7 or 9).
-- The compact part caps global placement at 40% where the sounding ingest straddled B4 (run r52). Its router's final
-  report has no edge over capacity, and it was finished and signed off again with every goal met (run r53). Its
-  layout, views and figures are new from global placement on.
-- The part with 128-word memories made its third attempt with a cap in gap 1-2 (run r51), which moved the unit west
-  and marked five edges, so it keeps release 1.7's layout and its edge is listed as missed after three attempts.
-- Every part's grid stage checks every supply pin and both supply nets with the router's own power grid check, and
-  CI runs it again on each part with one macro's supply vias cut and with its ``VDD`` pin off the net, requiring the
-  stage to stop naming the macro.
-- The wrapper bench of the part with 128-word memories raises ``test_en`` in random cycles and compares the two
-  wrappers four-state after an idle scan edge. A half gate that ignores ``test_en`` and one half of B4 held open are
-  planted faults of the part's sign-off and of CI.
+- The core half of the capture handshake (``u_ue_list.u_cap_req_sync`` and ``cap_ack``) takes no core reset and
+  follows the ring's request alone (``eco/capture.patch``, specification, Resets). Before, a core reset inside a
+  capture cleared it while the ring half stayed open, so ``sr[63:0]`` could be loaded after the 8 ring edges that the
+  controller waits, in the middle of its next shift, and the core could rewrite ``status_hold`` while the ring was
+  loading it (review case 87).
+- Every part takes the change in metal only on its finished layout, release 1.4's for the part at 1.0625 GHz and the
+  spare stage's for the others, through three spares of one group, with seven nets routed again on M2 to M5 and the
+  masks M1 to M5 and V1 to V4 changed (specification, Release 1.8's change, run r55). The patch line ``open`` leaves
+  a gate's inputs on their nets. The parts at 1.2 GHz, compact and with 128-word memories are laid out from release
+  1.4's RTL in a base copy, so their layouts before the change are release 1.7.1's.
+- ``capture_reset_tb`` runs in every part's sign-off and in CI, with ``capture_hold_check`` in the project's own RTL
+  run, and fails release 1.4's RTL. Each part's sign-off plants an acknowledge still cleared by the core reset.
+- The wrapper bench of the part with 128-word memories skips its idle scan comparisons in a two-state simulator, where
+  sign-off's coverage and mutants stopped on it in every run but a release (run r55).
+- The documents state the sounding ingest's pace, when a ring request is open, the uncounted words of an abandoned
+  symbol, the report FIFO's count, the first shift after a ring reset, ``ring_so`` at a ring reset and the end of the
+  capture window.
 
-CI passed 21 of 21 checks on a clean clone of ``5b925dc`` with an empty home folder, in 14.8 minutes beside the
-release run (run r54). The four parts are:
+Every sign-off figure of the four parts equals its release 1.7.1 record but the excepted endpoints, 4 fewer in each
+part (run r55). The four parts are:
 
-- the part at 1.0625 GHz, release 1.4's layout unchanged (``signoff/pucch_rx.toml``, ``build/pucch_rx``);
+- the part at 1.0625 GHz, release 1.4's layout with release 1.8's change (``signoff/pucch_rx.toml``,
+  ``build/pucch_rx``);
 - the part at 1.2 GHz (``signoff/pucch_rx_1200.toml``, ``make GRADE=1200``, ``build/pucch_rx_1200``), release 1.5's,
   in the same footprint;
 - the compact part (``signoff/pucch_rx_compact.toml``, ``make GRADE=compact``, ``build/pucch_rx_compact``), release
@@ -62,6 +61,11 @@ them from each part's settings.
 
 Earlier releases
 ================
+
+Release 1.7.1 is commit ``5b925dc`` (run r54, 112.0 minutes). It caps the compact part's global placement beside B4,
+which clears its router's marked edge (runs r52, r53), keeps the 128-word part's layout after a third attempt at its
+edge (run r51), checks every part's supply pins in its grid stage with two planted supply faults in CI, and runs the
+wrapper bench in scan with two more planted faults.
 
 Release 1.7 is commit ``57e465d`` (run r48). It adds the part with 128-word memories in release 1.4's footprint
 (runs r42 to r46), moves the compact part's M5 mesh to cure its static drop (runs r43, r47), and makes the macro's
@@ -98,6 +102,7 @@ Rebuilding a release
 
 Each release rebuilds from its own commit with the same command::
 
+    git clone REPOSITORY pucch_rx-1.8 && cd pucch_rx-1.8 && git checkout f419b89 && make release
     git clone REPOSITORY pucch_rx-1.7.1 && cd pucch_rx-1.7.1 && git checkout 5b925dc && make release
     git clone REPOSITORY pucch_rx-1.7 && cd pucch_rx-1.7 && git checkout 57e465d && make release
     git clone REPOSITORY pucch_rx-1.6 && cd pucch_rx-1.6 && git checkout bf9ec03 && make release
@@ -110,7 +115,8 @@ Each release rebuilds from its own commit with the same command::
 
 In this commit, ``make eco_n_floor_finish`` rebuilds release 1.4's finished layout alone, ``make eco_spare_finish``
 release 1.3's, ``make eco_finish`` release 1.2's and ``make finish`` release 1.1's, each equal to the same stage of
-release 1.4's release run (run r35).
+release 1.4's release run (run r35), and ``make GRADE=NAME eco_spare_finish`` rebuilds another part's layout before
+release 1.8's change.
 
 Open items
 ==========
@@ -143,9 +149,12 @@ Unchecked or estimated
   ignores it. The wrapper's read data after an idle scan edge is unknown in the project's macro model, and the kit
   ships no model of its own.
 - Sign-off counts only the main bench for mutants at a release, so a release run lists the part's mutant 14 (bank 1's
-  outer half with ``wd_in`` bit 34 stuck at 0), which only ``sram_pins_tb`` catches, as a survivor (29 of 30, run
-  r54).
+  outer half with ``wd_in`` bit 34 stuck at 0), which only ``sram_pins_tb`` catches, as a survivor (28 of 30 with
+  mutant 22, run r56).
 - ``u_snd_bank.u_ram0`` is accessed only in the ``directed`` run.
+- The wrapper bench compares the read data after idle scan edges only in a four-state simulator. Sign-off's Verilator
+  runs of it skip those comparisons, so a half gate that ignores ``test_en`` is caught by ``make check-wrapper`` and
+  the part's planted fault, not by sign-off's coverage or mutant runs.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -223,12 +232,13 @@ The part misses no goal (run r31).
 Unchecked or estimated
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The metal-only stage has run on one gate (the rehearsal, run r27) and on release 1.4's three spares. It has not been
-  run on a flop, on a change that needs an antenna repair, or with the router moving a cell, each of which its own
-  checks stop on. It routes each changed net's kept wiring below M6 again, so those nets differ from release 1.3 on M1
-  to M5 beyond the removed branches. The removed branches alone already reach M5, so the set of masks is the same. In
-  the scratch layout the held clock nets keep their shapes but not their non-default spacing rule, so the new wires
-  keep the kit's spacing to them only, which has not been checked apart from sign-off's DRC.
+- The metal-only stage has run on one gate (the rehearsal, run r27), on release 1.4's three spares and on release 1.8's
+  three spares of each part (run r55). It has not been run on a flop, on a change that needs an antenna repair, or with
+  the router moving a cell, each of which its own checks stop on. It routes each changed net's kept wiring below M6
+  again, so those nets differ from release 1.3 on M1 to M5 beyond the removed branches. The removed branches alone
+  already reach M5, so the set of masks is the same. In the scratch layout the held clock nets keep their shapes but not
+  their non-default spacing rule, so the new wires keep the kit's spacing to them only, which has not been checked apart
+  from sign-off's DRC.
 - The copy's workload run appends a floor case after the locked part, so sign-off's power window ends where the locked
   run ended (19,520.1 ns). In its last 377 ns the copy shifts the appended list into the ring where release 1.3's run
   waited, which the 0.002 mW between the two releases bounds (run r29). The compact part and the part with 128-word
@@ -277,7 +287,7 @@ Unchecked or estimated
   because at that stage most cells are unplaced, so their rails are judged by sign-off's grid check on the finished
   layout. The grid fault cuts one macro, whose vias are removed only where they lie wholly inside the macro's outline.
 - Sign-off counts only the main bench for mutants at a release. Every part's release run leaves control mutants 91 and
-  104 (lane stuck-ats) uncaught by the main bench, within the 70% bar (18 of 20, run r54).
+  104 (lane stuck-ats) uncaught by the main bench, within the 70% bar (18 of 20, run r56).
 - The SRAMs have typical views only. Their timing is derated by 10% at SS and FF, their power comes from the typical
   Liberty, and the GDS and LVS carry them as black boxes of their LEF.
 - Sign-off's comparison of the final netlist with the RTL (its ``rtl`` check) proves all but 1,084 of its 31,041
@@ -292,9 +302,18 @@ Unchecked or estimated
   judges the scan rule on one edge a run, does not check scan capture, and shows that each SRAM edge comes with its
   enable, not that the access is the right one.
 - The detector mutant ``capture[2]`` stuck at 1 (mutant 22) changes no output (specification, Verification).
-  Sign-off's verdict on it varies from run to run: proved equivalent (r54's parts at 1.0625 GHz and compact), set
-  aside by rule without proof (r53, and r54's parts at 1.2 GHz and with 128-word memories) or a survivor (r31, r46),
-  so a part's mutant count can differ by one between its runs (run r54's record, Figures).
+  Sign-off's verdict on it varies from run to run: proved equivalent (r56's parts at 1.0625 GHz, 1.2 GHz and compact),
+  set aside by rule without proof (r53, and r55's parts at 1.0625 GHz and with 128-word memories) or a survivor (r31,
+  r46, and r56's part with 128-word memories), so a part's mutant count can differ by one between its runs (run r56's
+  record, Figures).
+- A torn status word needs wire delays to appear at the ports. ``capture_reset_tb`` runs with zero delays, so it shows
+  that fault only through ``capture_hold_check``, which the project's own check binds into the RTL, and no timed gate
+  simulation was made. The bench looks for a late capture load up to about the 540th ring edge after the capture edge,
+  and a load in the first few edges after E9 moves only the list bits shifted in by then, which its two ``sr`` checks
+  still see.
+- In Verilator with a random start (``+verilator+rand+reset+2``) the RTL's assertion ``a_lane_in_latency`` in
+  ``rtl/lane.sv`` fails at time 0 whatever the bench, which was seen while the capture bench was written. Sign-off's
+  RTL runs and its gate-level runs from random starts pass.
 - Mirrored placement of the block has not been checked.
 - Sign-off's DRC deck runs on the windows it draws, 52 of the die's 260 a run. Its draws are clean on release 1.1
   (three, run r19), on release 1.2 (runs r21, r22 and r23), on release 1.3 (runs r25 and r26) and on release 1.4 (runs
@@ -306,13 +325,17 @@ Known limitations
 
 - The layer adjustment of 0.25 counts 5 or 6 tracks where detailed routing can use 7 to 9 over a macro (runs r49,
   r50). It is one setting for every part and was not changed.
+- Release 1.8's three opened gates in each part keep their inputs on their nets, so they still switch with the reset
+  and ``cap_req``. The power figures did not move in their reported digits (run r55).
+- ``capture_hold_check`` names ``u_ue_list.cap_ack``, ``u_ue_list.status_hold``, ``u_ring.cap_req``,
+  ``u_ring.cap_ack_sync`` and ``u_ring.rst``, so a renamed signal stops its elaboration and fails the check.
 - From release 1.6 every GDS is streamed without dates. Its records otherwise equal a dated stream of the same layout,
   which ``make gds-compare GDS_OTHER=FILE`` shows record by record.
 - ``signoff/pucch_rx_design.toml`` is a shared part, not a configuration. ``signoff validate`` fails on it alone (no
-  kind), and passes on each of the nine configurations that include it.
+  kind), and passes on each of the twelve configurations that include it.
 - A checkout of release 1.6 or earlier lacks the locked limits of the part with 128-word memories, so its lock item
   fails against the lock as it now stands.
-- Every part's functional hand-off constraints set ``CORE_PERIOD_PS`` (the views of run r54). The constraints of the
+- Every part's functional hand-off constraints set ``CORE_PERIOD_PS`` (the views of run r56). The constraints of the
   repository read it from the environment too, so a session that exports it times the part at 1.0625 GHz at that
   period.
 - The spare check measures the spread from each logic cell's centre to a group's centre, and the spare flops toggle

@@ -80,6 +80,12 @@ The three flops' reset exceptions are gone, so each part has 4 excepted endpoint
 1.7.1's: since ``b5484a0`` it compares both wrappers after idle scan edges, where the models drop their read data to
 x, and Verilator holds no x. A release counts no extra bench for coverage and mutants, so run r54 did not meet it.
 The bench now skips those comparisons in a two-state simulator and says so, and four Verilator runs of it passed.
+With it, the part's coverage and mutants passed alone (``--only coverage,mutants``)::
+
+    PASS  coverage     3 of 3 items passed, 106 s
+    PASS  mutants      2 of 2 items passed, 343 s
+    all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+    control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
 
 Every other figure equals the part's release 1.7.1 record:
 
@@ -91,15 +97,27 @@ hold at SS / FF                    +40.4 / +17.2    +41.7 / +17.3    +39.8 / +17
 power at TT, workload window       18.890 mW        20.733 mW        18.571 mW        20.201 mW
 IR drop, workload, worst rail      0.81% ``VDD``    0.97% ``VSS``    1.10% ``VSS``    0.87% ``VDD``
 placed cells                       56,470           57,128           56,363           57,460
-mutants, control                   30/30, 20/20     30/30, 20/20     30/30, 20/20     not run (above)
+mutants, control                   30/30, 20/20     30/30, 20/20     30/30, 20/20     30/30, 20/20
 =================================  ===============  ===============  ===============  ===============
 
 The part at 1.0625 GHz's frozen check against release 1.3's layout found no cell added, removed, resized or moved.
 The picture of the change (``doc/pictures/capture.png``) and of the finished layout (``doc/pictures/routed.png``) were
 drawn on this build.
 
+The rehearsal
+=============
+
+``make rehearsal`` ran in the same build with the sources of commit ``f419b89``, to see that the stage's new patch
+line leaves the ``disconnect`` line as it was. It re-implemented ``u_sequencer._1999_`` with ``spare_g20_nand2`` and
+``spare_g20_inv0`` as in run r27, with no router violation and the masks M1 to M5 and V1 to V4, and sign-off's
+frozen, equivalence and timing checks passed::
+
+    SIGNOFF PARTIAL pucch_rx_rehearsal (not signed off): 10 passed; not run: lock, design, bench, ...
+    PASS  equiv        6 of 6 items passed, 91 s
+    PASS  frozen       13 of 13 items passed, 114 s
+
 Not checked
 ===========
 
-The IR runs at the condition and the views were left to the release run (r56). The 128-word part's coverage and
-mutants with the mended wrapper bench were not run in this build.
+The IR runs at the condition and the views were left to the release run (r56). Of the 128-word part's checks,
+coverage and mutants ran again alone with the mended wrapper bench, and no other check was repeated.

@@ -56,3 +56,5 @@ r51,2026-12-25,b5484a0,route,6,,,190.080x117.180,6.2,,,5,0,,third attempt of the
 r52,2026-12-25,daa7021,route,6,,,180.144x110.970,21.2,,,0,0,,first attempt of the compact part: global placement capped at 40% in the sounding ingest's strips beside B4; no gcell edge over capacity in the router's final report; routed clk_core +21.2 ps in the flow's timing
 r53,2026-12-25,daa7021,signoff,6,56363,8650,180.144x110.970,65.6,0,17.8,0,0,0,compact part signed off with its caps (--record): SIGNOFF PASS with 30 checks; 18.571 mW; IR 1.06% VDD / 1.10% VSS workload and 1.29% / 1.36% at the condition; 47 spare groups; SRAM clock taps moved into the lane band
 r54,2026-12-25,5b925dc,signoff,6,56363,8650,180.144x110.970,65.6,0,17.8,0,0,0,release 1.7.1: make release from a clean clone in 112.0 min; SIGNOFF PASS under the release bars for pucch_rx pucch_rx_1200 pucch_rx_compact and pucch_rx_ram128 (31 checks each); four IR runs at the condition pass; stage DEFs of the 1.0625 GHz 1.2 GHz and 128-word parts equal r48's and the compact part's equal r53's; CI 21 of 21 in 14.8 min
+r55,2026-12-25,f419b89,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,release 1.8 in the working build: every part's layout before the change rebuilt (48 49 47 48 spare groups); the capture change in metal on each (3 spares of one group; 7 nets on M2 to M5; masks M1 to M5); a first try that tied the reset gates stopped on 4 router violations in the 128-word part; part-signoff of each: all checks but record (excepted endpoints 4367 to 4363) on two parts and the wrapper bench under Verilator on the 128-word part; records renewed; wrapper bench mended and its coverage and mutants passed; rehearsal passed
+r56,2026-12-26,f419b89,signoff,6,56470,8624,190.080x117.180,46.9,0,17.2,0,0,0,release 1.8: make release from a clean clone in 123 min; SIGNOFF PASS under the release bars for pucch_rx pucch_rx_1200 pucch_rx_compact and pucch_rx_ram128 (31 checks each); four IR runs at the condition pass; the three metal configurations pass frozen; stage DEFs equal r55's; every sign-off figure equals r54's; CI 22 of 22 in 11.8 min beside it
